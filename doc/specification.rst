@@ -1,0 +1,483 @@
+.. ===========================================================================
+.. specification.rst - Darbuka-MPC block specification
+.. ===========================================================================
+
+=============================
+Darbuka-MPC Block Specification
+=============================
+
+1. Design
+=========
+
+Darbuka-MPC solves, every 100 us control period, one condensed quadratic
+program for each of the four axes of a drive controller. Each program has 32
+decision variables (16 horizon steps of two inputs) and 32 state constraints.
+An inner loop of Nesterov-accelerated projected gradient runs on a prescaled
+Hessian, and an outer loop takes projected dual steps on the 32 constraint
+multipliers. The block is one level, ``darbuka``, in IHP SG13G2 at 160 MHz.
+
+The host loads the coefficient sets once and then sends one parameter frame
+per control period. The block returns one output beat per axis with the first
+step's two inputs. Firmware controls the block over APB. The ports, frames,
+beats and registers are given in the interface document (*Darbuka-MPC
+Interface*).
+
+2. Algorithm
+============
+
+2.1 Matrices
+------------
+
+For one axis with step size a, the host prescales the problem as the table
+below shows. P carries the same factor -a, so q = P p is -a times the cost's
+linear term, and G' = -aG\ :sup:`T` is stored apart from G.
+
+.. table:: Prescaled matrices of one axis
+
+   ======  ==============  ===========  ==================================
+   code    matrix          size         use
+   ======  ==============  ===========  ==================================
+   0       M = I - aH      32 x 32      inner iteration
+   1       G               32 x 32      dual update, residual G z - h
+   2       G' = -aG^T      32 x 32      fold of the multipliers into f
+   3       P               32 x 32      prediction from state and references
+   ======  ==============  ===========  ==================================
+
+2.2 Passes
+----------
+
+The solver works in passes. In a pass every row r forms the dot product
+acc_r of its matrix row with a broadcast vector x of 32 elements, and then
+updates its row state. The table lists the passes of one axis.
+
+.. table:: Passes
+
+   =========  ======  =======================  ===================================================  ==================
+   pass       matrix  broadcast x              row update                                           collected vector
+   =========  ======  =======================  ===================================================  ==================
+   PRED       P       p of the axis            q := N(acc)                                          lambda
+   FOLD       G'      lambda                   f := S24(q + N(acc))                                 z
+   INNER      M       y                        z+ := clamp(S24(N(acc) + f), lb, ub),                y+, or z+ in the
+                                               y+ := S24(z+ + (beta x D) >> 8), z := z+             last inner pass
+   GPASS      G       z                        r := S18((N(acc) >> 6) - h),                         lambda+
+                                               lambda+ := max(0, S24(lambda + (rho x r) >> 8))
+   STORE_Z    none    none                     none                                                 z
+   STORE_L    none    none                     none                                                 lambda
+   =========  ======  =======================  ===================================================  ==================
+
+Each pass broadcasts the vector that the pass before it collected, so the
+collected vector is chosen by the pass that follows (design review DR-1). In
+the INNER row update D = S18((z+ - z) >> 6), and y is never stored.
+
+For each axis the sequencer runs:
+
+#. LOAD: bounds, offsets and the warm start into the row state (64 cycles).
+#. PRED, then FOLD.
+#. Up to four outer iterations, each of ten INNER passes and one GPASS.
+   After a GPASS that is not the fourth, a FOLD follows.
+#. STORE_Z and STORE_L into the solution bank, then one output beat.
+
+After each GPASS the residual flag is the OR over all rows of r > TOL. With
+early exit enabled and the flag clear, the axis ends its outer loop. The FOLD
+that follows a GPASS starts before that decision, and on an early exit it runs
+to its end without changing any row state. An axis that runs all four outer
+iterations with the flag still set after the fourth GPASS is *exhausted with a
+violated constraint*.
+
+The requirement of 40 inner iterations and four dual updates is read as 40
+inner iterations in total for each axis, because 160 for each axis cannot fit
+the period at any lane count.
+
+2.3 Warm start
+--------------
+
+LOAD reads the axis's stored solution shifted by one horizon step:
+z0[j] = z[j+2] for j < 30 and z0[j] = z[j] for j = 30 and 31, and the same for
+lambda. An axis with no valid stored solution starts from zero. The solution
+valid flag of an axis is cleared by reset and by the first beat of a
+coefficient set for that axis, and set when STORE_L of that axis ends.
+
+3. Number Formats
+=================
+
+All values are two's complement. The formats below are exact, and the
+reference model follows them bit for bit.
+
+.. table:: Formats
+
+   =================================  ======  ==============  ==========================
+   quantity                           bits    fraction bits   note
+   =================================  ======  ==============  ==========================
+   matrix coefficient                 16      14              range [-2, 2)
+   p element                          16      12              sign-extended to 18
+   lb, ub, h, TOL                     16      12
+   beta, rho                          16      14
+   broadcast and stored vector        18      12
+   product                            34      26
+   accumulator                        40      26
+   row state z, lambda, q, f; result  24      18
+   =================================  ======  ==============  ==========================
+
+The operators used in section 2.2 are defined as follows.
+
+.. table:: Operators
+
+   ==============  =================================================================
+   operator        definition
+   ==============  =================================================================
+   N(acc)          S24(acc >> 8)
+   S24(v), S18(v)  saturate v to the signed 24-bit or 18-bit range
+   v >> k          arithmetic shift right (floor)
+   clamp(v,lb,ub)  lb and ub shifted left by 6; ub is applied first, then lb
+   narrowing       result >> 6 in the vector register file (truncation, bits 23:6)
+   ==============  =================================================================
+
+The sum S24(N(acc) + f) is formed in 25 bits and then saturated. The products
+beta x D and rho x r are 34 bits wide, and their shifted value is added to the
+24-bit term in 35 bits before saturation. The warm start and the LOAD of z0 and
+lambda0 shift the stored 18-bit values left by 6.
+
+The six fraction bits that narrowing drops stay live from the update unit's
+sum through the lane result register and the collection bus to the vector
+register file's input register. Synthesis keeps them, because a later change
+to round-half-even narrowing needs them and could not rebuild them within its
+cell budget (DR-3).
+
+4. Units
+========
+
+Each unit is one module in one file. Instance names are fixed, because the
+floorplan, scan and ECO scripts find cells by them.
+
+.. table:: Units
+
+   ======================  ===========================  ===================================================
+   module                  instance                     contents
+   ======================  ===========================  ===================================================
+   ``darbuka``             top                          units, lane array, spine wiring
+   ``mpc_lane``            ``g_lane[i].u_lane``         coefficient banks, read register, two multiply-accumulate units, row state
+   ``mpc_update``          ``g_lane[i].u_lane.u_update``  narrowing of the accumulators, linear term, clamp, momentum, dual step
+   ``mpc_vrf``             ``u_vrf``                    p store (4 x 32 x 16), collection, narrowing, broadcast
+   ``mpc_seq``             ``u_seq``                    axes, passes, iterations, warm start, early exit, solution store
+   ``mpc_param_bank``      ``u_param``                  256x48 bank of {lb, ub, h}, double buffered
+   ``mpc_solution_bank``   ``u_solution``               256x32 bank of z and lambda for four axes
+   ``mpc_coef_load``       ``u_coef``                   coefficient stream into the 16 banks
+   ``mpc_param_in``        ``u_param_in``               parameter stream into the p store and parameter bank
+   ``mpc_sol_out``         ``u_sol_out``                output beat register
+   ``mpc_apb``             ``u_apb``                    APB slave, pclk domain
+   ``mpc_regs``            ``u_regs``                   registers, clk domain
+   ``mpc_sram_256x64``     in each lane                 RM_IHPSG13_1P_256x64_c2_bm_bist
+   ``mpc_sram_256x48``     in ``u_param``               RM_IHPSG13_1P_256x48_c2_bm_bist
+   ``mpc_sram_256x32``     in ``u_solution``            RM_IHPSG13_1P_256x32_c2_bm_bist
+   ``mpc_clock_gate``      where registers load rarely  sg13g2_slgcp_1
+   ``mpc_sync``            at each crossing             two-flop synchronizer
+   ``mpc_reset_sync``      one per reset and clock      asynchronous assert, synchronous release
+   ======================  ===========================  ===================================================
+
+4.1 Unit Connections
+--------------------
+
+The table lists the signals between the interface units and the solver core.
+All are in the clk domain unless stated, active high, and driven from a
+register unless the note says otherwise.
+
+.. table:: Signals between units
+
+   ==================================  ======  ===========  ===========  =============================================================
+   signal                              width   from         to           meaning
+   ==================================  ======  ===========  ===========  =============================================================
+   write_slot                          1       u_seq        u_coef       a write issued now reaches the banks in a cycle without a read
+   solve_axis_valid, solve_axis        1, 2    u_seq        u_coef       an axis is being solved, from its start to its output beat
+   coef_we, coef_bank, coef_addr,      1, 4,   u_coef       lanes        bank write, issued only with write_slot; each lane registers
+   coef_wdata                          8, 64                             it once and writes its bank on the next edge
+   coef_valid                          4       u_coef       u_seq        coefficient valid flags
+   coef_set_start                      4       u_coef       u_seq        one-cycle pulse: first beat of a set for that axis
+   p_we, p_axis, p_word, p_wdata       1, 2,   u_param_in   u_vrf        p store write of four elements
+                                       3, 64
+   bound_we, bound_addr, bound_wdata   1, 8,   u_param_in   u_param      parameter bank write, {buffer, axis, index}
+                                       48
+   frame_valid, frame_buffer           1, 1    u_param_in   u_seq        a whole frame is pending, and its bound buffer
+   frame_take                          1       u_seq        u_param_in   one-cycle pulse: the solve of the pending frame starts
+   p_release                           1       u_seq        u_param_in   one-cycle pulse: axis 3 finished PRED or was skipped
+   out_we, out_data, out_last          1, 48,  u_seq        u_sol_out    write of an output beat, only while out_full is low
+                                       1
+   out_full                            1       u_sol_out    u_seq        the output register holds a beat not yet taken
+   ctrl_run, ctrl_early_exit, tol,     1, 1,   u_regs       u_seq        register fields; beta and rho hold axis n in bits 16n+15:16n
+   beta, rho                           16,
+                                       64, 64
+   ctrl_coef_en, ctrl_coef_axis        1, 2    u_regs       u_coef
+   busy, axis, sol_valid, solves       1, 2,   u_seq        u_regs       status
+                                       4, 16
+   frame_pending, coef_loading         1, 1    interface    u_regs       status
+   err_frame_short, err_frame_long,    1 each  interface    u_regs       one-cycle pulses that set ERROR bits
+   err_coef_short, err_coef_long
+   sol_rd_req, sol_rd_addr             1, 8    u_regs       u_seq        SOLUTION read request, held until acknowledged
+   sol_rd_ack, sol_rd_data             1, 18   u_seq        u_regs       one-cycle pulse with the word read
+   apb_req                             1       u_apb        u_regs       pclk register, synchronized in u_regs
+   apb_addr, apb_write, apb_wdata      12, 1,  u_apb        u_regs       pclk registers without reset, stable while apb_req is high
+                                       32
+   apb_ack                             1       u_regs       u_apb        clk register, synchronized in u_apb
+   apb_rdata                           32      u_regs       u_apb        clk register, stable while apb_ack is high
+   ==================================  ======  ===========  ===========  =============================================================
+
+
+The lane count is the parameter ``LANES`` of ``darbuka``: 16, or 8 as the only
+other legal value. There are always 16 coefficient banks. With 8 lanes a lane
+owns four rows and two banks, and its two multiply-accumulate units serve the
+two banks in alternate cycles. Throughput follows ``LANES``.
+
+Lane i owns rows 2i and 2i+1 at 16 lanes, and rows 4i to 4i+3 at 8 lanes.
+Bank b always holds rows 2b and 2b+1.
+
+5. Memories
+===========
+
+The block holds 18 single-port IHP SRAM macros. Sizes are from the kit's LEF.
+
+.. table:: Memories
+
+   ============  ==================================  =====  ================  ==========  =====================================================
+   bank          macro                               count  size (um)         area (mm2)  word map
+   ============  ==================================  =====  ================  ==========  =====================================================
+   coefficient   RM_IHPSG13_1P_256x64_c2_bm_bist     16     784.48 x 118.78   0.0932      address {axis[1:0], matrix[1:0], pair[3:0]}
+   parameter     RM_IHPSG13_1P_256x48_c2_bm_bist     1      596.48 x 118.78   0.0709      address {buffer, axis[1:0], index[4:0]}, word {h, ub, lb}
+   solution      RM_IHPSG13_1P_256x32_c2_bm_bist     1      416.64 x 118.78   0.0495      address {axis[1:0], kind, index[4:0]}, bits 17:0
+   ============  ==================================  =====  ================  ==========  =====================================================
+
+The macros total 1.611 mm2. A coefficient word holds columns 2k and 2k+1 of
+the bank's two rows: bits 15:0 row 0 column 2k, 31:16 row 0 column 2k+1,
+47:32 row 1 column 2k, 63:48 row 1 column 2k+1. Each bank is exactly full.
+In the solution bank, kind 0 is z and kind 1 is lambda. In the parameter bank
+lb is bits 15:0, ub 31:16 and h 47:32.
+
+The BIST ports are tied inactive, the bit masks tied to write every bit, and
+A_DLY tied to 1 as the macro datasheet requires. The macro's output holds the
+last word read until the next read.
+
+The macro read is the binding path. Clock to A_DOUT is 5.15 to 5.45 ns at the
+slow corner. Each bank's read register sits at its A_DOUT pins, with no logic
+between them.
+
+6. Pipeline
+===========
+
+6.1 Lane loop
+-------------
+
+All lanes run in lockstep on one broadcast element a cycle (at 8 lanes, one
+element every two cycles). The loop runs from the broadcast of the last
+element of one pass to the broadcast of the first element of the next. Each
+stage is one clock.
+
+.. table:: Loop stages at 16 lanes
+
+   =====  =================================================  ===========
+   stage  operation                                          where
+   =====  =================================================  ===========
+   0      element 31 in the broadcast register               spine hub
+   1      element in the lane broadcast register,            lane
+          coefficient in the operand register
+   2, 3   multiply, two stages                               lane
+   4      accumulate (40 bits)                               lane
+   5      narrow to 24 bits, add linear term (row 0)         update unit
+   6      clamp and difference (row 0); row 1 enters stage 5 update unit
+   7, 8   beta or rho multiply, add, lane result register    update unit
+   9      collection into the VRF input register             spine
+   10     narrowing, broadcast register (element 0)          VRF
+   =====  =================================================  ===========
+
+A pass is therefore 32 + 9 = 41 cycles at 16 lanes. The coefficient read is
+not data-dependent, so it is issued early: the word of columns 2k and 2k+1 is
+read two cycles before element 2k reaches the lane, and the read register and
+column select meet the broadcast element at stage 1. The distance from the
+last coefficient read of one pass to the first read of the next is 11 cycles,
+within the 13 allowed. An assertion in the sequencer holds it.
+
+Collection runs in row order, one result a cycle, and element j of a pass is
+collected at stage 9 of row j. Row j is the broadcast element j of the next
+pass, so no working-vector store is needed while passes run back to back.
+Lane i's results wait in its two lane result registers until their turn.
+
+At 8 lanes every element is broadcast for two cycles, each bank is read every
+fourth cycle, the second bank one cycle after the first, and collection takes
+one result every two cycles. A pass is 64 + 10 = 74 cycles.
+
+6.2 Control period
+------------------
+
+One axis takes a fixed overhead plus one pass length for each pass. With all
+four outer iterations an axis runs 51 passes: PRED, FOLD, 40 INNER, 4 GPASS, 3
+FOLD and the two store passes. With an early exit after the first GPASS it
+runs 16: PRED, FOLD, 10 INNER, GPASS, the abandoned FOLD and the two store
+passes. The testbench measures the pass length as the difference of the axis
+times of those two cases divided by 35.
+
+.. table:: Control period budget
+
+   =====  ============  ======================================  =============  ===========  ==========
+   lanes  pass cycles   axis cycles                             period cycles  period (us)  limit (us)
+   =====  ============  ======================================  =============  ===========  ==========
+   16     41            64 + 51 x 41 + overhead (about 2,170)   about 8,840    about 55     100
+   8      74            64 + 51 x 74 + overhead (about 3,860)   about 15,600   about 98     100
+   =====  ============  ======================================  =============  ===========  ==========
+
+The period counts 160 cycles of parameter intake (section 7.2). The overhead
+is the pipeline latency between LOAD, the passes and the output beat, and the
+testbench reports the measured period as ``period_cycles``.
+
+7. Data Flow
+============
+
+7.1 Coefficient load
+--------------------
+
+Coefficient sets arrive one axis at a time, 1,024 beats bank-major (section 3
+of the interface document). A beat is written into its bank in a cycle in
+which the lanes do not read the banks. Beats for the axis being solved are
+held off. Each axis has a coefficient valid flag, cleared by the first beat of
+its set and set by its last beat when TLAST arrives on exactly beat 1,024. The
+sequencer skips an axis whose flag is clear at the axis start and reports it
+in the output status, so no solve mixes two sets (DR-7).
+
+7.2 Parameter intake
+--------------------
+
+A parameter frame is 128 beats. The p beats are written into the p store of
+the vector register file, and the bound beats into the parameter bank. The
+parameter bank takes one 48-bit entry a cycle and three beats carry four
+entries, so s_param_tready is low one cycle in four during bound beats.
+
+A frame counts only when TLAST arrives on exactly beat 128. After such a
+frame, s_param_tready stays low until axis 3 of that frame has finished its
+PRED pass or has been skipped, so a new frame can never overwrite p or bounds
+that a solve still needs. A frame with TLAST early is dropped at its TLAST, and
+one without TLAST on beat 128 is dropped through its TLAST. Both set an error
+flag. A dropped frame may have written p and bound entries, and these are
+rewritten by the next whole frame before any solve reads them.
+
+7.3 Solve
+---------
+
+A solve starts when a whole frame is pending and RUN is set. It runs axes 0 to
+3 in order, each with the beta, rho, TOL and early exit setting latched at its
+start. After STORE_L the output beat is written into the output register; if
+the previous beat has not been taken, the sequencer waits.
+
+8. Clocks and Resets
+====================
+
+8.1 Clocks
+----------
+
+The table gives the clocks in each mode.
+
+.. table:: Clocks
+
+   =====  =====  =========================================  ==================
+   clock  port   func                                       shift
+   =====  =====  =========================================  ==================
+   clk    clk    6.25 ns (160 MHz)                          40 ns (25 MHz)
+   pclk   pclk   20 ns (50 MHz), asynchronous to clk        40 ns (25 MHz)
+   =====  =====  =========================================  ==================
+
+Uncertainty is 190 ps for setup and 50 ps for hold in both modes, with 5% OCV.
+Setup is closed at slow_1p08V_125C, hold at the slow and fast corners.
+
+8.2 Crossings
+-------------
+
+Registers live in the clk domain. The pclk domain holds only the APB slave.
+An access crosses as a four-phase request and acknowledge, each through a
+two-flop synchronizer. Address, write data and the write flag are held in
+pclk registers without reset, loaded only when a new request is raised, so
+they are stable while the request is high. Read data is held in a clk register
+while the acknowledge is high. A new request is raised only after the previous
+acknowledge has been seen low.
+
+The clk domain's reset state reaches pclk through its own reset synchronizer
+(asserted at once, released after two pclk edges) and then through a two-flop
+synchronizer, so the APB logic sees it as a clean pclk signal. While that
+signal is set, an access completes with PSLVERR high and PRDATA zero, and a
+request already raised is dropped.
+
+8.3 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously to its
+clock. The table states what each reset alone does and its minimum length.
+
+.. table:: Resets
+
+   =======  ============================================================  =============================
+   reset    alone                                                          minimum low time
+   =======  ============================================================  =============================
+   rst_n    clears every clk register: the registers to their reset        4 pclk periods and 4 clk
+            values, the sequencer, the stream interfaces, the coefficient  periods (80 ns in func)
+            and solution valid flags, a pending frame and the output
+            register. SRAM contents are kept. s_coef_tready,
+            s_param_tready and m_sol_tvalid are low from assertion until
+            2 clk edges after release. The APB returns PSLVERR for clk
+            registers from at most 3 pclk edges after assertion until
+            4 to 5 pclk edges after release.
+   presetn  clears the APB slave. pready is low while presetn is low. A     4 pclk periods and 4 clk
+            write already seen by the clk domain completes whole. No new   periods (80 ns in func)
+            request is raised until the old acknowledge has fallen.
+   =======  ============================================================  =============================
+
+A transfer on a stream during reset is not accepted. After rst_n, the first
+beat on either input stream is taken as beat 1 of a frame or set, and a frame
+cut by the reset is dropped at its TLAST (section 7.2).
+
+8.4 Modes
+---------
+
+In shift mode scan_en is 1 and both clocks run at 25 MHz. Scan replaces every
+flop but those of the synchronizers with a scan flop. The 19 clk-domain chains
+are balanced and stitched by location, and chain 19 holds the pclk domain.
+Clock gates take scan_en on their test enable.
+
+9. Floorplan
+============
+
+The core is a rectangle of about 1.6:1 with its long edge north, sized at 56%
+utilization of standard cells and macros. The outline is fixed at RTL freeze
+from the measured cell area.
+
+The coefficient banks stand in two columns, lanes 0 to 7 flush with the west
+core edge and lanes 8 to 15 flush with the east edge. In each column the
+banks are in facing pairs: the lower bank is flipped (MX, or R180 in the east
+column) so that its pins face up, the upper one is R0 (MY in the east) with its
+pins facing down, and the two lanes' logic fills the channel between them and
+extends toward the spine. Between the columns lies the spine, with the
+broadcast and collection hub and the sequencer at its centre, the stream
+interfaces under the north pins, and the parameter and solution banks at its
+south end, flipped so their pins face north. The register file sits near the
+west channel that carries the APB pins.
+
+All three streams stand on the north edge, west to east in the order
+coefficient, parameter, solution, each bus least significant bit first. APB,
+clocks, resets and scan stand on the west edge where a channel reaches it.
+
+10. Power Grid and Routing
+==========================
+
+Signals and clocks route on Metal1 to Metal5. The grid has Metal1 rails,
+Metal5 horizontal stripes and TopMetal1 vertical stripes. The supply pins are
+the TopMetal1 stripes, and TopMetal2 is left to the chip. Metal5 stripes cross
+every macro's Metal4 supply pins. Static IR drop is within 3% on VDD and on VSS
+at the workload's power.
+
+11. ECO Provisions
+==================
+
+Both planned ECOs touch only the spine. The 24-bit collection path is kept
+whole (section 3). Placement near the narrowing stage and the register file
+keeps at least 30% free area. The clock tree leaves that serve the narrowing
+stage, ``u_regs`` and ``u_seq`` carry at most 6 sinks each, and their free slots
+are recorded at netlist freeze. The register map reserves the address of the
+per-axis flag register.
+
+The narrowing stage must keep at least 2.0 ns of setup slack on the routed
+database at the slow corner with OCV at netlist freeze, so that a rounding
+stage (round bit, saturation guard and 18-bit increment) fits without moving
+the loop.
