@@ -1,0 +1,47 @@
+# ==============================================================================
+# flow.mk - synthesis and layout tools
+# ==============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+THREADS  ?= 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(1) file list, $(2) SDC, $(3) netlist, $(4) log
+define synthesize
+	KEEP_REGISTERS='$(KEEP_REGISTERS)' $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04[02]\])' $(4) || true
+endef
+
+SYNTH_TOOL_FILES = tools/synth.tcl tools/flow.mk
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The stock flow runs on the router with the synthesized netlist in place of
+# its own synthesis step.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+    OUTLINE_FILE=$(abspath $(OUTLINE))
+
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/darbuka/base
+
+# $(1) database, $(2) DEF
+define write_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -threads $(THREADS) flow/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(1) database, $(2) SDC, $(3) report
+define report_timing
+	ODB_FILE=$(1) SDC_FILE=$(2) LIB_FILES='$(LAYOUT_LIBS)' RC_FILE=$(PLATFORM_VIEWS)/setRC.tcl \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+LAYOUT_TOOL_FILES = tools/flow.mk
