@@ -1,0 +1,113 @@
+# ==============================================================================
+# Makefile - darbuka build
+# ==============================================================================
+
+.PHONY: all synth floorplan place clean-flow FORCE
+all: place
+
+BUILD_DIR  = build/flow
+RTL_LIST  ?= rtl/files.f
+RTL_FILES  = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' -e '/^+/d' $(RTL_LIST))
+
+KIT        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS      = $(foreach size,256x64 256x48 256x32,RM_IHPSG13_1P_$(size)_c2_bm_bist)
+SLOW_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_LEFS  = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+# The layout uses the platform's standard cell views, as sign-off does.
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LIBS  = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,4,$(SLOW_LIBS))
+LAYOUT_LEFS  = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+# Registers of the 24-bit collection path that keep all bits
+KEEP_REGISTERS ?= g_lane*.u_lane.u_update.result_q* u_vrf.collect_q*
+
+include tools/flow.mk
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hashes of its stage's inputs and is rewritten only when
+# one of them changes, so a stage reruns on a changed file, not a newer date.
+# $(1) input files, $(2) variables
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+NETLIST   = $(SYNTH_DIR)/darbuka.v
+AREA      = $(SYNTH_DIR)/area.txt
+
+synth: $(AREA)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) constraints/darbuka_func.sdc $(SYNTH_TOOL_FILES),KEEP_REGISTERS)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(call synthesize,$(RTL_LIST),constraints/darbuka_func.sdc,$@,$(SYNTH_DIR)/synth.log)
+
+$(AREA): $(NETLIST) flow/cell_area.py
+	python3 flow/cell_area.py $(NETLIST) --output $@ \
+	    --liberty $(word 1,$(SLOW_LIBS)) $(addprefix --lef ,$(SRAM_LEFS))
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+LAYOUT_DIR = $(BUILD_DIR)/layout
+OUTLINE    = $(BUILD_DIR)/floorplan/outline.mk
+FLOORPLAN  = $(BUILD_DIR)/floorplan/done
+
+FLOORPLAN_FILES = flow/config.mk flow/floorplan.py flow/tracks.tcl flow/fastroute.tcl \
+                  flow/scan_swap.tcl flow/macro_place.tcl flow/post_macro_place.tcl \
+                  flow/pins.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl \
+                  flow/write_def.tcl constraints/darbuka_func.sdc $(LAYOUT_TOOL_FILES)
+
+floorplan: $(FLOORPLAN)
+
+$(BUILD_DIR)/floorplan/inputs.stamp: $(AREA) FORCE
+	$(call stamp,$(NETLIST) $(AREA) $(FLOORPLAN_FILES))
+
+$(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.stamp
+	python3 flow/floorplan.py $(AREA) --output $(OUTLINE)
+	rm -rf $(LAYOUT_DIR)
+	$(LAYOUT_FLOW) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_RESULTS)/2_floorplan.def)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE      = $(BUILD_DIR)/place/done
+PLACE_FILES = flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl
+
+place: $(PLACE)
+
+$(BUILD_DIR)/place/inputs.stamp: $(FLOORPLAN) FORCE
+	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES))
+
+$(PLACE): $(BUILD_DIR)/place/inputs.stamp
+	$(LAYOUT_FLOW) do-place
+	$(call write_def,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_RESULTS)/3_place.def)
+	$(call report_timing,$(LAYOUT_RESULTS)/3_place.odb,$(LAYOUT_RESULTS)/3_place.sdc,$(BUILD_DIR)/place/timing.txt)
+	LEF_FILES='$(LAYOUT_LEFS)' \
+	    DEF_FILE=$(LAYOUT_RESULTS)/3_place.def IMAGE_FILE=$(BUILD_DIR)/place/place.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
+	grep -E 'worst slack|tns' $(BUILD_DIR)/place/timing.txt
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------------------
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(LAYOUT_DIR)

@@ -1,0 +1,11 @@
+# ==============================================================================
+# fastroute.tcl - global routing layers and capacity
+# ==============================================================================
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Less capacity on the crowded lower layers keeps detailed routing short.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
