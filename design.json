@@ -1,6 +1,7 @@
 {
   "top": "darbuka",
   "files": [
+    "rtl/mpc_pkg.sv",
     "rtl/mpc_sync.sv",
     "rtl/mpc_reset_sync.sv",
     "rtl/mpc_clock_gate.sv",
@@ -22,18 +23,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "darbuka_tb",
-    "files": ["tb/darbuka_tb.sv"],
+    "files": [
+      "tb/darbuka_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=active",
+      "+test=coef",
+      "+test=streams",
+      "+test=registers",
+      "+test=resets",
+      "+test=apb_resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/darbuka_model.py",
@@ -43,7 +74,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/darbuka_func.sdc"]},
-  "goal": {"figure": "bench_period_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/darbuka_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_period_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

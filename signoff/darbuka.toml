@@ -26,6 +26,44 @@ name = "shift"
 sdc  = ["constraints/darbuka_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Ports that the specification's limits leave open
+# ---------------------------------------------------------------------------
+# Scan in functional mode: held by scan_en, timed against the chain's clock
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clocks and resets
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "presetn"
+driver = "sg13g2_buf_4"
+
+# Scan shift: every port at a quarter of the 40 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]
