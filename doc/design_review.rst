@@ -69,7 +69,37 @@ specification, and a bench run covers it.
           partial value could be written.                                         until the old acknowledge has fallen.
    =====  ============================================================  ========  ==============================================================  =========================================
 
-3. Changes to the Plan
+3. Review of the Implementation Plan
+====================================
+
+The specification, with the changes of section 4, was reviewed against the
+requirements in the same way. The findings and their fixes are below.
+
+.. table:: Findings of the third review
+
+   =====  ============================================================  ========  ==============================================================  =========================================
+   id     failing case                                                  severity  fix                                                             covered by
+   =====  ============================================================  ========  ==============================================================  =========================================
+   R3-1   The first beat of a new set, taken in the cycle the           serious   The sequencer marks the axis as being solved first and         bench run coef_during_solve
+          sequencer sampled the axis's valid flag, changed one word               samples its valid flag two cycles later.
+          of a set under the solve.
+   R3-2   After presetn in mid SOLUTION read, the late read data        serious   The clk side drops a request that falls before it is            bench run resets (presetn in mid-read)
+          answered the next access, and that access's write was lost.             acknowledged.
+   R3-3   rst_n while pclk sampled an acknowledge cleared the read      serious   The read data register has no reset. The outcome table          bench run resets (rst_n swept over a
+          data, so a read completed OKAY with zero data.                          allows PSLVERR or a normal completion with the data read.       transfer)
+   R3-4   At 8 lanes two result registers per lane cannot hold four     serious   One result register for each row a lane owns.                  lint and synthesis at 8 lanes only; the
+          rows until collection.                                                                                                                  bench runs at 16
+   R3-5   The point at which a register write takes effect was         minor     It takes effect at the clk register update; a start in the     bench run registers
+          given as the end of the transfer, several cycles late.                  window may use either value.
+   R3-6   The period budget's per-axis overhead was too small,          minor     The overhead is measured, and the bench holds period_cycles    bench figure period_cycles
+          leaving less margin at 8 lanes than stated.                             to the specification's limit.
+   R3-7   No outcome was given for an error and an ERROR clear in one   minor     The set wins; a COEF_AXIS write as a first beat is taken       bench run registers
+          cycle, nor for a COEF_AXIS write as a set starts.                       leaves the set on the old axis.
+   R3-8   SKIPPED beats left bits 42:39 open, EARLY after a fourth      minor     SKIPPED beats are zero but for axis and SKIPPED; EARLY only    bench runs skip and active
+          GPASS was ambiguous, and SOLVES had no counting point.                  before the fourth GPASS; SOLVES counts at the axis 3 beat.
+   =====  ============================================================  ========  ==============================================================  =========================================
+
+4. Changes to the Plan
 ======================
 
 The implementation departs from the plan in the points below. Each was worked

@@ -124,9 +124,9 @@ After each axis the block sends one beat. TLAST marks the beat of axis 3.
    17:0    z[0], 18 bits, 12 fraction bits
    35:18   z[1]
    37:36   axis
-   38      SKIPPED: coefficient valid flag was clear; z[0] and z[1] are 0
+   38      SKIPPED: coefficient valid flag was clear; bits 35:0 and 42:39 are 0
    39      VIOLATED: residual flag set after the last GPASS of the axis
-   40      EARLY: the axis left its outer loop early
+   40      EARLY: the axis left its outer loop before its fourth GPASS
    42:41   outer iterations run, minus 1
    47:43   0
    ======  ===============================================================
@@ -162,6 +162,13 @@ ignored. No access returns PSLVERR except during a clk-domain reset
    =======  ============  ======  ==========  =========================================================
 
 BUSY is set from the start of a solve until its last output beat is written.
+SOLVES counts up when the beat of axis 3 is written into the output register,
+also for a solve in which every axis was skipped. An ERROR bit that is set by
+an error in the same cycle as a write of 1 clears it stays set. A register
+write takes effect when the clk-domain register is updated, about three clk
+cycles after the access phase and several cycles before the transfer
+completes, so an axis or solve that starts in that window may use either
+value.
 AXIS is the axis being solved. A SOLUTION read is served in a cycle in which
 the sequencer does not use the solution bank, so it waits at most for one
 LOAD or store (about 100 cycles) before it completes.
@@ -180,8 +187,11 @@ table states.
    coefficient set for an axis during a solve             the axis being solved holds off its beats; another axis's
                                                           set loads, and that axis is skipped (SKIPPED) if its
                                                           flag is still clear when its turn comes
-   APB write to BETA, RHO, TOL or EARLY_EXIT in a solve   takes effect at the next axis start after the write completes
-   APB write clearing RUN in a solve                      the solve finishes; no new solve starts
+   APB write to BETA, RHO, TOL or EARLY_EXIT in a solve   used from the first axis start after the register is updated
+   APB write clearing RUN in a solve                      the solve finishes; no solve starts after the register is updated
+   CTRL write of COEF_AXIS as the first beat of a set     the set takes the value from before the write
+   is taken
+   error and ERROR write of 1 to the same bit together    the bit stays set
    parameter frame during a solve                         accepted once axis 3 has finished PRED or been skipped;
                                                           it is solved after the current solve
    second frame before the first is taken                 held off with s_param_tready low
@@ -189,8 +199,10 @@ table states.
    SOLUTION read during LOAD or a store                   waits until the bank is free, then completes
    SOLUTION read of an axis being stored                  returns the old or the new value, word by word
    rst_n alone during a stream transfer                   the frame or set is lost; the flags of a cut set stay clear
-   rst_n alone during an APB access                       PSLVERR, PRDATA zero
+   rst_n alone during an APB access                       PSLVERR with PRDATA zero, or, if the acknowledge was already
+                                                          in the pclk synchronizer, a normal completion with the data read
    presetn alone during an APB write                      the write completes whole or not at all
+   presetn alone during an APB read                       the read is dropped; its data never answers a later access
    access in the first pclk cycle after presetn           completes normally
    access within 5 pclk cycles after rst_n ends           PSLVERR or a normal completion; from the 6th edge, normal
    =====================================================  ==============================================================

@@ -296,7 +296,8 @@ within the 13 allowed. An assertion in the sequencer holds it.
 Collection runs in row order, one result a cycle, and element j of a pass is
 collected at stage 9 of row j. Row j is the broadcast element j of the next
 pass, so no working-vector store is needed while passes run back to back.
-Lane i's results wait in its two lane result registers until their turn.
+A lane's results wait in its lane result registers, one for each row it owns,
+until their turn.
 
 At 8 lanes every element is broadcast for two cycles, each bank is read every
 fourth cycle, the second bank one cycle after the first, and collection takes
@@ -358,6 +359,11 @@ rewritten by the next whole frame before any solve reads them.
 7.3 Solve
 ---------
 
+At an axis start the sequencer first marks the axis as being solved, which
+holds off its coefficient beats, and samples the axis's coefficient valid flag
+two cycles later, after any beat already taken has cleared it. A set can
+therefore never change under a solve (third review, R3-1).
+
 A solve starts when a whole frame is pending and RUN is set. It runs axes 0 to
 3 in order, each with the beta, rho, TOL and early exit setting latched at its
 start. After STORE_L the output beat is written into the output register; if
@@ -393,6 +399,11 @@ pclk registers without reset, loaded only when a new request is raised, so
 they are stable while the request is high. Read data is held in a clk register
 while the acknowledge is high. A new request is raised only after the previous
 acknowledge has been seen low.
+
+The clk side remembers a request that falls before it is acknowledged (presetn
+in mid-access) and drops it, so late read data never answers a later access.
+The read data register has no reset, so rst_n cannot change it under an
+acknowledge that pclk is already sampling.
 
 The clk domain's reset state reaches pclk through its own reset synchronizer
 (asserted at once, released after two pclk edges) and then through a two-flop
