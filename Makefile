@@ -66,7 +66,7 @@ LAYOUT_DIR = $(BUILD_DIR)/layout
 OUTLINE    = $(BUILD_DIR)/floorplan/outline.mk
 FLOORPLAN  = $(BUILD_DIR)/floorplan/done
 
-FLOORPLAN_FILES = flow/config.mk flow/floorplan.py flow/tracks.tcl flow/fastroute.tcl \
+FLOORPLAN_FILES = flow/config.mk flow/floorplan.py flow/pre_floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_swap.tcl flow/macro_place.tcl flow/post_macro_place.tcl \
                   flow/pins.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl \
                   flow/write_def.tcl constraints/darbuka_func.sdc $(LAYOUT_TOOL_FILES)
@@ -111,3 +111,4 @@ $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(LAYOUT_DIR)
+include checks/checks.mk

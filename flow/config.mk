@@ -45,6 +45,7 @@ include $(OUTLINE_FILE)
 
 export MAKE_TRACKS         = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(DESIGN_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/post_macro_place.tcl
@@ -75,7 +76,6 @@ export TNS_END_PERCENT        = 100
 # Later stages
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# Clock tree, routing and finishing have their own file, so that a change
+# there does not start the floorplan again.
+include $(DESIGN_DIR)/route.mk

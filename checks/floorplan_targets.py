@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# floorplan_targets.py - floorplan, pin and scan targets of a layout
+# ===========================================================================
+import argparse
+import re
+import sys
+
+from deflib import Def, Lef
+
+BANK = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.g_bank\[(\d+)\]\.u_bank\.u_macro$")
+SYNC = re.compile(r"\.(meta_q|sync_q)(\[|\$|$)")
+EDGE_UM = 0.5
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def item(self, name, good, detail):
+        print(f"{'PASS' if good else 'FAIL'}  {name:<22} {detail}")
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+# ---------------------------------------------------------------------------
+# Outline and utilization
+# ---------------------------------------------------------------------------
+def check_outline(layout, report, area_file):
+    x0, y0, x1, y1 = layout.die
+    width = x1 - x0
+    height = y1 - y0
+    ratio = width / height
+    report.item("outline", 1.5 <= ratio <= 1.7 and width > height and width * height < 7.0e6,
+                f"die {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2, ratio {ratio:.3f}")
+    if not area_file:
+        return
+    figures = {}
+    for line in open(area_file):
+        words = line.split()
+        if len(words) == 3 and not line.startswith("#"):
+            figures[words[0]] = float(words[2])
+    for key in ("cells", "macros"):
+        if key not in figures:
+            raise ValueError(f"{area_file}: no figure {key}")
+    rows = layout.rows
+    if not rows:
+        raise ValueError("no ROW statements")
+    core_x0 = min(row[1] for row in rows)
+    core_y0 = min(row[2] for row in rows)
+    core_x1 = max(row[1] + row[3] * row[4] for row in rows)
+    core_y1 = max(row[2] for row in rows) + 3.78
+    core = (core_x1 - core_x0) * (core_y1 - core_y0)
+    utilization = (figures["cells"] + figures["macros"]) / core
+    report.item("utilization", 0.545 <= utilization <= 0.575,
+                f"synthesized cells and macros over the core: {100 * utilization:.1f}% (target 56%)")
+
+
+# ---------------------------------------------------------------------------
+# Macros: columns, facing pairs, orientation, keep-outs
+# ---------------------------------------------------------------------------
+def check_macros(layout, lef, report, core):
+    core_x0, core_y0, core_x1, core_y1 = core
+    banks = {}
+    others = {}
+    for name, record in layout.components.items():
+        if lef.cls.get(record["master"], "").startswith("BLOCK"):
+            match = BANK.match(name)
+            if match:
+                banks[int(match.group(1)) * 2 + int(match.group(2))] = (name, record)
+            else:
+                others[name] = record
+    report.item("macro count", len(banks) == 16 and len(others) == 2,
+                f"{len(banks)} coefficient banks, {len(others)} other macros")
+
+    faults = []
+    for column, (edge, lower, upper) in enumerate((("west", "FS", "N"), ("east", "S", "FN"))):
+        members = sorted((record["placed"][1], name, record) for name, record in
+                         (banks[key] for key in banks if (key // 2 < 8) == (column == 0)))
+        for index, (y, name, record) in enumerate(members):
+            width = lef.size[record["master"]][0]
+            x = record["placed"][0]
+            flush = abs(x - core_x0) < EDGE_UM if edge == "west" else abs(x + width - core_x1) < EDGE_UM
+            wanted = lower if index % 2 == 0 else upper
+            if not flush:
+                faults.append(f"{name} not flush with the {edge} core edge")
+            if record["orient"] != wanted:
+                faults.append(f"{name} is {record['orient']}, wanted {wanted}")
+    for name, record in others.items():
+        if record["orient"] != "FS" or abs(record["placed"][1] - core_y0) > EDGE_UM:
+            faults.append(f"{name} is {record['orient']} at y {record['placed'][1]}, wanted FS at the south core edge")
+    report.item("macro placement", not faults, "; ".join(faults[:4]) or "columns flush, facing pairs, spine banks flipped")
+
+    boxes = []
+    for name, record in list(banks.values()) + list(others.items()):
+        width, height = lef.size[record["master"]]
+        if record["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = record["placed"]
+        boxes.append((name, x - 1.0, y - 1.0, x + width + 1.0, y + height + 1.0))
+    intrusions = 0
+    for name, record in layout.components.items():
+        master = record["master"]
+        if record["placed"] is None or lef.cls.get(master, "").startswith("BLOCK") or master not in lef.size:
+            continue
+        x, y = record["placed"]
+        width, height = lef.size[master]
+        for _, bx0, by0, bx1, by1 in boxes:
+            if x < bx1 and x + width > bx0 and y < by1 and y + height > by0:
+                intrusions += 1
+                break
+    report.item("keep-outs", intrusions == 0, f"{intrusions} cells within 1 um of a macro")
+    return banks
+
+
+# ---------------------------------------------------------------------------
+# Pins: sides, order and layers
+# ---------------------------------------------------------------------------
+def check_pins(layout, report, banks, lef):
+    x0, y0, x1, y1 = layout.die
+    north = (bus("s_coef_tdata", 64) + ["s_coef_tvalid", "s_coef_tlast", "s_coef_tready"]
+             + bus("s_param_tdata", 64) + ["s_param_tvalid", "s_param_tlast", "s_param_tready"]
+             + bus("m_sol_tdata", 48) + ["m_sol_tvalid", "m_sol_tlast", "m_sol_tready"])
+    west = (["clk", "rst_n", "pclk", "presetn", "psel", "penable", "pwrite", "pready", "pslverr", "scan_en"]
+            + bus("paddr", 12) + bus("pwdata", 32) + bus("prdata", 32) + bus("scan_in", 20) + bus("scan_out", 20))
+    missing = [pin for pin in north + west if pin not in layout.pins or layout.pins[pin]["at"] is None]
+    signals = [pin for pin in layout.pins if pin not in ("VDD", "VSS")]
+    report.item("pin count", not missing and len(signals) == len(north) + len(west),
+                f"{len(signals)} signal pins, {len(missing)} of the interface missing or unplaced")
+    if missing:
+        return
+
+    off_edge = [pin for pin in north if abs(layout.pins[pin]["at"][1] - y1) > EDGE_UM]
+    order = [layout.pins[pin]["at"][0] for pin in north]
+    ordered = all(a < b for a, b in zip(order, order[1:]))
+    report.item("north pins", not off_edge and ordered,
+                f"{len(off_edge)} off the north edge; west to east order {'kept' if ordered else 'broken'}")
+
+    west_spans = []
+    for name, record in banks.values():
+        if abs(record["placed"][0] - x0) < 20.0:
+            height = lef.size[record["master"]][1]
+            west_spans.append((record["placed"][1], record["placed"][1] + height))
+    off_edge = [pin for pin in west if abs(layout.pins[pin]["at"][0] - x0) > EDGE_UM]
+    blocked = [pin for pin in west
+               if any(low <= layout.pins[pin]["at"][1] <= high for low, high in west_spans)]
+    report.item("west pins", not off_edge and not blocked,
+                f"{len(off_edge)} off the west edge, {len(blocked)} facing a bank instead of a channel")
+
+    layers = sorted({layout.pins[pin]["layer"] for pin in north + west})
+    report.item("pin layers", all(layer in ("Metal2", "Metal3", "Metal4", "Metal5") for layer in layers),
+                f"pins on {', '.join(str(layer) for layer in layers)}")
+
+
+# ---------------------------------------------------------------------------
+# Flow settings
+# ---------------------------------------------------------------------------
+def check_settings(config, report):
+    text = open(config).read()
+    top = re.search(r"^export\s+MAX_ROUTING_LAYER\s*=\s*(\S+)", text, re.M)
+    bottom = re.search(r"^export\s+MIN_ROUTING_LAYER\s*=\s*(\S+)", text, re.M)
+    good = top is not None and top.group(1) == "Metal5" and bottom is not None and bottom.group(1) in ("Metal1", "Metal2")
+    report.item("routing layers", good,
+                f"signals from {bottom.group(1) if bottom else 'unset'} to {top.group(1) if top else 'unset'}")
+
+
+# ---------------------------------------------------------------------------
+# Scan: swapped flops and chains traced through the nets
+# ---------------------------------------------------------------------------
+def check_scan(layout, lef, report):
+    plain = [name for name, record in layout.components.items()
+             if re.match(r"sg13g2_dfrbp", record["master"]) and not SYNC.search(name)]
+    synchronizers = [name for name in layout.components if SYNC.search(name)]
+    scanned = [name for name, record in layout.components.items() if record["master"].startswith("sg13g2_sdf")]
+    scanned_sync = [name for name in synchronizers if layout.components[name]["master"].startswith("sg13g2_sdf")]
+    report.item("scan flops", not plain and not scanned_sync and scanned,
+                f"{len(scanned)} scan flops, {len(plain)} plain flops outside synchronizers, "
+                f"{len(scanned_sync)} synchronizer flops swapped")
+
+    driver = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                continue
+            master = layout.components.get(inst, {}).get("master")
+            if master and pin in lef.outputs.get(master, ()):
+                driver[net] = (inst, pin)
+        for inst, pin in pins:
+            if inst == "PIN" and any(other[0] != "PIN" for other in pins):
+                driver.setdefault(net, ("PIN", pin))
+    input_net = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            input_net[(inst, pin)] = net
+    port_net = {pin: net for net, pins in layout.nets.items() for inst, pin in pins if inst == "PIN"}
+
+    lengths = []
+    faults = []
+    chain_of = {}
+    for chain in range(20):
+        net = port_net.get(f"scan_out[{chain}]")
+        length = 0
+        members = []
+        for _ in range(100000):
+            if net is None or net not in driver:
+                faults.append(f"chain {chain} broken after {length} flops")
+                break
+            inst, pin = driver[net]
+            if inst == "PIN":
+                if pin != f"scan_in[{chain}]":
+                    faults.append(f"chain {chain} starts at {pin}")
+                break
+            master = layout.components[inst]["master"]
+            if master.startswith("sg13g2_sdf"):
+                length += 1
+                members.append(inst)
+                net = input_net.get((inst, "SCD"))
+            elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                net = input_net.get((inst, "A"))
+            else:
+                faults.append(f"chain {chain} passes {master} {inst}")
+                break
+        lengths.append(length)
+        for member in members:
+            chain_of[member] = chain
+    core = lengths[:19]
+    spread = (max(core) - min(core)) / max(core) if max(core) else 1.0
+    unchained = [name for name in scanned if name not in chain_of]
+    report.item("scan chains", not faults and spread <= 0.10 and not unchained,
+                f"clk chains {min(core)} to {max(core)} flops (spread {100 * spread:.1f}%), chain 19 "
+                f"{lengths[19]}, {len(unchained)} scan flops in no chain" + ("; " + "; ".join(faults[:3]) if faults else ""))
+    outside = [name for name, chain in chain_of.items() if chain == 19 and not name.startswith("u_apb.")]
+    inside = [name for name, chain in chain_of.items() if chain != 19 and name.startswith("u_apb.")]
+    report.item("pclk chain", lengths[19] > 0 and not outside and not inside,
+                f"{len(outside)} clk flops on chain 19, {len(inside)} pclk flops elsewhere")
+
+
+# ---------------------------------------------------------------------------
+# Collection path: all 24 bits live (design review DR-3)
+# ---------------------------------------------------------------------------
+def check_collection(layout, report, lanes, rows):
+    flops = {re.sub(r"\$.*$", "", name) for name, record in layout.components.items()
+             if record["master"].startswith(("sg13g2_sdf", "sg13g2_df"))}
+    missing = []
+    for lane in range(lanes):
+        for bit in range(24 * rows):
+            name = f"g_lane[{lane}].u_lane.u_update.result_q[{bit}]"
+            if name not in flops:
+                missing.append(name)
+    for bit in range(24):
+        if f"u_vrf.collect_q[{bit}]" not in flops:
+            missing.append(f"u_vrf.collect_q[{bit}]")
+    report.item("collection bits", not missing,
+                f"{lanes * rows * 24 + 24 - len(missing)} of {lanes * rows * 24 + 24} lane result and VRF input bits present"
+                + (f"; missing {missing[0]}" if missing else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--area")
+    parser.add_argument("--lanes", type=int, default=16)
+    arguments = parser.parse_args()
+
+    layout = Def(arguments.def_file)
+    lef = Lef(arguments.lef)
+    report = Report()
+    rows = layout.rows
+    if not rows:
+        raise ValueError("no ROW statements in the DEF")
+    core = (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[3] * row[4] for row in rows), max(row[2] for row in rows) + 3.78)
+
+    check_outline(layout, report, arguments.area)
+    banks = check_macros(layout, lef, report, core)
+    check_pins(layout, report, banks, lef)
+    check_settings(arguments.config, report)
+    check_scan(layout, lef, report)
+    check_collection(layout, report, arguments.lanes, 32 // arguments.lanes)
+
+    print(f"targets: {report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
