@@ -132,9 +132,9 @@ module mpc_regs (
   always_comb begin
     read_value = '0;
     if (hit_beta) begin
-      read_value[15:0] = beta_q[16*word_index +: 16];
+      read_value[15:0] = beta_q[{word_index, 4'b0000} +: 16];
     end else if (hit_rho) begin
-      read_value[15:0] = rho_q[16*word_index +: 16];
+      read_value[15:0] = rho_q[{word_index, 4'b0000} +: 16];
     end else begin
       case (word)
         ADDR_ID: begin
@@ -249,11 +249,16 @@ module mpc_regs (
       if (do_write && word == ADDR_TOL) begin
         tol_q <= apb_wdata[15:0];
       end
-      if (do_write && hit_beta) begin
-        beta_q[16*word_index +: 16] <= apb_wdata[15:0];
-      end
-      if (do_write && hit_rho) begin
-        rho_q[16*word_index +: 16] <= apb_wdata[15:0];
+      // Each axis's field is written at a constant index. A variable part
+      // select on the left of a reset process is read wrongly by one of the
+      // sign-off tools' front ends, which then drops writes above axis 0.
+      for (int n = 0; n < 4; n++) begin
+        if (do_write && hit_beta && word_index == 2'(n)) begin
+          beta_q[16*n +: 16] <= apb_wdata[15:0];
+        end
+        if (do_write && hit_rho && word_index == 2'(n)) begin
+          rho_q[16*n +: 16] <= apb_wdata[15:0];
+        end
       end
 
       // An event in the cycle of its clearing write stays set.

@@ -138,6 +138,7 @@ module mpc_seq
   state_t           state_q;
   window_t          window_q;
   logic [1:0]       axis_q;
+  logic [1:0]       start_cnt_q;
   logic             busy_q;
   logic             solving_q;
   logic             skip_q;
@@ -327,6 +328,7 @@ module mpc_seq
     if (!rst_n) begin
       state_q      <= S_IDLE;
       axis_q       <= '0;
+      start_cnt_q  <= '0;
       busy_q       <= 1'b0;
       solving_q    <= 1'b0;
       skip_q       <= 1'b0;
@@ -386,26 +388,35 @@ module mpc_seq
           end
         end
 
+        // The axis is marked as being solved first, which holds off its
+        // coefficient beats. Its flags are sampled two cycles later, after a
+        // first beat already taken has cleared them.
         S_START: begin
-          solving_q  <= 1'b1;
-          skip_q     <= !coef_valid[axis_q];
-          early_en_q <= ctrl_early_exit;
-          warm_q     <= sol_valid_q[axis_q];
-          beta_q     <= beta[16 * axis_q +: 16];
-          rho_q      <= rho[16 * axis_q +: 16];
-          tol_q      <= tol;
-          violated_q <= 1'b0;
-          early_q    <= 1'b0;
-          exit_q     <= 1'b0;
-          outer_q    <= '0;
-          inner_q    <= '0;
-          if (coef_valid[axis_q]) begin
-            load_q     <= 1'b1;
-            load_cnt_q <= '0;
-            state_q    <= S_SOLVE;
-          end else begin
-            release_q  <= axis_q == 2'd3;
-            state_q    <= S_BEAT;
+          solving_q   <= 1'b1;
+          start_cnt_q <= start_cnt_q + 2'd1;
+          if (start_cnt_q == 2'd0) begin
+            early_en_q <= ctrl_early_exit;
+            beta_q     <= beta[{axis_q, 4'b0000} +: 16];
+            rho_q      <= rho[{axis_q, 4'b0000} +: 16];
+            tol_q      <= tol;
+            violated_q <= 1'b0;
+            early_q    <= 1'b0;
+            exit_q     <= 1'b0;
+            outer_q    <= '0;
+            inner_q    <= '0;
+          end
+          if (start_cnt_q == 2'd2) begin
+            start_cnt_q <= '0;
+            skip_q      <= !coef_valid[axis_q];
+            warm_q      <= sol_valid_q[axis_q] && !coef_set_start[axis_q];
+            if (coef_valid[axis_q]) begin
+              load_q     <= 1'b1;
+              load_cnt_q <= '0;
+              state_q    <= S_SOLVE;
+            end else begin
+              release_q  <= axis_q == 2'd3;
+              state_q    <= S_BEAT;
+            end
           end
         end
 

@@ -66,7 +66,7 @@ module mpc_vrf
   assign p_word_sel = p_words[{p_rd_axis, p_rd_index[4:2]}];
 
   always_ff @(posedge clk) begin
-    p_elem_q <= p_word_sel[16 * p_rd_index[1:0] +: 16];
+    p_elem_q <= p_word_sel[{p_rd_index[1:0], 4'b0000} +: 16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
