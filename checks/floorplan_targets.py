@@ -250,10 +250,11 @@ def check_collection(layout, report, lanes, rows):
              if record["master"].startswith(("sg13g2_sdf", "sg13g2_df"))}
     missing = []
     for lane in range(lanes):
-        for bit in range(24 * rows):
-            name = f"g_lane[{lane}].u_lane.u_update.result_q[{bit}]"
-            if name not in flops:
-                missing.append(name)
+        for row in range(rows):
+            for bit in range(24):
+                name = f"g_lane[{lane}].u_lane.u_update.g_result[{row}].result_q[{bit}]"
+                if name not in flops:
+                    missing.append(name)
     for bit in range(24):
         if f"u_vrf.collect_q[{bit}]" not in flops:
             missing.append(f"u_vrf.collect_q[{bit}]")

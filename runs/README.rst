@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. README.rst - table of flow runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each row is one run of the flow at full size, LANES = 16, with the commit
+whose files it ran. Slack is the worst at slow_1p08V_125C in mode func with
+5% derates, from the flow's own timing report; hold is the worst at the fast
+corner. A dash means that the run did not reach the stage that gives the
+figure. The records beside this file explain the runs that decided something.
+
+.. table:: Flow runs
+
+   ====  ===================  =======  ========  ========  ========  ========  =====  ============  ============================
+   run   stage reached        commit   WNS (ns)  TNS (ns)  hold (ns) overflow  DRC    cell area     record
+                                                                                      (mm2)
+   ====  ===================  =======  ========  ========  ========  ========  =====  ============  ============================
+   r01   synthesis            13b284c  -         -         -         -         -      1.968         r01_first_synthesis.rst
+   r02   synthesis, 8 lanes   13b284c  -         -         -         -         -      1.409         r01_first_synthesis.rst
+   r03   detailed placement   13b284c  -0.059    -0.059    -         -         -      2.342         r03_first_placement.rst
+   ====  ===================  =======  ========  ========  ========  ========  =====  ============  ============================
+
+The sign-off runs of the project's own checks are recorded separately in the
+records named in the text of each.
