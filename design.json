@@ -60,10 +60,10 @@
       "+test=workload",
       "+test=active",
       "+test=coef",
-      "+test=streams",
-      "+test=registers",
-      "+test=resets",
-      "+test=apb_resets"
+      "+test=streams +seed=5",
+      "+test=registers +seed=2",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=apb_resets +verilator+rand+reset+2 +verilator+seed+3 +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,7 @@ covers it. Bench runs are named as in the testbench's run table.
    DR-6   Columns 30 and 31 come from one word and are selected in      minor     The loop budget counts both selects. The pass is 41 cycles     assertion on the read-to-read distance in
           consecutive cycles, which moves every later stage.                      at 16 lanes, and the read-to-read distance is 11 cycles.        the sequencer; bench figure
                                                                                                                                                   iteration_cycles
-   DR-7   A coefficient load paused by a solve left half the banks      minor     Loads go one axis set at a time into read-free bank cycles,    bench run coef_during_solve
+   DR-7   A coefficient load paused by a solve left half the banks      minor     Loads go one axis set at a time into read-free bank cycles,    bench run coef
           new and half old.                                                       with a valid flag per axis; the sequencer skips an axis
                                                                                   whose flag is clear.
    DR-8   An APB access waited for as long as the clk domain was in     minor     The clk reset state crosses to pclk and the access ends with   bench run resets
@@ -56,12 +56,12 @@ specification, and a bench run covers it.
    =====  ============================================================  ========  ==============================================================  =========================================
    id     failing case                                                  severity  fix                                                             covered by
    =====  ============================================================  ========  ==============================================================  =========================================
-   R2-1   A frame sent during a solve overwrote p of all four axes,    serious   After a whole frame s_param_tready stays low until axis 3 of    bench run stream_errors (frame during a
+   R2-1   A frame sent during a solve overwrote p of all four axes,    serious   After a whole frame s_param_tready stays low until axis 3 of    bench run streams (frame during a
           so axes 1 to 3 combined new p with old bounds.                          that frame has finished PRED or been skipped.                  solve, second frame held off)
-   R2-2   After rst_n in mid-frame the receiver counted on into the     serious   Counts restart at every TLAST. A frame or set counts only with  bench runs resets and stream_errors
+   R2-2   After rst_n in mid-frame the receiver counted on into the     serious   Counts restart at every TLAST. A frame or set counts only with  bench runs resets and streams
           next frame, and the coefficient loader set a valid flag                 TLAST on exactly its last beat; others are dropped through
           over two half sets.                                                     their TLAST.
-   R2-3   The clk reset state, used as data in the APB response         serious   The reset synchronizer's output passes two more pclk flops     bench run resets (rst_n swept over every
+   R2-3   The clk reset state, used as data in the APB response         serious   The reset synchronizer's output passes two more pclk flops     bench run apb_resets (rst_n swept over every
           logic, changed asynchronously inside a wait state, so                   before the APB logic reads it, and rst_n's minimum length       cycle of one transfer)
           PREADY and PSLVERR could disagree.                                      covers the delay.
    R2-4   presetn alone, asserted while a write crossed into clk,      serious   Address, data and write flag are pclk registers without         bench run resets (presetn in mid-write)
@@ -80,12 +80,12 @@ requirements in the same way. The findings and their fixes are below.
    =====  ============================================================  ========  ==============================================================  =========================================
    id     failing case                                                  severity  fix                                                             covered by
    =====  ============================================================  ========  ==============================================================  =========================================
-   R3-1   The first beat of a new set, taken in the cycle the           serious   The sequencer marks the axis as being solved first and         bench run coef_during_solve
+   R3-1   The first beat of a new set, taken in the cycle the           serious   The sequencer marks the axis as being solved first and         bench run coef
           sequencer sampled the axis's valid flag, changed one word               samples its valid flag two cycles later.
           of a set under the solve.
    R3-2   After presetn in mid SOLUTION read, the late read data        serious   The clk side drops a request that falls before it is            bench run resets (presetn in mid-read)
           answered the next access, and that access's write was lost.             acknowledged.
-   R3-3   rst_n while pclk sampled an acknowledge cleared the read      serious   The read data register has no reset. The outcome table          bench run resets (rst_n swept over a
+   R3-3   rst_n while pclk sampled an acknowledge cleared the read      serious   The read data register has no reset. The outcome table          bench run apb_resets (rst_n swept over a
           data, so a read completed OKAY with zero data.                          allows PSLVERR or a normal completion with the data read.       transfer)
    R3-4   At 8 lanes two result registers per lane cannot hold four     serious   One result register for each row a lane owns.                  lint and synthesis at 8 lanes only; the
           rows until collection.                                                                                                                  bench runs at 16
