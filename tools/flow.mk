@@ -32,6 +32,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OUTLINE_FILE=$(abspath $(OUTLINE))
 
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/darbuka/base
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/darbuka/base
 
 # $(1) database, $(2) DEF
 define write_def
@@ -42,6 +43,12 @@ endef
 define report_timing
 	ODB_FILE=$(1) SDC_FILE=$(2) LIB_FILES='$(LAYOUT_LIBS)' RC_FILE=$(PLATFORM_VIEWS)/setRC.tcl \
 	    $(LAYPNR) -exit -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# $(1) database, $(2) report, $(3) most sinks on a leaf
+define clock_leaves
+	ODB_FILE=$(1) REPORT_FILE=$(2) LEAF_SINKS=$(3) \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/clock_leaves.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
 LAYOUT_TOOL_FILES = tools/flow.mk
