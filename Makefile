@@ -2,7 +2,7 @@
 # Makefile - darbuka build
 # ==============================================================================
 
-.PHONY: all synth floorplan place clean-flow FORCE
+.PHONY: all synth floorplan place cts route final layout clean-flow FORCE
 all: place
 
 BUILD_DIR  = build/flow
@@ -21,7 +21,7 @@ LAYOUT_LIBS  = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wordli
 LAYOUT_LEFS  = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 # Registers of the 24-bit collection path that keep all bits
-KEEP_REGISTERS ?= g_lane*.u_lane.u_update.result_q* u_vrf.collect_q*
+KEEP_REGISTERS ?= g_lane*.u_lane.u_update.g_result*.result_q* u_vrf.collect_q*
 
 include tools/flow.mk
 
@@ -106,9 +106,79 @@ $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS       = $(BUILD_DIR)/cts/done
+CTS_FILES = flow/route.mk flow/reset_tree.tcl flow/post_cts.tcl
+
+cts: $(CTS)
+
+$(BUILD_DIR)/cts/inputs.stamp: $(PLACE) FORCE
+	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES))
+
+$(CTS): $(BUILD_DIR)/cts/inputs.stamp
+	$(LAYOUT_FLOW) do-cts
+	$(call write_def,$(LAYOUT_RESULTS)/4_cts.odb,$(LAYOUT_RESULTS)/4_cts.def)
+	$(call report_timing,$(LAYOUT_RESULTS)/4_cts.odb,$(LAYOUT_RESULTS)/4_cts.sdc,$(BUILD_DIR)/cts/timing.txt)
+	grep -E 'worst slack|tns' $(BUILD_DIR)/cts/timing.txt
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE = $(BUILD_DIR)/route/done
+
+route: $(ROUTE)
+
+$(BUILD_DIR)/route/inputs.stamp: $(CTS) FORCE
+	$(call stamp,$(BUILD_DIR)/cts/inputs.stamp)
+
+$(ROUTE): $(BUILD_DIR)/route/inputs.stamp
+	$(LAYOUT_FLOW) do-route
+	$(call write_def,$(LAYOUT_RESULTS)/5_1_grt.odb,$(LAYOUT_RESULTS)/5_1_grt.def)
+	$(call write_def,$(LAYOUT_RESULTS)/5_route.odb,$(LAYOUT_RESULTS)/5_route.def)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Final database, GDS and reports
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the DEF and GDS here.
+FINAL_DIR   = $(BUILD_DIR)/final
+FINAL       = $(FINAL_DIR)/done
+FINAL_FILES = flow/final_timing.tcl flow/clock_leaves.tcl flow/picture.tcl
+
+# Most sinks on a clock leaf at the narrowing stage, u_regs and u_seq
+LEAF_SINKS ?= 6
+
+final: $(FINAL)
+layout: $(FINAL)
+
+$(FINAL_DIR)/inputs.stamp: $(ROUTE) FORCE
+	$(call stamp,$(BUILD_DIR)/route/inputs.stamp $(FINAL_FILES),LEAF_SINKS)
+
+$(FINAL): $(FINAL_DIR)/inputs.stamp
+	$(LAYOUT_FLOW) do-finish
+	$(LAYOUT_FLOW) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/darbuka.odb
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/darbuka.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/darbuka.gds
+	cp $(LAYOUT_REPORTS)/6_corners.rpt $(FINAL_DIR)/corners.txt
+	$(call clock_leaves,$(FINAL_DIR)/darbuka.odb,$(FINAL_DIR)/clock_leaves.txt,$(LEAF_SINKS))
+	LEF_FILES='$(LAYOUT_LEFS)' \
+	    DEF_FILE=$(FINAL_DIR)/darbuka.def IMAGE_FILE=$(FINAL_DIR)/layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	cat $(FINAL_DIR)/corners.txt
+	touch $@
+
+# ------------------------------------------------------------------------------
 # Cleaning
 # ------------------------------------------------------------------------------
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(LAYOUT_DIR)
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(LAYOUT_DIR) \
+	    $(BUILD_DIR)/cts $(BUILD_DIR)/route $(FINAL_DIR)
 include checks/checks.mk
+include checks/verify.mk

@@ -78,4 +78,4 @@ export TNS_END_PERCENT        = 100
 
 # Clock tree, routing and finishing have their own file, so that a change
 # there does not start the floorplan again.
-include $(DESIGN_DIR)/route.mk
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -5,6 +5,10 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The collection register was held only through dead-logic removal; its
+# flops are swapped and stitched like any other.
+unset_dont_touch [get_cells {u_vrf.collect_q*}]
+
 set scan_twin {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2

@@ -83,3 +83,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req_q"]
+reason = "APB request of the four-phase handshake, into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
+reason = "address, write flag and write data, held stable while the request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_q"]
+reason = "APB acknowledge of the four-phase handshake, into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_q"]
+reason = "read data, held stable while the acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asynchronous resets, each released through its own synchronizer"
+
+# ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+[decks]
+extra_rules = false
