@@ -6,7 +6,10 @@ SIGNOFF_CONFIG = signoff/darbuka.toml
 PLACED_DEF     = $(LAYOUT_RESULTS)/3_place.def
 CHECK_DIR      = build/checks
 
-.PHONY: test model-test bench early targets
+FINAL_DEF      = build/flow/final/darbuka.def
+LEAVES         = build/flow/final/clock_leaves.txt
+
+.PHONY: test model-test bench early targets targets-final layout-check signoff
 
 # ------------------------------------------------------------------------------
 # Function
@@ -31,9 +34,30 @@ targets: $(PLACE)
 	    --config flow/config.mk --area $(AREA) | tee $(CHECK_DIR)/targets.txt
 	@grep -q '^targets: .* 0 failed$$' $(CHECK_DIR)/targets.txt
 
+targets-final: $(FINAL)
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/floorplan_targets.py $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --config flow/config.mk --area $(AREA) --leaves $(LEAVES) | tee $(CHECK_DIR)/targets_final.txt
+	@grep -q '^targets: .* 0 failed$$' $(CHECK_DIR)/targets_final.txt
+
+# Constraints matched, macros legal, supplies connected, every net routed
+# without a router violation, and slack in every mode and corner.
+layout-check: $(FINAL)
+	signoff run $(SIGNOFF_CONFIG) --only constrained,macros,grid,routing,slack --out build/signoff/layout
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test bench place early targets
-	@echo "test: 5 passed, 0 failed"
+test: model-test bench early targets targets-final layout-check equiv-layout scan-shift xcheck
+	@echo "test: 9 passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off of the level, then the project's own checks of the same
+# layout. Runs outside continuous integration.
+signoff: $(FINAL)
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory targets-final equiv-layout scan-shift xcheck

@@ -222,7 +222,7 @@ def check_scan(layout, lef, report):
                 length += 1
                 members.append(inst)
                 net = input_net.get((inst, "SCD"))
-            elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            elif master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
                 net = input_net.get((inst, "A"))
             else:
                 faults.append(f"chain {chain} passes {master} {inst}")
@@ -263,6 +263,27 @@ def check_collection(layout, report, lanes, rows):
                 + (f"; missing {missing[0]}" if missing else ""))
 
 
+# ---------------------------------------------------------------------------
+# Clock leaves: free sink slots for later flops (design review DR-5)
+# ---------------------------------------------------------------------------
+def check_leaves(path, report):
+    leaves = []
+    for line in open(path):
+        words = line.split()
+        if not words or line.startswith("#") or words[0] == "leaf_net":
+            continue
+        if len(words) < 5 or not words[2].isdigit() or not words[3].isdigit():
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        leaves.append((words[0], int(words[2]), int(words[3]), words[4:]))
+    if not leaves:
+        raise ValueError(f"{path}: no clock leaves")
+    full = [leaf for leaf in leaves if leaf[1] > 6]
+    regs_free = sum(leaf[2] for leaf in leaves if any(name.startswith("u_regs.") for name in leaf[3]))
+    report.item("clock leaves", not full and regs_free >= 4,
+                f"{len(leaves)} leaves at the narrowing stage, u_regs and u_seq, {len(full)} over 6 sinks; "
+                f"{regs_free} free slots on leaves serving u_regs (at least 4)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -270,6 +291,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--area")
     parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--leaves")
     arguments = parser.parse_args()
 
     layout = Def(arguments.def_file)
@@ -287,6 +309,8 @@ def main():
     check_settings(arguments.config, report)
     check_scan(layout, lef, report)
     check_collection(layout, report, arguments.lanes, 32 // arguments.lanes)
+    if arguments.leaves:
+        check_leaves(arguments.leaves, report)
 
     print(f"targets: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -117,3 +117,16 @@ reason = "asynchronous resets, each released through its own synchronizer"
 # ---------------------------------------------------------------------------
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers sit at word addresses and no writable field reaches above bit 15"
+
+[[allow]]
+what   = "unread_input"
+names  = ["penable"]
+reason = "the slave starts the crossing request in the setup phase, and by protocol the access phase follows it; an assertion holds that PREADY comes only with PENABLE"
