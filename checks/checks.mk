@@ -34,6 +34,9 @@ targets: $(PLACE)
 	    --config flow/config.mk --area $(AREA) | tee $(CHECK_DIR)/targets.txt
 	@grep -q '^targets: .* 0 failed$$' $(CHECK_DIR)/targets.txt
 
+# The final stage writes the DEF that the later checks read.
+$(FINAL_DEF): $(FINAL) ;
+
 targets-final: $(FINAL)
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/floorplan_targets.py $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
