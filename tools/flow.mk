@@ -52,3 +52,9 @@ define clock_leaves
 endef
 
 LAYOUT_TOOL_FILES = tools/flow.mk
+
+# $(1) database, $(2) SDC, $(3) SPEF, $(4) report
+define narrowing_slack
+	ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) LIB_FILES='$(SLOW_LIBS)' \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/narrowing_slack.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
