@@ -9,7 +9,7 @@ CHECK_DIR      = build/checks
 FINAL_DEF      = build/flow/final/darbuka.def
 LEAVES         = build/flow/final/clock_leaves.txt
 
-.PHONY: test model-test bench early targets targets-final layout-check signoff
+.PHONY: test model-test bench early targets targets-final narrowing layout-check signoff
 
 # ------------------------------------------------------------------------------
 # Function
@@ -43,6 +43,12 @@ targets-final: $(FINAL)
 	    --config flow/config.mk --area $(AREA) --leaves $(LEAVES) | tee $(CHECK_DIR)/targets_final.txt
 	@grep -q '^targets: .* 0 failed$$' $(CHECK_DIR)/targets_final.txt
 
+# The narrowing stage keeps 2.0 ns of routed slow-corner slack for rounding.
+narrowing: $(FINAL)
+	@mkdir -p $(CHECK_DIR)
+	$(call narrowing_slack,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_RESULTS)/6_final.sdc,$(LAYOUT_RESULTS)/6_final.spef,$(CHECK_DIR)/narrowing.txt)
+	@awk '/^narrowing stage slack/ { found = 1; print; if ($$4 < 2.0) bad = 1 } END { exit (!found || bad) }' $(CHECK_DIR)/narrowing.txt
+
 # Constraints matched, macros legal, supplies connected, every net routed
 # without a router violation, and slack in every mode and corner.
 layout-check: $(FINAL)
@@ -52,8 +58,8 @@ layout-check: $(FINAL)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test bench early targets targets-final layout-check equiv-layout scan-shift xcheck
-	@echo "test: 9 passed, 0 failed"
+test: model-test bench early targets targets-final narrowing layout-check equiv-layout scan-shift xcheck
+	@echo "test: 10 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -63,4 +69,4 @@ test: model-test bench early targets targets-final layout-check equiv-layout sca
 # layout. Runs outside continuous integration.
 signoff: $(FINAL)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory targets-final equiv-layout scan-shift xcheck
+	$(MAKE) --no-print-directory targets-final narrowing equiv-layout scan-shift xcheck
