@@ -15,37 +15,37 @@ which assert asynchronously.
 
 .. table:: Ports
 
-   =================  =====  =====  ======  ==============================================
-   port               dir    width  clock   function
-   =================  =====  =====  ======  ==============================================
-   clk                in     1      -       core clock, 160 MHz
-   rst_n              in     1      -       core reset, active low
-   s_coef_tdata       in     64     clk     coefficient stream data
-   s_coef_tvalid      in     1      clk
-   s_coef_tready      out    1      clk
-   s_coef_tlast       in     1      clk     last beat of an axis set
-   s_param_tdata      in     64     clk     parameter stream data
-   s_param_tvalid     in     1      clk
-   s_param_tready     out    1      clk
-   s_param_tlast      in     1      clk     last beat of a frame
-   m_sol_tdata        out    48     clk     output beat
-   m_sol_tvalid       out    1      clk
-   m_sol_tready       in     1      clk
-   m_sol_tlast        out    1      clk     beat of axis 3
-   pclk               in     1      -       APB clock, 50 MHz, asynchronous to clk
-   presetn            in     1      -       APB reset, active low
-   paddr              in     12     pclk
-   psel               in     1      pclk
-   penable            in     1      pclk
-   pwrite             in     1      pclk
-   pwdata             in     32     pclk
-   prdata             out    32     pclk
-   pready             out    1      pclk
-   pslverr            out    1      pclk
-   scan_en            in     1      -       scan shift enable, 0 in functional mode
-   scan_in            in     20     -       scan chain inputs
-   scan_out           out    20     -       scan chain outputs
-   =================  =====  =====  ======  ==============================================
+   ==============  ===  =====  =====  =======================================
+   port            dir  width  clock  function
+   ==============  ===  =====  =====  =======================================
+   clk             in   1      -      core clock, 160 MHz
+   rst_n           in   1      -      core reset, active low
+   s_coef_tdata    in   64     clk    coefficient stream data
+   s_coef_tvalid   in   1      clk
+   s_coef_tready   out  1      clk
+   s_coef_tlast    in   1      clk    last beat of an axis set
+   s_param_tdata   in   64     clk    parameter stream data
+   s_param_tvalid  in   1      clk
+   s_param_tready  out  1      clk
+   s_param_tlast   in   1      clk    last beat of a frame
+   m_sol_tdata     out  48     clk    output beat
+   m_sol_tvalid    out  1      clk
+   m_sol_tready    in   1      clk
+   m_sol_tlast     out  1      clk    beat of axis 3
+   pclk            in   1      -      APB clock, 50 MHz, asynchronous to clk
+   presetn         in   1      -      APB reset, active low
+   paddr           in   12     pclk
+   psel            in   1      pclk
+   penable         in   1      pclk
+   pwrite          in   1      pclk
+   pwdata          in   32     pclk
+   prdata          out  32     pclk
+   pready          out  1      pclk
+   pslverr         out  1      pclk
+   scan_en         in   1      -      scan shift enable, 0 in functional mode
+   scan_in         in   20     -      scan chain inputs
+   scan_out        out  20     -      scan chain outputs
+   ==============  ===  =====  =====  =======================================
 
 The streams follow AXI4-Stream: a beat passes on a rising clk edge with TVALID
 and TREADY both high. TKEEP, TSTRB, TID, TDEST and TUSER are not used. A
@@ -62,14 +62,14 @@ and 2k+1 of the bank's rows 2b and 2b+1.
 
 .. table:: Coefficient beat
 
-   ======  ==============================
-   bits    content
-   ======  ==============================
-   15:0    row 2b, column 2k
-   31:16   row 2b, column 2k+1
-   47:32   row 2b+1, column 2k
-   63:48   row 2b+1, column 2k+1
-   ======  ==============================
+   =====  =====================
+   bits   content
+   =====  =====================
+   15:0   row 2b, column 2k
+   31:16  row 2b, column 2k+1
+   47:32  row 2b+1, column 2k
+   63:48  row 2b+1, column 2k+1
+   =====  =====================
 
 The first beat of a set clears the axis's coefficient valid flag and its
 solution valid flag. TLAST on beat 1,024 sets the coefficient valid flag. A
@@ -92,14 +92,14 @@ carries 8 beats of p and then 24 beats of bound entries.
 
 .. table:: Parameter frame, axis n (beats 32n+1 to 32n+32)
 
-   ===========  ===============================================================
-   beats        content
-   ===========  ===============================================================
-   1 to 8       beat k holds p[4k-4] in bits 15:0, p[4k-3], p[4k-2], p[4k-1]
-   9 to 32      entries 0 to 31 of {h, ub, lb}, 48 bits each, packed
-                least significant first: entry e is bits 48e+47:48e of the
-                concatenated 24 beats, beat 9 in bits 63:0
-   ===========  ===============================================================
+   =======  ============================================================
+   beats    content
+   =======  ============================================================
+   1 to 8   beat k holds p[4k-4] in bits 15:0, p[4k-3], p[4k-2], p[4k-1]
+   9 to 32  entries 0 to 31 of {h, ub, lb}, 48 bits each, packed
+            least significant first: entry e is bits 48e+47:48e of the
+            concatenated 24 beats, beat 9 in bits 63:0
+   =======  ============================================================
 
 Within an entry lb is bits 15:0, ub 31:16 and h 47:32. Entry e belongs to
 row e. During bound beats s_param_tready is low one cycle in four.
@@ -118,18 +118,18 @@ After each axis the block sends one beat. TLAST marks the beat of axis 3.
 
 .. table:: Output beat
 
-   ======  ===============================================================
-   bits    content
-   ======  ===============================================================
-   17:0    z[0], 18 bits, 12 fraction bits
-   35:18   z[1]
-   37:36   axis
-   38      SKIPPED: coefficient valid flag was clear; bits 35:0 and 42:39 are 0
-   39      VIOLATED: residual flag set after the last GPASS of the axis
-   40      EARLY: the axis left its outer loop before its fourth GPASS
-   42:41   outer iterations run, minus 1
-   47:43   0
-   ======  ===============================================================
+   =====  ====================================================================
+   bits   content
+   =====  ====================================================================
+   17:0   z[0], 18 bits, 12 fraction bits
+   35:18  z[1]
+   37:36  axis
+   38     SKIPPED: coefficient valid flag was clear; bits 35:0 and 42:39 are 0
+   39     VIOLATED: residual flag set after the last GPASS of the axis
+   40     EARLY: the axis left its outer loop before its fourth GPASS
+   42:41  outer iterations run, minus 1
+   47:43  0
+   =====  ====================================================================
 
 A beat stays valid and unchanged until it is taken. While a beat is waiting,
 the sequencer finishes the next axis and then waits before writing its beat.
@@ -144,22 +144,22 @@ ignored. No access returns PSLVERR except during a clk-domain reset
 
 .. table:: Register map
 
-   =======  ============  ======  ==========  =========================================================
-   address  name          access  reset       fields
-   =======  ============  ======  ==========  =========================================================
-   0x000    ID            RO      0x4D504301  block identifier
-   0x004    CTRL          RW      0           0 RUN, 1 EARLY_EXIT, 2 COEF_EN, 5:4 COEF_AXIS
-   0x008    STATUS        RO      0           0 BUSY, 1 FRAME_PENDING, 2 COEF_LOADING, 7:4 COEF_VALID,
-                                              11:8 SOL_VALID, 13:12 AXIS
-   0x00C    ERROR         W1C     0           0 FRAME_SHORT, 1 FRAME_LONG, 2 COEF_SHORT, 3 COEF_LONG
-   0x010    TOL           RW      0           15:0 residual tolerance, 12 fraction bits
-   0x014    SOLVES        RO      0           15:0 solves completed, wraps
-   0x018    AXIS_FLAGS    RO      0           reserved for the per-axis violation flags; reads 0
-   0x020    BETA0..3      RW      0           15:0 momentum of axis n at 0x020 + 4n, 14 fraction bits
-   0x030    RHO0..3       RW      0           15:0 dual step of axis n at 0x030 + 4n, 14 fraction bits
-   0x800    SOLUTION      RO      -           0x800 + 4 {axis[1:0], kind, index[4:0]}: stored z (kind 0)
-                                              or lambda (kind 1), 18 bits sign-extended to 32
-   =======  ============  ======  ==========  =========================================================
+   =======  ==========  ======  ==========  ==========================================================
+   address  name        access  reset       fields
+   =======  ==========  ======  ==========  ==========================================================
+   0x000    ID          RO      0x4D504301  block identifier
+   0x004    CTRL        RW      0           0 RUN, 1 EARLY_EXIT, 2 COEF_EN, 5:4 COEF_AXIS
+   0x008    STATUS      RO      0           0 BUSY, 1 FRAME_PENDING, 2 COEF_LOADING, 7:4 COEF_VALID,
+                                            11:8 SOL_VALID, 13:12 AXIS
+   0x00C    ERROR       W1C     0           0 FRAME_SHORT, 1 FRAME_LONG, 2 COEF_SHORT, 3 COEF_LONG
+   0x010    TOL         RW      0           15:0 residual tolerance, 12 fraction bits
+   0x014    SOLVES      RO      0           15:0 solves completed, wraps
+   0x018    AXIS_FLAGS  RO      0           reserved for the per-axis violation flags; reads 0
+   0x020    BETA0..3    RW      0           15:0 momentum of axis n at 0x020 + 4n, 14 fraction bits
+   0x030    RHO0..3     RW      0           15:0 dual step of axis n at 0x030 + 4n, 14 fraction bits
+   0x800    SOLUTION    RO      -           0x800 + 4 {axis[1:0], kind, index[4:0]}: stored z (kind 0)
+                                            or lambda (kind 1), 18 bits sign-extended to 32
+   =======  ==========  ======  ==========  ==========================================================
 
 BUSY is set from the start of a solve until its last output beat is written.
 SOLVES counts up when the beat of axis 3 is written into the output register,
@@ -181,28 +181,28 @@ table states.
 
 .. table:: Outcomes
 
-   =====================================================  ==============================================================
-   case                                                   outcome
-   =====================================================  ==============================================================
-   coefficient set for an axis during a solve             the axis being solved holds off its beats; another axis's
-                                                          set loads, and that axis is skipped (SKIPPED) if its
-                                                          flag is still clear when its turn comes
-   APB write to BETA, RHO, TOL or EARLY_EXIT in a solve   used from the first axis start after the register is updated
-   APB write clearing RUN in a solve                      the solve finishes; no solve starts after the register is updated
-   CTRL write of COEF_AXIS as the first beat of a set     the set takes the value from before the write
+   ====================================================  =================================================================
+   case                                                  outcome
+   ====================================================  =================================================================
+   coefficient set for an axis during a solve            the axis being solved holds off its beats; another axis's
+                                                         set loads, and that axis is skipped (SKIPPED) if its
+                                                         flag is still clear when its turn comes
+   APB write to BETA, RHO, TOL or EARLY_EXIT in a solve  used from the first axis start after the register is updated
+   APB write clearing RUN in a solve                     the solve finishes; no solve starts after the register is updated
+   CTRL write of COEF_AXIS as the first beat of a set    the set takes the value from before the write
    is taken
-   error and ERROR write of 1 to the same bit together    the bit stays set
-   parameter frame during a solve                         accepted once axis 3 has finished PRED or been skipped;
-                                                          it is solved after the current solve
-   second frame before the first is taken                 held off with s_param_tready low
-   output back-pressure                                   the beat is held; the next axis waits before its beat
-   SOLUTION read during LOAD or a store                   waits until the bank is free, then completes
-   SOLUTION read of an axis being stored                  returns the old or the new value, word by word
-   rst_n alone during a stream transfer                   the frame or set is lost; the flags of a cut set stay clear
-   rst_n alone during an APB access                       PSLVERR with PRDATA zero, or, if the acknowledge was already
-                                                          in the pclk synchronizer, a normal completion with the data read
-   presetn alone during an APB write                      the write completes whole or not at all
-   presetn alone during an APB read                       the read is dropped; its data never answers a later access
-   access in the first pclk cycle after presetn           completes normally
-   access within 5 pclk cycles after rst_n ends           PSLVERR or a normal completion; from the 6th edge, normal
-   =====================================================  ==============================================================
+   error and ERROR write of 1 to the same bit together   the bit stays set
+   parameter frame during a solve                        accepted once axis 3 has finished PRED or been skipped;
+                                                         it is solved after the current solve
+   second frame before the first is taken                held off with s_param_tready low
+   output back-pressure                                  the beat is held; the next axis waits before its beat
+   SOLUTION read during LOAD or a store                  waits until the bank is free, then completes
+   SOLUTION read of an axis being stored                 returns the old or the new value, word by word
+   rst_n alone during a stream transfer                  the frame or set is lost; the flags of a cut set stay clear
+   rst_n alone during an APB access                      PSLVERR with PRDATA zero, or, if the acknowledge was already
+                                                         in the pclk synchronizer, a normal completion with the data read
+   presetn alone during an APB write                     the write completes whole or not at all
+   presetn alone during an APB read                      the read is dropped; its data never answers a later access
+   access in the first pclk cycle after presetn          completes normally
+   access within 5 pclk cycles after rst_n ends          PSLVERR or a normal completion; from the 6th edge, normal
+   ====================================================  =================================================================

@@ -2,9 +2,9 @@
 .. specification.rst - Darbuka-MPC block specification
 .. ===========================================================================
 
-=============================
+===============================
 Darbuka-MPC Block Specification
-=============================
+===============================
 
 1. Design
 =========
@@ -34,14 +34,14 @@ linear term, and G' = -aG\ :sup:`T` is stored apart from G.
 
 .. table:: Prescaled matrices of one axis
 
-   ======  ==============  ===========  ==================================
-   code    matrix          size         use
-   ======  ==============  ===========  ==================================
-   0       M = I - aH      32 x 32      inner iteration
-   1       G               32 x 32      dual update, residual G z - h
-   2       G' = -aG^T      32 x 32      fold of the multipliers into f
-   3       P               32 x 32      prediction from state and references
-   ======  ==============  ===========  ==================================
+   ====  ==========  =======  ====================================
+   code  matrix      size     use
+   ====  ==========  =======  ====================================
+   0     M = I - aH  32 x 32  inner iteration
+   1     G           32 x 32  dual update, residual G z - h
+   2     G' = -aG^T  32 x 32  fold of the multipliers into f
+   3     P           32 x 32  prediction from state and references
+   ====  ==========  =======  ====================================
 
 2.2 Passes
 ----------
@@ -52,18 +52,18 @@ updates its row state. The table lists the passes of one axis.
 
 .. table:: Passes
 
-   =========  ======  =======================  ===================================================  ==================
-   pass       matrix  broadcast x              row update                                           collected vector
-   =========  ======  =======================  ===================================================  ==================
-   PRED       P       p of the axis            q := N(acc)                                          lambda
-   FOLD       G'      lambda                   f := S24(q + N(acc))                                 z
-   INNER      M       y                        z+ := clamp(S24(N(acc) + f), lb, ub),                y+, or z+ in the
-                                               y+ := S24(z+ + (beta x D) >> 8), z := z+             last inner pass
-   GPASS      G       z                        r := S18((N(acc) >> 6) - h),                         lambda+
-                                               lambda+ := max(0, S24(lambda + (rho x r) >> 8))
-   STORE_Z    none    none                     none                                                 z
-   STORE_L    none    none                     none                                                 lambda
-   =========  ======  =======================  ===================================================  ==================
+   =======  ======  =============  ===============================================  ================
+   pass     matrix  broadcast x    row update                                       collected vector
+   =======  ======  =============  ===============================================  ================
+   PRED     P       p of the axis  q := N(acc)                                      lambda
+   FOLD     G'      lambda         f := S24(q + N(acc))                             z
+   INNER    M       y              z+ := clamp(S24(N(acc) + f), lb, ub),            y+, or z+ in the
+                                   y+ := S24(z+ + (beta x D) >> 8), z := z+         last inner pass
+   GPASS    G       z              r := S18((N(acc) >> 6) - h),                     lambda+
+                                   lambda+ := max(0, S24(lambda + (rho x r) >> 8))
+   STORE_Z  none    none           none                                             z
+   STORE_L  none    none           none                                             lambda
+   =======  ======  =============  ===============================================  ================
 
 Each pass broadcasts the vector that the pass before it collected, so the
 collected vector is chosen by the pass that follows (design review DR-1). In
@@ -105,32 +105,32 @@ reference model follows them bit for bit.
 
 .. table:: Formats
 
-   =================================  ======  ==============  ==========================
-   quantity                           bits    fraction bits   note
-   =================================  ======  ==============  ==========================
-   matrix coefficient                 16      14              range [-2, 2)
-   p element                          16      12              sign-extended to 18
-   lb, ub, h, TOL                     16      12
-   beta, rho                          16      14
-   broadcast and stored vector        18      12
-   product                            34      26
-   accumulator                        40      26
-   row state z, lambda, q, f; result  24      18
-   =================================  ======  ==============  ==========================
+   =================================  ====  =============  ===================
+   quantity                           bits  fraction bits  note
+   =================================  ====  =============  ===================
+   matrix coefficient                 16    14             range [-2, 2)
+   p element                          16    12             sign-extended to 18
+   lb, ub, h, TOL                     16    12
+   beta, rho                          16    14
+   broadcast and stored vector        18    12
+   product                            34    26
+   accumulator                        40    26
+   row state z, lambda, q, f; result  24    18
+   =================================  ====  =============  ===================
 
 The operators used in section 2.2 are defined as follows.
 
 .. table:: Operators
 
-   ==============  =================================================================
+   ==============  ===============================================================
    operator        definition
-   ==============  =================================================================
+   ==============  ===============================================================
    N(acc)          S24(acc >> 8)
    S24(v), S18(v)  saturate v to the signed 24-bit or 18-bit range
    v >> k          arithmetic shift right (floor)
    clamp(v,lb,ub)  lb and ub shifted left by 6; ub is applied first, then lb
    narrowing       result >> 6 in the vector register file (truncation, bits 23:6)
-   ==============  =================================================================
+   ==============  ===============================================================
 
 The sum S24(N(acc) + f) is formed in 25 bits and then saturated. The products
 beta x D and rho x r are 34 bits wide, and their shifted value is added to the
@@ -151,28 +151,28 @@ floorplan, scan and ECO scripts find cells by them.
 
 .. table:: Units
 
-   ======================  ===========================  ===================================================
-   module                  instance                     contents
-   ======================  ===========================  ===================================================
-   ``darbuka``             top                          units, lane array, spine wiring
-   ``mpc_lane``            ``g_lane[i].u_lane``         coefficient banks, read register, two multiply-accumulate units, row state
-   ``mpc_update``          ``g_lane[i].u_lane.u_update``  narrowing of the accumulators, linear term, clamp, momentum, dual step
-   ``mpc_vrf``             ``u_vrf``                    p store (4 x 32 x 16), collection, narrowing, broadcast
-   ``mpc_seq``             ``u_seq``                    axes, passes, iterations, warm start, early exit, solution store
-   ``mpc_param_bank``      ``u_param``                  256x48 bank of {lb, ub, h}, double buffered
-   ``mpc_solution_bank``   ``u_solution``               256x32 bank of z and lambda for four axes
-   ``mpc_coef_load``       ``u_coef``                   coefficient stream into the 16 banks
-   ``mpc_param_in``        ``u_param_in``               parameter stream into the p store and parameter bank
-   ``mpc_sol_out``         ``u_sol_out``                output beat register
-   ``mpc_apb``             ``u_apb``                    APB slave, pclk domain
-   ``mpc_regs``            ``u_regs``                   registers, clk domain
-   ``mpc_sram_256x64``     in each lane                 RM_IHPSG13_1P_256x64_c2_bm_bist
-   ``mpc_sram_256x48``     in ``u_param``               RM_IHPSG13_1P_256x48_c2_bm_bist
-   ``mpc_sram_256x32``     in ``u_solution``            RM_IHPSG13_1P_256x32_c2_bm_bist
-   ``mpc_clock_gate``      where registers load rarely  sg13g2_slgcp_1
-   ``mpc_sync``            at each crossing             two-flop synchronizer
-   ``mpc_reset_sync``      one per reset and clock      asynchronous assert, synchronous release
-   ======================  ===========================  ===================================================
+   =====================  =============================  ==========================================================================
+   module                 instance                       contents
+   =====================  =============================  ==========================================================================
+   ``darbuka``            top                            units, lane array, spine wiring
+   ``mpc_lane``           ``g_lane[i].u_lane``           coefficient banks, read register, two multiply-accumulate units, row state
+   ``mpc_update``         ``g_lane[i].u_lane.u_update``  narrowing of the accumulators, linear term, clamp, momentum, dual step
+   ``mpc_vrf``            ``u_vrf``                      p store (4 x 32 x 16), collection, narrowing, broadcast
+   ``mpc_seq``            ``u_seq``                      axes, passes, iterations, warm start, early exit, solution store
+   ``mpc_param_bank``     ``u_param``                    256x48 bank of {lb, ub, h}, double buffered
+   ``mpc_solution_bank``  ``u_solution``                 256x32 bank of z and lambda for four axes
+   ``mpc_coef_load``      ``u_coef``                     coefficient stream into the 16 banks
+   ``mpc_param_in``       ``u_param_in``                 parameter stream into the p store and parameter bank
+   ``mpc_sol_out``        ``u_sol_out``                  output beat register
+   ``mpc_apb``            ``u_apb``                      APB slave, pclk domain
+   ``mpc_regs``           ``u_regs``                     registers, clk domain
+   ``mpc_sram_256x64``    in each lane                   RM_IHPSG13_1P_256x64_c2_bm_bist
+   ``mpc_sram_256x48``    in ``u_param``                 RM_IHPSG13_1P_256x48_c2_bm_bist
+   ``mpc_sram_256x32``    in ``u_solution``              RM_IHPSG13_1P_256x32_c2_bm_bist
+   ``mpc_clock_gate``     where registers load rarely    sg13g2_slgcp_1
+   ``mpc_sync``           at each crossing               two-flop synchronizer
+   ``mpc_reset_sync``     one per reset and clock        asynchronous assert, synchronous release
+   =====================  =============================  ==========================================================================
 
 4.1 Unit Connections
 --------------------
@@ -183,49 +183,50 @@ register unless the note says otherwise.
 
 .. table:: Signals between units
 
-   ==================================  ======  ===========  ===========  =============================================================
-   signal                              width   from         to           meaning
-   ==================================  ======  ===========  ===========  =============================================================
-   write_slot                          1       u_seq        u_coef       a write issued now reaches the banks in a cycle without a read
-   solve_axis_valid, solve_axis        1, 2    u_seq        u_coef       an axis is being solved, from its start to its output beat
-   coef_we, coef_bank, coef_addr,      1, 4,   u_coef       lanes        bank write, issued only with write_slot; each lane registers
-   coef_wdata                          8, 64                             it once and writes its bank on the next edge
-   coef_valid                          4       u_coef       u_seq        coefficient valid flags
-   coef_set_start                      4       u_coef       u_seq        one-cycle pulse: first beat of a set for that axis
-   p_we, p_axis, p_word, p_wdata       1, 2,   u_param_in   u_vrf        p store write of four elements
-                                       3, 64
-   bound_we, bound_addr, bound_wdata   1, 8,   u_param_in   u_param      parameter bank write, {buffer, axis, index}
-                                       48
-   frame_valid, frame_buffer           1, 1    u_param_in   u_seq        a whole frame is pending, and its bound buffer
-   frame_take                          1       u_seq        u_param_in   one-cycle pulse: the solve of the pending frame starts
-   p_release                           1       u_seq        u_param_in   one-cycle pulse: axis 3 finished PRED or was skipped
-   out_we, out_data, out_last          1, 48,  u_seq        u_sol_out    write of an output beat, only while out_full is low
-                                       1
-   out_full                            1       u_sol_out    u_seq        the output register holds a beat not yet taken
-   ctrl_run, ctrl_early_exit, tol,     1, 1,   u_regs       u_seq        register fields; beta and rho hold axis n in bits 16n+15:16n
-   beta, rho                           16,
-                                       64, 64
-   ctrl_coef_en, ctrl_coef_axis        1, 2    u_regs       u_coef
-   busy, axis, sol_valid, solves       1, 2,   u_seq        u_regs       status
-                                       4, 16
-   frame_pending, coef_loading         1, 1    interface    u_regs       status
-   err_frame_short, err_frame_long,    1 each  interface    u_regs       one-cycle pulses that set ERROR bits
+   =================================  ======  ==========  ==========  ==============================================================
+   signal                             width   from        to          meaning
+   =================================  ======  ==========  ==========  ==============================================================
+   write_slot                         1       u_seq       u_coef      a write issued now reaches the banks in a cycle without a read
+   solve_axis_valid, solve_axis       1, 2    u_seq       u_coef      an axis is being solved, from its start to its output beat
+   coef_we, coef_bank, coef_addr,     1, 4,   u_coef      lanes       bank write, issued only with write_slot; each lane registers
+   coef_wdata                         8, 64                           it once and writes its bank on the next edge
+   coef_valid                         4       u_coef      u_seq       coefficient valid flags
+   coef_set_start                     4       u_coef      u_seq       one-cycle pulse: first beat of a set for that axis
+   p_we, p_axis, p_word, p_wdata      1, 2,   u_param_in  u_vrf       p store write of four elements
+                                      3, 64
+   bound_we, bound_addr, bound_wdata  1, 8,   u_param_in  u_param     parameter bank write, {buffer, axis, index}
+                                      48
+   frame_valid, frame_buffer          1, 1    u_param_in  u_seq       a whole frame is pending, and its bound buffer
+   frame_take                         1       u_seq       u_param_in  one-cycle pulse: the solve of the pending frame starts
+   p_release                          1       u_seq       u_param_in  one-cycle pulse: axis 3 finished PRED or was skipped
+   out_we, out_data, out_last         1, 48,  u_seq       u_sol_out   write of an output beat, only while out_full is low
+                                      1
+   out_full                           1       u_sol_out   u_seq       the output register holds a beat not yet taken
+   ctrl_run, ctrl_early_exit, tol,    1, 1,   u_regs      u_seq       register fields; beta and rho hold axis n in bits 16n+15:16n
+   beta, rho                          16,
+                                      64, 64
+   ctrl_coef_en, ctrl_coef_axis       1, 2    u_regs      u_coef
+   busy, axis, sol_valid, solves      1, 2,   u_seq       u_regs      status
+                                      4, 16
+   frame_pending, coef_loading        1, 1    interface   u_regs      status
+   err_frame_short, err_frame_long,   1 each  interface   u_regs      one-cycle pulses that set ERROR bits
    err_coef_short, err_coef_long
-   sol_rd_req, sol_rd_addr             1, 8    u_regs       u_seq        SOLUTION read request, held until acknowledged
-   sol_rd_ack, sol_rd_data             1, 18   u_seq        u_regs       one-cycle pulse with the word read
-   apb_req                             1       u_apb        u_regs       pclk register, synchronized in u_regs
-   apb_addr, apb_write, apb_wdata      12, 1,  u_apb        u_regs       pclk registers without reset, stable while apb_req is high
-                                       32
-   apb_ack                             1       u_regs       u_apb        clk register, synchronized in u_apb
-   apb_rdata                           32      u_regs       u_apb        clk register, stable while apb_ack is high
-   ==================================  ======  ===========  ===========  =============================================================
+   sol_rd_req, sol_rd_addr            1, 8    u_regs      u_seq       SOLUTION read request, held until acknowledged
+   sol_rd_ack, sol_rd_data            1, 18   u_seq       u_regs      one-cycle pulse with the word read
+   apb_req                            1       u_apb       u_regs      pclk register, synchronized in u_regs
+   apb_addr, apb_write, apb_wdata     12, 1,  u_apb       u_regs      pclk registers without reset, stable while apb_req is high
+                                      32
+   apb_ack                            1       u_regs      u_apb       clk register, synchronized in u_apb
+   apb_rdata                          32      u_regs      u_apb       clk register, stable while apb_ack is high
+   =================================  ======  ==========  ==========  ==============================================================
 
 
 The lane count is the parameter ``LANES`` of ``darbuka``: 16, or 8 as the only
 other legal value. It is 16. At the first synthesis the block had 127,143
 logic cells at 16 lanes and 82,664 at 8 (buffers and tie cells aside, 130,949
 and 85,309 in all), so 16 lanes lie 22,143 cells above the planned 105,000 and
-8 lanes 22,336 below it. The planned size is therefore about 131,000 cells. There are always 16 coefficient banks. With 8 lanes a lane
+8 lanes 22,336 below it. The planned size is therefore about 131,000 cells, and at RTL freeze the block
+synthesizes to 134,718 cells. There are always 16 coefficient banks. With 8 lanes a lane
 owns four rows and two banks, and its two multiply-accumulate units serve the
 two banks in alternate cycles. Throughput follows ``LANES``.
 
@@ -239,13 +240,13 @@ The block holds 18 single-port IHP SRAM macros. Sizes are from the kit's LEF.
 
 .. table:: Memories
 
-   ============  ==================================  =====  ================  ==========  =====================================================
-   bank          macro                               count  size (um)         area (mm2)  word map
-   ============  ==================================  =====  ================  ==========  =====================================================
-   coefficient   RM_IHPSG13_1P_256x64_c2_bm_bist     16     784.48 x 118.78   0.0932      address {axis[1:0], matrix[1:0], pair[3:0]}
-   parameter     RM_IHPSG13_1P_256x48_c2_bm_bist     1      596.48 x 118.78   0.0709      address {buffer, axis[1:0], index[4:0]}, word {h, ub, lb}
-   solution      RM_IHPSG13_1P_256x32_c2_bm_bist     1      416.64 x 118.78   0.0495      address {axis[1:0], kind, index[4:0]}, bits 17:0
-   ============  ==================================  =====  ================  ==========  =====================================================
+   ===========  ===============================  =====  ===============  ==========  =========================================================
+   bank         macro                            count  size (um)        area (mm2)  word map
+   ===========  ===============================  =====  ===============  ==========  =========================================================
+   coefficient  RM_IHPSG13_1P_256x64_c2_bm_bist  16     784.48 x 118.78  0.0932      address {axis[1:0], matrix[1:0], pair[3:0]}
+   parameter    RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78  0.0709      address {buffer, axis[1:0], index[4:0]}, word {h, ub, lb}
+   solution     RM_IHPSG13_1P_256x32_c2_bm_bist  1      416.64 x 118.78  0.0495      address {axis[1:0], kind, index[4:0]}, bits 17:0
+   ===========  ===============================  =====  ===============  ==========  =========================================================
 
 The macros total 1.611 mm2. A coefficient word holds columns 2k and 2k+1 of
 the bank's two rows: bits 15:0 row 0 column 2k, 31:16 row 0 column 2k+1,
@@ -274,20 +275,20 @@ stage is one clock.
 
 .. table:: Loop stages at 16 lanes
 
-   =====  =================================================  ===========
-   stage  operation                                          where
-   =====  =================================================  ===========
-   0      element 31 in the broadcast register               spine hub
-   1      element in the lane broadcast register,            lane
+   =====  ==================================================  ===========
+   stage  operation                                           where
+   =====  ==================================================  ===========
+   0      element 31 in the broadcast register                spine hub
+   1      element in the lane broadcast register,             lane
           coefficient in the operand register
-   2, 3   multiply, two stages                               lane
-   4      accumulate (40 bits)                               lane
-   5      narrow to 24 bits, add linear term (row 0)         update unit
-   6      clamp and difference (row 0); row 1 enters stage 5 update unit
-   7, 8   beta or rho multiply, add, lane result register    update unit
-   9      collection into the VRF input register             spine
-   10     narrowing, broadcast register (element 0)          VRF
-   =====  =================================================  ===========
+   2, 3   multiply, two stages                                lane
+   4      accumulate (40 bits)                                lane
+   5      narrow to 24 bits, add linear term (row 0)          update unit
+   6      clamp and difference (row 0); row 1 enters stage 5  update unit
+   7, 8   beta or rho multiply, add, lane result register     update unit
+   9      collection into the VRF input register              spine
+   10     narrowing, broadcast register (element 0)           VRF
+   =====  ==================================================  ===========
 
 A pass is therefore 32 + 9 = 41 cycles at 16 lanes. The coefficient read is
 not data-dependent, so it is issued early: the word of columns 2k and 2k+1 is
@@ -318,12 +319,12 @@ times of those two cases divided by 35.
 
 .. table:: Control period budget
 
-   =====  ============  ===========  ==============  =============  ===========  ==========
-   lanes  pass cycles   axis cycles  axis overhead   period cycles  period (us)  limit (us)
-   =====  ============  ===========  ==============  =============  ===========  ==========
-   16     41            2,197        42              8,786          54.9         100
-   8      74            3,912        74              15,646         97.8         100
-   =====  ============  ===========  ==============  =============  ===========  ==========
+   =====  ===========  ===========  =============  =============  ===========  ==========
+   lanes  pass cycles  axis cycles  axis overhead  period cycles  period (us)  limit (us)
+   =====  ===========  ===========  =============  =============  ===========  ==========
+   16     41           2,197        42             8,786          54.9         100
+   8      74           3,912        74             15,646         97.8         100
+   =====  ===========  ===========  =============  =============  ===========  ==========
 
 The axis cycles are those of a full axis of 51 passes, from its start to its
 output beat, and the overhead is what remains after 51 passes. The period is
@@ -384,12 +385,12 @@ The table gives the clocks in each mode.
 
 .. table:: Clocks
 
-   =====  =====  =========================================  ==================
-   clock  port   func                                       shift
-   =====  =====  =========================================  ==================
-   clk    clk    6.25 ns (160 MHz)                          40 ns (25 MHz)
-   pclk   pclk   20 ns (50 MHz), asynchronous to clk        40 ns (25 MHz)
-   =====  =====  =========================================  ==================
+   =====  ====  ===================================  ==============
+   clock  port  func                                 shift
+   =====  ====  ===================================  ==============
+   clk    clk   6.25 ns (160 MHz)                    40 ns (25 MHz)
+   pclk   pclk  20 ns (50 MHz), asynchronous to clk  40 ns (25 MHz)
+   =====  ====  ===================================  ==============
 
 Uncertainty is 190 ps for setup and 50 ps for hold in both modes, with 5% OCV.
 Setup is closed at slow_1p08V_125C, hold at the slow and fast corners.
@@ -424,9 +425,9 @@ clock. The table states what each reset alone does and its minimum length.
 
 .. table:: Resets
 
-   =======  ============================================================  =============================
+   =======  =============================================================  ========================
    reset    alone                                                          minimum low time
-   =======  ============================================================  =============================
+   =======  =============================================================  ========================
    rst_n    clears every clk register: the registers to their reset        4 pclk periods and 4 clk
             values, the sequencer, the stream interfaces, the coefficient  periods (80 ns in func)
             and solution valid flags, a pending frame and the output
@@ -435,10 +436,10 @@ clock. The table states what each reset alone does and its minimum length.
             2 clk edges after release. The APB returns PSLVERR for clk
             registers from at most 3 pclk edges after assertion until
             4 to 5 pclk edges after release.
-   presetn  clears the APB slave. pready is low while presetn is low. A     4 pclk periods and 4 clk
+   presetn  clears the APB slave. pready is low while presetn is low. A    4 pclk periods and 4 clk
             write already seen by the clk domain completes whole. No new   periods (80 ns in func)
             request is raised until the old acknowledge has fallen.
-   =======  ============================================================  =============================
+   =======  =============================================================  ========================
 
 A transfer on a stream during reset is not accepted. After rst_n, the first
 beat on either input stream is taken as beat 1 of a frame or set, and a frame
@@ -469,6 +470,27 @@ broadcast and collection hub and the sequencer at its centre, the stream
 interfaces under the north pins, and the parameter and solution banks at its
 south end, flipped so their pins face north. The register file sits near the
 west channel that carries the APB pins.
+
+9.1 RTL Freeze
+--------------
+
+The RTL is frozen at the commit that states this section. At freeze the
+synthesized cells cover 2,014,081 um2 (134,718 cells, 18,506 flops) and the
+18 macros 1,611,227 um2. At 56% utilization and 1.6:1 the outline is fixed as
+below, and the die stays under 7 mm2. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test.
+
+.. table:: Frozen outline
+
+   ====  ==========  ===========  ==========
+   item  width (um)  height (um)  area (mm2)
+   ====  ==========  ===========  ==========
+   die   3,233.76    2,029.86     6.564
+   core  3,218.40    2,014.74     6.484
+   ====  ==========  ===========  ==========
+
+9.2 Pins
+--------
 
 All three streams stand on the north edge, west to east in the order
 coefficient, parameter, solution, each bus least significant bit first. APB,

@@ -14,16 +14,16 @@ figure. The records beside this file explain the runs that decided something.
 
 .. table:: Flow runs
 
-   ====  ===================  =======  ========  ========  ========  ========  =====  ============  ============================
-   run   stage reached        commit   WNS (ns)  TNS (ns)  hold (ns) overflow  DRC    cell area     record
-                                                                                      (mm2)
-   ====  ===================  =======  ========  ========  ========  ========  =====  ============  ============================
-   r01   synthesis            13b284c  -         -         -         -         -      1.968         r01_first_synthesis.rst
-   r02   synthesis, 8 lanes   13b284c  -         -         -         -         -      1.409         r01_first_synthesis.rst
-   r03   detailed placement   13b284c  -0.059    -0.059    -         -         -      2.342         r03_first_placement.rst
-   r04   GDS                  1ada6d9  +0.269    0         +0.070    0         0      2.447         r04_first_route.rst
-   r05   GDS, clean rebuild   1ada6d9  +0.143    0         +0.072    0         0      2.486         r05_clean_rebuild.rst
-   ====  ===================  =======  ========  ========  ========  ========  =====  ============  ============================
+   ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
+   run  stage reached       commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area  record
+                                                                                   (mm2)
+   ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
+   r01  synthesis           13b284c  -         -         -          -         -    1.968      r01_first_synthesis.rst
+   r02  synthesis, 8 lanes  13b284c  -         -         -          -         -    1.409      r01_first_synthesis.rst
+   r03  detailed placement  13b284c  -0.059    -0.059    -          -         -    2.342      r03_first_placement.rst
+   r04  GDS                 1ada6d9  +0.269    0         +0.070     0         0    2.447      r04_first_route.rst
+   r05  GDS, clean rebuild  1ada6d9  +0.143    0         +0.072     0         0    2.486      r05_clean_rebuild.rst
+   ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
-The sign-off runs of the project's own checks are recorded separately in the
-records named in the text of each.
+The first whole sign-off run, on the layout of r05, is recorded in
+``r06_first_signoff.rst``.

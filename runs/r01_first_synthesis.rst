@@ -12,12 +12,12 @@ planned 105,000 cells.
 
 .. table:: Synthesis at both lane counts
 
-   =====  ========  ==============================  =========  ==================  ====================
-   lanes  cells     logic cells (no buffers, ties)  registers  cell area (um2)     with scan flops (um2)
-   =====  ========  ==============================  =========  ==================  ====================
-   16     130,949   127,143                         18,504     1,967,645           2,237,816
-   8      85,309    82,664                          15,394     1,409,464           1,634,195
-   =====  ========  ==============================  =========  ==================  ====================
+   =====  =======  ==============================  =========  ===============  =====================
+   lanes  cells    logic cells (no buffers, ties)  registers  cell area (um2)  with scan flops (um2)
+   =====  =======  ==============================  =========  ===============  =====================
+   16     130,949  127,143                         18,504     1,967,645        2,237,816
+   8      85,309   82,664                          15,394     1,409,464        1,634,195
+   =====  =======  ==============================  =========  ===============  =====================
 
 Counted in all cells, 8 lanes (20,000 below the plan) lie nearer than 16
 (26,000 above). Counted as sign-off counts the size, without buffers and ties,

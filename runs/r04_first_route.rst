@@ -38,12 +38,12 @@ Findings and fixes:
 
 .. table:: Routed results, flow's final report
 
-   ======  ===============  ===============
-   corner  setup WNS (ns)   worst hold (ns)
-   ======  ===============  ===============
-   slow    +0.269           +0.122
-   fast    +1.895           +0.070
-   ======  ===============  ===============
+   ======  ==============  ===============
+   corner  setup WNS (ns)  worst hold (ns)
+   ======  ==============  ===============
+   slow    +0.269          +0.122
+   fast    +1.895          +0.070
+   ======  ==============  ===============
 
 The router left 0 violations, and global routing had no overflow beyond 7
 gcell edges over the adjusted capacity, all with free tracks. DRC and LVS

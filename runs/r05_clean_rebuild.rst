@@ -25,13 +25,13 @@ repair had put inverter pairs into them; the check now follows inverters.
 
 .. table:: Slack by stage, slow corner, func
 
-   ==========================  ==========  ===========
-   stage                       WNS (ns)    TNS (ns)
-   ==========================  ==========  ===========
-   detailed placement          +0.094      0
-   clock tree and repair       +0.195      0
-   routed (flow's report)      +0.143      0
-   ==========================  ==========  ===========
+   ======================  ========  ========
+   stage                   WNS (ns)  TNS (ns)
+   ======================  ========  ========
+   detailed placement      +0.094    0
+   clock tree and repair   +0.195    0
+   routed (flow's report)  +0.143    0
+   ======================  ========  ========
 
 Worst hold was +0.154 ns at the slow corner and +0.072 ns at the fast one.
 The router left 0 violations; 3 gcell edges exceeded the adjusted capacity,
