@@ -73,10 +73,11 @@ Diagnosis and follow-up:
   now listed under ``[[allow]]`` with their reasons; ``--only structure`` then
   passed (7 of 7).
 - drc: two markers of the NWell rule NW.b1 lie at the same height in the
-  west and east columns, mirror images of each other, near the upper bank of
-  the top pair. The cause is not found yet. The rows cut round the macros
-  probably leave a sliver of PWell between a cell row's NWell and the macro's
-  at that height. The item stands in ``signoff/pending``.
+  west and east columns, mirror images of each other, 1 um below the upper
+  bank of the top pair at the middle of its width. The cause is not
+  confirmed. The cell row under that bank probably brings its NWell within
+  1.8 um of the macro's own; the other upper banks sit at other offsets to
+  the row grid and show no marker. The item stands in ``signoff/pending``.
 - record: no recording run existed. A recording run of size, bench and
   placement wrote ``runs/signoff.csv``; the other figures wait for the next
   whole run.
