@@ -58,3 +58,9 @@ define narrowing_slack
 	ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) LIB_FILES='$(SLOW_LIBS)' \
 	    $(LAYPNR) -exit -threads $(THREADS) flow/narrowing_slack.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
+
+# $(1) database, $(2) SDC, $(3) SPEF, $(4) report
+define clock_tree
+	ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) REPORT_FILE=$(4) LIB_FILES='$(SLOW_LIBS)' \
+	    $(LAYPNR) -exit -threads $(THREADS) checks/clock_tree.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
