@@ -64,3 +64,15 @@ define clock_tree
 	ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) REPORT_FILE=$(4) LIB_FILES='$(SLOW_LIBS)' \
 	    $(LAYPNR) -exit -threads $(THREADS) checks/clock_tree.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
+
+# $(1) database, $(2) folder
+define handoff_views
+	ODB_FILE=$(1) HANDOFF_DIR=$(2) \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/handoff_views.tcl > $(2)/views.log 2>&1 || { tail -20 $(2)/views.log; exit 1; }
+endef
+
+# $(1) database, $(2) SPEF, $(3) libraries, $(4) SDC, $(5) log, $(6) outputs as NAME=VALUE
+define timing_model
+	$(6) ODB_FILE=$(1) SPEF_FILE=$(2) LIB_FILES='$(3)' SDC_FILE=$(4) \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/timing_model.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
