@@ -50,7 +50,7 @@ export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/post_macro_place.tcl
 # The macro placer's soft halo matches the rows cut around the macros.
-export MACRO_PLACE_HALO    = 2 2
+export MACRO_PLACE_HALO    = 2 2.5
 export TAPCELL_TCL         = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 
