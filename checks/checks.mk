@@ -9,7 +9,7 @@ CHECK_DIR      = build/checks
 FINAL_DEF      = build/flow/final/darbuka.def
 LEAVES         = build/flow/final/clock_leaves.txt
 
-.PHONY: test model-test bench early targets targets-final narrowing layout-check signoff
+.PHONY: test model-test bench early targets targets-final narrowing clock-tree layout-check signoff
 
 # ------------------------------------------------------------------------------
 # Function
@@ -49,6 +49,13 @@ narrowing: $(FINAL)
 	$(call narrowing_slack,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_RESULTS)/6_final.sdc,$(LAYOUT_RESULTS)/6_final.spef,$(CHECK_DIR)/narrowing.txt)
 	@awk '/^narrowing stage slack/ { found = 1; print; if ($$4 < 2.0) bad = 1 } END { exit (!found || bad) }' $(CHECK_DIR)/narrowing.txt
 
+# Clock skew, insertion delay and the SRAMs' early clocks, routed, slow corner
+clock-tree: $(FINAL)
+	@mkdir -p $(CHECK_DIR)
+	$(call clock_tree,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_RESULTS)/6_final.sdc,$(LAYOUT_RESULTS)/6_final.spef,$(CHECK_DIR)/clock_tree.txt)
+	@cat $(CHECK_DIR)/clock_tree.txt
+	@grep -q '^clock tree: [0-9]* passed, 0 failed$$' $(CHECK_DIR)/clock_tree.txt
+
 # Constraints matched, macros legal, supplies connected, every net routed
 # without a router violation, and slack in every mode and corner.
 layout-check: $(FINAL)
@@ -58,8 +65,8 @@ layout-check: $(FINAL)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test bench early targets targets-final narrowing layout-check equiv-layout scan-shift xcheck
-	@echo "test: 10 passed, 0 failed"
+test: model-test bench early targets targets-final narrowing clock-tree layout-check equiv-layout scan-shift xcheck
+	@echo "test: 11 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -69,4 +76,4 @@ test: model-test bench early targets targets-final narrowing layout-check equiv-
 # layout. Runs outside continuous integration.
 signoff: $(FINAL)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory targets-final narrowing equiv-layout scan-shift xcheck
+	$(MAKE) --no-print-directory targets-final narrowing clock-tree equiv-layout scan-shift xcheck

@@ -260,7 +260,9 @@ last word read until the next read.
 
 The macro read is the binding path. Clock to A_DOUT is 5.15 to 5.45 ns at the
 slow corner. Each bank's read register sits at its A_DOUT pins, with no logic
-between them.
+between them, and each bank's clock pin is scheduled at least 0.3 ns ahead of
+its read register by useful skew. The address and data into a bank have
+nanoseconds to spare, so the early clock costs nothing there.
 
 6. Pipeline
 ===========
@@ -394,6 +396,21 @@ The table gives the clocks in each mode.
 
 Uncertainty is 190 ps for setup and 50 ps for hold in both modes, with 5% OCV.
 Setup is closed at slow_1p08V_125C, hold at the slow and fast corners.
+
+The clock trees are held to the targets below at the slow corner. Insertion
+delay and skew count the late arrival at the clock pins of the registers, with
+the SRAMs left out. The chip's tree balances against the insertion delay.
+Each SRAM's clock pin is scheduled early, and must arrive ahead of the earliest
+of its read registers by at least the lead given (section 5).
+
+.. table:: Clock tree targets
+
+   =====  ====================  ============  ==============
+   clock  insertion delay (ns)  skew (ns)     SRAM lead (ns)
+   =====  ====================  ============  ==============
+   clk    at most 2.60          at most 0.35  at least 0.30
+   pclk   at most 1.20          at most 0.15  none
+   =====  ====================  ============  ==============
 
 8.2 Crossings
 -------------

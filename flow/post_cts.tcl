@@ -5,23 +5,39 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# SRAM clocks ahead of the flops
+# SRAM clocks ahead of their read registers
 # ------------------------------------------------------------------------------
 
 # Clock to A_DOUT takes up to 5.45 ns at the slow corner, which leaves the read
 # register little of the period, while the address and data into an SRAM have
-# nanoseconds to spare. Each SRAM clock pin is therefore moved up the tree by
-# two buffers, where the net above has a free slot under the fanout limit of 8.
-# The nets further up lie far from the banks, and their wire took back more
-# than the buffers gave.
-proc tree_parent {net} {
+# nanoseconds to spare. Each SRAM clock pin therefore gets a buffer of its own,
+# fed from the lowest tree net with a free slot that brings the pin at least
+# 0.4 ns ahead of the bank's earliest read register. The plan asks for 0.3 ns,
+# and the rest covers routing. The buffer stands beside the driver of that net,
+# so that the long wire to the bank loads only the buffer: hung on the tree
+# net itself, the wire slowed every register below it by up to 0.35 ns.
+set ::clock_tree_built 1
+read_sdc $::env(DARBUKA_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sta_name {inst} {
+    return [string map [list "\\" ""] [$inst getName]]
+}
+
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return NULL }
-        return [[$driver findITerm A] getNet]
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return NULL
+}
+
+proc tree_parent {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    return [[$driver findITerm A] getNet]
 }
 
 proc load_count {net} {
@@ -32,29 +48,86 @@ proc load_count {net} {
     return $loads
 }
 
-set sram_levels 2
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm A_CLK]
-    set target [$pin getNet]
-    set levels 0
-    while {$levels < $sram_levels} {
-        set parent [tree_parent $target]
-        if {$parent eq "NULL" || [load_count $parent] >= 8} break
-        set target $parent
-        incr levels
-    }
-    if {$levels == 0} {
-        utl::warn FLW 981 "[$inst getName]: no free slot above its clock leaf"
-        continue
-    }
-    $pin disconnect
-    $pin connect $target
-    utl::info FLW 982 "[$inst getName]: A_CLK moved $levels levels up to [$target getName]"
-    incr moved
+proc clock_arrival {name pin} {
+    return [get_property [get_pins "$name/$pin"] arrival_max_rise]
 }
-utl::info FLW 983 "$moved SRAM clock pins moved up the tree"
+
+set sram_lead   0.40
+set sram_levels 6
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} { lappend srams $inst }
+}
+set buffered 0
+foreach inst $srams {
+    set name [sta_name $inst]
+    set prefix [string range $name 0 end-[string length .u_bank.u_macro]]
+    set earliest ""
+    foreach cell [get_cells "$prefix.read_q*"] {
+        if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
+        set arrival [clock_arrival [get_full_name $cell] CLK]
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+    }
+    if {$earliest eq ""} { utl::error FLW 980 "$name has no read register" }
+
+    # Own buffer between the tree and the bank
+    set pin [$inst findITerm A_CLK]
+    set leaf [$pin getNet]
+    set net $leaf
+    set label "sram_clock_[string map {[ _ ] {} . _} $prefix]"
+    set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer]
+    set output [odb::dbNet_create $block ${label}_net]
+    $output setSigType CLOCK
+    $pin disconnect
+    $pin connect $output
+    [$buffer findITerm X] connect $output
+    set input [$buffer findITerm A]
+
+    # Climb until the bank leads by enough, keeping the best net seen
+    set best NULL
+    set best_lead -1.0
+    for {set levels 1} {$levels <= $sram_levels} {incr levels} {
+        set net [tree_parent $net]
+        if {$net eq "NULL"} break
+        if {[load_count $net] >= 8} continue
+        $input disconnect
+        $input connect $net
+        set location [[net_driver $net] getLocation]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set lead [expr {$earliest - [clock_arrival $name A_CLK]}]
+        if {$lead > $best_lead} {
+            set best $net
+            set best_lead $lead
+            set best_levels $levels
+        }
+        if {$lead >= $sram_lead} break
+    }
+    if {$best eq "NULL"} { utl::error FLW 981 "$name: no tree net with a free slot above it" }
+    $input disconnect
+    $input connect $best
+    set location [[net_driver $best] getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setDoNotTouch 1
+
+    # The tree gave the bank a leaf buffer of its own, now without a load
+    set leaf_driver [net_driver $leaf]
+    if {[load_count $leaf] == 0 && $leaf_driver ne "NULL"} {
+        odb::dbInst_destroy $leaf_driver
+        odb::dbNet_destroy $leaf
+    }
+    if {$best_lead < $sram_lead} {
+        utl::warn FLW 982 [format "%s: best lead %.3f ns, under %.2f" $name $best_lead $sram_lead]
+    }
+    utl::info FLW 983 [format "%s: clock buffer fed %d levels up from %s, %.3f ns ahead" \
+        $name $best_levels [$best getName] $best_lead]
+    incr buffered
+}
+global_connect
+estimate_parasitics -placement
+utl::info FLW 986 "$buffered SRAM clock buffers placed"
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -91,7 +164,7 @@ foreach bterm [$block getBTerms] {
     }
     $buffer setDoNotTouch 1
 }
-utl::info FLW 986 "$restored input port buffers put back"
+utl::info FLW 987 "$restored input port buffers put back"
 
 # ------------------------------------------------------------------------------
 # Port budgets
