@@ -23,6 +23,8 @@ figure. The records beside this file explain the runs that decided something.
    r03  detailed placement  13b284c  -0.059    -0.059    -          -         -    2.342      r03_first_placement.rst
    r04  GDS                 1ada6d9  +0.269    0         +0.070     0         0    2.447      r04_first_route.rst
    r05  GDS, clean rebuild  1ada6d9  +0.143    0         +0.072     0         0    2.486      r05_clean_rebuild.rst
+   r07  GDS                 -        +0.045    0         +0.048     -         -    -          r07_bank_clocks.rst
+   r08  GDS                 dc9683c  +0.326    0         +0.062     0         0    2.471      r07_bank_clocks.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
