@@ -2,7 +2,7 @@
 # Makefile - darbuka build
 # ==============================================================================
 
-.PHONY: all synth floorplan place cts route final layout clean-flow FORCE
+.PHONY: all synth floorplan place cts route final layout handoff clean-flow FORCE
 all: place
 
 BUILD_DIR  = build/flow
@@ -174,11 +174,49 @@ $(FINAL): $(FINAL_DIR)/inputs.stamp
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, abstract LEF, netlist, SPEF, constraints of both modes, a timing model
+# of each corner in mode func, and the pin order. The SPEF comes from the
+# kit's nominal extraction rules and serves every corner.
+HANDOFF_DIR   = build/handoff
+HANDOFF       = $(HANDOFF_DIR)/done
+HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl \
+                constraints/darbuka_func.sdc constraints/darbuka_shift.sdc
+CORNER_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+                $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
+MODEL_LIBS_slow = $(SLOW_LIBS)
+MODEL_LIBS_typ  = $(call CORNER_LIBS,typ_1p20V_25C,typ_1p20V_25C)
+MODEL_LIBS_fast = $(call CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
+FINAL_SPEF    = $(LAYOUT_RESULTS)/6_final.spef
+
+define newline
+
+
+endef
+
+handoff: $(HANDOFF)
+
+$(HANDOFF_DIR)/inputs.stamp: $(FINAL) FORCE
+	$(call stamp,$(FINAL_DIR)/inputs.stamp $(HANDOFF_FILES))
+
+$(HANDOFF): $(HANDOFF_DIR)/inputs.stamp
+	find $(HANDOFF_DIR) -mindepth 1 ! -name inputs.stamp -delete
+	cp $(FINAL_DIR)/darbuka.gds $(FINAL_SPEF) $(HANDOFF_DIR)/
+	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/darbuka.spef
+	$(call handoff_views,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR))
+	$(foreach mode,func shift,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(FINAL_SPEF),$(SLOW_LIBS),constraints/darbuka_$(mode).sdc,$(HANDOFF_DIR)/$(mode).log,SDC_OUT=$(HANDOFF_DIR)/darbuka_$(mode).sdc)$(newline))
+	$(foreach corner,slow typ fast,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(FINAL_SPEF),$(MODEL_LIBS_$(corner)),constraints/darbuka_func.sdc,$(HANDOFF_DIR)/$(corner).log,DARBUKA_IDEAL_DRIVE=1 CORNER=$(corner) MODEL_FILE=$(HANDOFF_DIR)/darbuka_$(corner).lib)$(newline))
+	ls -l $(HANDOFF_DIR)
+	touch $@
+
+# ------------------------------------------------------------------------------
 # Cleaning
 # ------------------------------------------------------------------------------
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(LAYOUT_DIR) \
-	    $(BUILD_DIR)/cts $(BUILD_DIR)/route $(FINAL_DIR)
+	    $(BUILD_DIR)/cts $(BUILD_DIR)/route $(FINAL_DIR) $(HANDOFF_DIR)
 include checks/checks.mk
 include checks/verify.mk

@@ -37,7 +37,12 @@ if {![info exists ::env(DARBUKA_SCAN_FREE)]} {
 # Port drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing model is written with ideal input drive, because the
+# chip times its own drivers. A driving cell here would be counted into every
+# arc of the model, the clock's too.
+if {![info exists ::env(DARBUKA_IDEAL_DRIVE)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
