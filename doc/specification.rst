@@ -395,7 +395,9 @@ The table gives the clocks in each mode.
    =====  ====  ===================================  ==============
 
 Uncertainty is 190 ps for setup and 50 ps for hold in both modes, with 5% OCV.
-Setup is closed at slow_1p08V_125C, hold at the slow and fast corners.
+Setup is closed at slow_1p08V_125C, hold at the slow and fast corners. The
+block is one level with no hardened partition, so it is timed flat, and no
+timing across a hierarchy applies.
 
 The clock trees are held to the targets below at the slow corner. Insertion
 delay and skew count the late arrival at the clock pins of the registers, with
