@@ -28,4 +28,6 @@ figure. The records beside this file explain the runs that decided something.
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
-``r06_first_signoff.rst``.
+``r06_first_signoff.rst``, and the second, on the layout of r08, in
+``r09_signoff.rst``. Its figures are in ``signoff.csv``, which the sign-off
+command writes with ``--record``.

@@ -3,7 +3,16 @@ darbuka,bench_axis_overhead_cycles,105
 darbuka,bench_intake_cycles,159
 darbuka,bench_iteration_cycles,41
 darbuka,bench_period_cycles,8786
-darbuka,cell_area_um2,2.48582e+06
+darbuka,cell_area_um2,2.47072e+06
 darbuka,core_area_um2,6.48424e+06
 darbuka,die_area_um2,6.56408e+06
+darbuka,excepted_endpoints,940
+darbuka,exceptions,14
+darbuka,hold_slack_ns,0.082581
+darbuka,max_delays_ns,6.25
+darbuka,period_ns,6.25
+darbuka,power_mw,163.011
+darbuka,setup_slack_ns,0.275812
 darbuka,synth_cells,134718
+darbuka,timed_endpoints,79494
+darbuka,wire_length_um,8.21988e+06
