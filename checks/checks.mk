@@ -19,7 +19,7 @@ model-test:
 	python3 -m pytest -q model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # ------------------------------------------------------------------------------
 # Layout
