@@ -25,9 +25,11 @@ figure. The records beside this file explain the runs that decided something.
    r05  GDS, clean rebuild  1ada6d9  +0.143    0         +0.072     0         0    2.486      r05_clean_rebuild.rst
    r07  GDS                 -        +0.045    0         +0.048     -         -    -          r07_bank_clocks.rst
    r08  GDS                 dc9683c  +0.326    0         +0.062     0         0    2.471      r07_bank_clocks.rst
+   r10  GDS, sign-off       c866f58  +0.326    0         +0.062     0         0    2.471      r09_signoff.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
-``r06_first_signoff.rst``, and the second, on the layout of r08, in
+``r06_first_signoff.rst``. The second (r09), on the layout of r08, and the
+third (r10), ``make signoff`` from a clean checkout, are in
 ``r09_signoff.rst``. Its figures are in ``signoff.csv``, which the sign-off
 command writes with ``--record``.

@@ -2,9 +2,9 @@
 .. r09_signoff.rst - whole sign-off on the layout of r08
 .. ===========================================================================
 
-=====================
-r09 Whole Sign-off
-=====================
+===========================
+r09, r10 Whole Sign-off
+===========================
 
 The whole sign-off ran with ``--record`` on the routed design of r08 (the
 flow files of commit dc9683c, rebuilt unchanged at commit 261ea36), in modes
@@ -67,3 +67,26 @@ shift. The project's own checks passed on the same layout: targets
 (15 of 15), narrowing stage slack 4.823 ns, clock tree (20 of 20),
 equivalence of the routed netlist, scan shift (20 of 20 chains) and the
 four-state reset check.
+
+r10 Clean Rebuild and Sign-off
+------------------------------
+
+``make signoff`` then ran from a clean checkout of commit c866f58, with an
+empty build folder, on 8 layout threads and the sign-off command's default
+core count, in 47 minutes in all. It rebuilt the layout from the RTL with the
+same figures as r08, and the sign-off command gave a pass. The checkout had no locked limits
+beside it, so the lock check reported not applicable there; it had passed in
+r09.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS darbuka: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   targets: 15 passed, 0 failed
+   narrowing stage slack 4.823 ns
+   clock tree: 20 passed, 0 failed
+   scan-shift: 20 passed, 0 failed
+   xcheck: 1 passed, 0 failed
+
+The routed netlist was proved equal to the RTL with scan_en held at 0
+(EQUIVALENT).
