@@ -23,8 +23,9 @@ SYNTH_TOOL_FILES = tools/synth.tcl tools/flow.mk
 # ------------------------------------------------------------------------------
 
 # The stock flow runs on the router with the synthesized netlist in place of
-# its own synthesis step.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# its own synthesis step. Its goals are given in order and must run one at a
+# time, even under a parallel make of the checks.
+LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(abspath $(LAYOUT_DIR)) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
