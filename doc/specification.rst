@@ -183,52 +183,46 @@ register unless the note says otherwise.
 
 .. table:: Signals between units
 
-   =================================  ======  ==========  ==========  ==============================================================
-   signal                             width   from        to          meaning
-   =================================  ======  ==========  ==========  ==============================================================
-   write_slot                         1       u_seq       u_coef      a write issued now reaches the banks in a cycle without a read
-   solve_axis_valid, solve_axis       1, 2    u_seq       u_coef      an axis is being solved, from its start to its output beat
-   coef_we, coef_bank, coef_addr,     1, 4,   u_coef      lanes       bank write, issued only with write_slot; each lane registers
-   coef_wdata                         8, 64                           it once and writes its bank on the next edge
-   coef_valid                         4       u_coef      u_seq       coefficient valid flags
-   coef_set_start                     4       u_coef      u_seq       one-cycle pulse: first beat of a set for that axis
-   p_we, p_axis, p_word, p_wdata      1, 2,   u_param_in  u_vrf       p store write of four elements
-                                      3, 64
-   bound_we, bound_addr, bound_wdata  1, 8,   u_param_in  u_param     parameter bank write, {buffer, axis, index}
-                                      48
-   frame_valid, frame_buffer          1, 1    u_param_in  u_seq       a whole frame is pending, and its bound buffer
-   frame_take                         1       u_seq       u_param_in  one-cycle pulse: the solve of the pending frame starts
-   p_release                          1       u_seq       u_param_in  one-cycle pulse: axis 3 finished PRED or was skipped
-   out_we, out_data, out_last         1, 48,  u_seq       u_sol_out   write of an output beat, only while out_full is low
-                                      1
-   out_full                           1       u_sol_out   u_seq       the output register holds a beat not yet taken
-   ctrl_run, ctrl_early_exit, tol,    1, 1,   u_regs      u_seq       register fields; beta and rho hold axis n in bits 16n+15:16n
-   beta, rho                          16,
-                                      64, 64
-   ctrl_coef_en, ctrl_coef_axis       1, 2    u_regs      u_coef
-   busy, axis, sol_valid, solves      1, 2,   u_seq       u_regs      status
-                                      4, 16
-   frame_pending, coef_loading        1, 1    interface   u_regs      status
-   err_frame_short, err_frame_long,   1 each  interface   u_regs      one-cycle pulses that set ERROR bits
-   err_coef_short, err_coef_long
-   sol_rd_req, sol_rd_addr            1, 8    u_regs      u_seq       SOLUTION read request, held until acknowledged
-   sol_rd_ack, sol_rd_data            1, 18   u_seq       u_regs      one-cycle pulse with the word read
-   apb_req                            1       u_apb       u_regs      pclk register, synchronized in u_regs
-   apb_addr, apb_write, apb_wdata     12, 1,  u_apb       u_regs      pclk registers without reset, stable while apb_req is high
-                                      32
-   apb_ack                            1       u_regs      u_apb       clk register, synchronized in u_apb
-   apb_rdata                          32      u_regs      u_apb       clk register, stable while apb_ack is high
-   =================================  ======  ==========  ==========  ==============================================================
+   ==============================================================  ================  ==========  ==========  =========================================================================================================
+   signal                                                          width             from        to          meaning
+   ==============================================================  ================  ==========  ==========  =========================================================================================================
+   write_slot                                                      1                 u_seq       u_coef      a write issued now reaches the banks in a cycle without a read
+   solve_axis_valid, solve_axis                                    1, 2              u_seq       u_coef      an axis is being solved, from its start to its output beat
+   coef_we, coef_bank, coef_addr, coef_wdata                       1, 4, 8, 64       u_coef      lanes       bank write, issued only with write_slot; each lane registers it once and writes its bank on the next edge
+   coef_valid                                                      4                 u_coef      u_seq       coefficient valid flags
+   coef_set_start                                                  4                 u_coef      u_seq       one-cycle pulse: first beat of a set for that axis
+   p_we, p_axis, p_word, p_wdata                                   1, 2, 3, 64       u_param_in  u_vrf       p store write of four elements
+   bound_we, bound_addr, bound_wdata                               1, 8, 48          u_param_in  u_param     parameter bank write, {buffer, axis, index}
+   frame_valid, frame_buffer                                       1, 1              u_param_in  u_seq       a whole frame is pending, and its bound buffer
+   frame_take                                                      1                 u_seq       u_param_in  one-cycle pulse: the solve of the pending frame starts
+   p_release                                                       1                 u_seq       u_param_in  one-cycle pulse: axis 3 finished PRED or was skipped
+   out_we, out_data, out_last                                      1, 48, 1          u_seq       u_sol_out   write of an output beat, only while out_full is low
+   out_full                                                        1                 u_sol_out   u_seq       the output register holds a beat not yet taken
+   ctrl_run, ctrl_early_exit, tol, beta, rho                       1, 1, 16, 64, 64  u_regs      u_seq       register fields; beta and rho hold axis n in bits 16n+15:16n
+   ctrl_coef_en, ctrl_coef_axis                                    1, 2              u_regs      u_coef
+   busy, axis, sol_valid, solves                                   1, 2, 4, 16       u_seq       u_regs      status
+   frame_pending, coef_loading                                     1, 1              interface   u_regs      status
+   err_frame_short, err_frame_long, err_coef_short, err_coef_long  1 each            interface   u_regs      one-cycle pulses that set ERROR bits
+   sol_rd_req, sol_rd_addr                                         1, 8              u_regs      u_seq       SOLUTION read request, held until acknowledged
+   sol_rd_ack, sol_rd_data                                         1, 18             u_seq       u_regs      one-cycle pulse with the word read
+   apb_req                                                         1                 u_apb       u_regs      pclk register, synchronized in u_regs
+   apb_addr, apb_write, apb_wdata                                  12, 1, 32         u_apb       u_regs      pclk registers without reset, stable while apb_req is high
+   apb_ack                                                         1                 u_regs      u_apb       clk register, synchronized in u_apb
+   apb_rdata                                                       32                u_regs      u_apb       clk register, stable while apb_ack is high
+   ==============================================================  ================  ==========  ==========  =========================================================================================================
 
 
 The lane count is the parameter ``LANES`` of ``darbuka``: 16, or 8 as the only
 other legal value. It is 16. At the first synthesis the block had 127,143
 logic cells at 16 lanes and 82,664 at 8 (buffers and tie cells aside, 130,949
 and 85,309 in all), so 16 lanes lie 22,143 cells above the planned 105,000 and
-8 lanes 22,336 below it. The planned size is therefore about 131,000 cells, and at RTL freeze the block
-synthesizes to 134,718 cells. There are always 16 coefficient banks. With 8 lanes a lane
-owns four rows and two banks, and its two multiply-accumulate units serve the
-two banks in alternate cycles. Throughput follows ``LANES``.
+8 lanes 22,336 below it. There are always 16 coefficient banks. With 8 lanes a
+lane owns four rows and two banks, and its two multiply-accumulate units serve
+the two banks in alternate cycles. Throughput follows ``LANES``.
+
+The requirements plan about 105,000 cells. The block synthesizes to 134,718
+cells at RTL freeze, and the limits cap it at 210,000, twice the planned size,
+because synthesis settings alone move the count by half.
 
 Lane i owns rows 2i and 2i+1 at 16 lanes, and rows 4i to 4i+3 at 8 lanes.
 Bank b always holds rows 2b and 2b+1.
