@@ -2,7 +2,7 @@
 # Makefile - darbuka build
 # ==============================================================================
 
-.PHONY: all synth floorplan place cts route final layout handoff clean-flow FORCE
+.PHONY: all synth outline floorplan place cts route final layout handoff clean-flow FORCE
 all: place
 
 BUILD_DIR  = build/flow
@@ -63,10 +63,15 @@ $(AREA): $(NETLIST) flow/cell_area.py
 # ------------------------------------------------------------------------------
 
 LAYOUT_DIR = $(BUILD_DIR)/layout
-OUTLINE    = $(BUILD_DIR)/floorplan/outline.mk
+OUTLINE    = flow/outline.mk
 FLOORPLAN  = $(BUILD_DIR)/floorplan/done
 
-FLOORPLAN_FILES = flow/config.mk flow/floorplan.py flow/pre_floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
+# The outline was fixed at RTL freeze and is committed. This target writes it
+# again from the present synthesis, which only a new RTL freeze may do.
+outline: $(AREA)
+	python3 flow/floorplan.py $(AREA) --output $(OUTLINE)
+
+FLOORPLAN_FILES = $(OUTLINE) flow/config.mk flow/pre_floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_swap.tcl flow/macro_place.tcl flow/post_macro_place.tcl \
                   flow/pins.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl \
                   flow/write_def.tcl constraints/darbuka_func.sdc $(LAYOUT_TOOL_FILES)
@@ -77,7 +82,6 @@ $(BUILD_DIR)/floorplan/inputs.stamp: $(AREA) FORCE
 	$(call stamp,$(NETLIST) $(AREA) $(FLOORPLAN_FILES))
 
 $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.stamp
-	python3 flow/floorplan.py $(AREA) --output $(OUTLINE)
 	rm -rf $(LAYOUT_DIR)
 	$(LAYOUT_FLOW) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(LAYOUT_RESULTS)/2_floorplan.odb,$(LAYOUT_RESULTS)/2_floorplan.def)

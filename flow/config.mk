@@ -40,7 +40,7 @@ export DARBUKA_SCAN_FREE = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA come from the outline generator.
+# DIE_AREA and CORE_AREA come from the frozen outline, written at RTL freeze.
 include $(OUTLINE_FILE)
 
 export MAKE_TRACKS         = $(DESIGN_DIR)/tracks.tcl
