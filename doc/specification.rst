@@ -512,11 +512,38 @@ clocks, resets and scan stand on the west edge where a channel reaches it.
 10. Power Grid and Routing
 ==========================
 
-Signals and clocks route on Metal1 to Metal5. The grid has Metal1 rails,
-Metal5 horizontal stripes and TopMetal1 vertical stripes. The supply pins are
-the TopMetal1 stripes, and TopMetal2 is left to the chip. Metal5 stripes cross
-every macro's Metal4 supply pins. Static IR drop is within 3% on VDD and on VSS
+Signals and clocks route on Metal2 to Metal5 (Metal1 carries only the cells'
+own shapes and the rails). The grid uses Metal5 and TopMetal1 besides the
+Metal1 rails of the rows, and TopMetal2 is left to the chip.
+
+TopMetal1 stripes 2.2 um wide run north to south in VDD and VSS pairs at a
+pitch of 75.6 um (20 rows), and are the block's supply pins. Each Metal1 rail
+is joined to every TopMetal1 stripe of its net that crosses it by one stacked
+via, Via1 to TopVia1. Over the SRAMs, Metal5 straps 1.6 um wide, every
+10.08 um of each net, cross the macros' Metal4 supply pins (VDD!, VDDARRAY!
+and VSS!, which run upright only along part of each macro) and join the
+TopMetal1 stripes above them. Static IR drop is within 3% on VDD and on VSS
 at the workload's power.
+
+The core has no Metal5 stripes. The figures below, from the r10 layout and
+the trial r11, decided it. Metal5 stripes beside the rails' stacks could not
+be built (the grid generator left 59 bands of VDD rails without a path to
+TopMetal1), and the rails cannot join Metal5 stripes, which run the same way,
+without a via row that cuts every vertical track below them.
+
+.. table:: Grid figures
+
+   ===============================  ==================================
+   figure                           value
+   ===============================  ==================================
+   static IR drop                   0.10% VDD, 0.13% VSS
+   global-route usage Metal4        31.95%, no overflow
+   global-route usage Metal5        24.17%, no overflow
+   rail to TopMetal1 stacks         16,849
+   stack blockage on Metal2-Metal4  0.25% of the core a layer
+   stack blockage on Metal5         0.35% of the core
+   Metal2 and Metal4 tracks cut     5.8% of the vertical tracks
+   ===============================  ==================================
 
 11. ECO Provisions
 ==================

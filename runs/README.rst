@@ -9,8 +9,8 @@ Runs
 Each row is one run of the flow at full size, LANES = 16, with the commit
 whose files it ran. Slack is the worst at slow_1p08V_125C in mode func with
 5% derates, from the flow's own timing report; hold is the worst at the fast
-corner. A dash means that the run did not reach the stage that gives the
-figure. The records beside this file explain the runs that decided something.
+corner. n/a means that the run did not reach the stage that gives the figure, or
+that the figure was not kept. The records beside this file explain the runs that decided something.
 
 .. table:: Flow runs
 
@@ -18,18 +18,20 @@ figure. The records beside this file explain the runs that decided something.
    run  stage reached       commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area  record
                                                                                    (mm2)
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
-   r01  synthesis           13b284c  -         -         -          -         -    1.968      r01_first_synthesis.rst
-   r02  synthesis, 8 lanes  13b284c  -         -         -          -         -    1.409      r01_first_synthesis.rst
-   r03  detailed placement  13b284c  -0.059    -0.059    -          -         -    2.342      r03_first_placement.rst
+   r01  synthesis           13b284c  n/a       n/a       n/a        n/a       n/a  1.968      r01_first_synthesis.rst
+   r02  synthesis, 8 lanes  13b284c  n/a       n/a       n/a        n/a       n/a  1.409      r01_first_synthesis.rst
+   r03  detailed placement  13b284c  -0.059    -0.059    n/a        n/a       n/a  2.342      r03_first_placement.rst
    r04  GDS                 1ada6d9  +0.269    0         +0.070     0         0    2.447      r04_first_route.rst
    r05  GDS, clean rebuild  1ada6d9  +0.143    0         +0.072     0         0    2.486      r05_clean_rebuild.rst
-   r07  GDS                 -        +0.045    0         +0.048     -         -    -          r07_bank_clocks.rst
+   r07  GDS                 n/a      +0.045    0         +0.048     n/a       n/a  n/a        r07_bank_clocks.rst
    r08  GDS                 dc9683c  +0.326    0         +0.062     0         0    2.471      r07_bank_clocks.rst
    r10  GDS, sign-off       c866f58  +0.326    0         +0.062     0         0    2.471      r09_signoff.rst
+   r11  grid, trial         n/a      n/a       n/a       n/a        n/a       n/a  n/a        r11_grid.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
 ``r06_first_signoff.rst``. The second (r09), on the layout of r08, and the
 third (r10), ``make signoff`` from a clean checkout, are in
 ``r09_signoff.rst``. Its figures are in ``signoff.csv``, which the sign-off
-command writes with ``--record``.
+command writes with ``--record``. Run r11 changed only the grid script of
+aa6ec94 in a copy, and stopped in the grid step.

@@ -89,8 +89,8 @@ fast one.
    clk skew (ns)                0.254    0.571    0.289
    clk insertion delay (ns)     2.466    2.397    2.132
    lowest bank lead (ns)        0.198    0.163    0.417
-   narrowing stage slack (ns)   4.691    -        4.823
-   router violations            0        -        0
+   narrowing stage slack (ns)   4.691    n/a      4.823
+   router violations            0        n/a      0
    ===========================  =======  =======  =======
 
 The narrowing-stage slack of r07 was not measured. A DRC-only sign-off run on the r08
