@@ -16,35 +16,35 @@ covers it. Bench runs are named as in the testbench's run table.
 
 .. table:: Findings of the first review
 
-   ====  ==========================================================  ========  ================================================================  ========================================
-   id    failing case                                                severity  fix                                                               covered by
-   ====  ==========================================================  ========  ================================================================  ========================================
-   DR-1  With one working vector, the fold after prediction          serious   The sequencer selects the collected vector: lambda in PRED,       bench runs workload and active: outputs
-         broadcast q, the first inner pass broadcast f, and the                z in FOLD, z+ in the last INNER before a GPASS, lambda+ in a      and the whole stored z and lambda of
-         G pass formed G y - h from the momentum point.                        GPASS. Warm start loads z0 and lambda0 into row state.            every axis checked against the model
-   DR-2  With G' = G^T a scalar problem (H = 1, a = 0.5, c = -2,     serious   G' = -aG^T and P carries -a, in the specification and the      m  odel test of the scalar case; bench run
-         z <= 1, rho = 0.5) ran z = 2, 3, 4, 4 and ended exhausted.            model.                                                            active with constraints active at the
-                                                                                                                                                 optimum
-   DR-3  Truncation leaves the 6 low bits of the lane results        serious   The 6 bits stay live to the VRF input register and synthesis   n  etlist query of the floorplan and scan
-         unread, so synthesis removes them and a rounding ECO                  keeps them.                                                       target script, in CI
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   DR-1  With one working vector, the fold after prediction           serious   The sequencer selects the collected vector: lambda in PRED,     bench runs workload and active: outputs
+         broadcast q, the first inner pass broadcast f, and the                 z in FOLD, z+ in the last INNER before a GPASS, lambda+ in a    and the whole stored z and lambda of
+         G pass formed G y - h from the momentum point.                         GPASS. Warm start loads z0 and lambda0 into row state.          every axis checked against the model
+   DR-2  With G' = G^T a scalar problem (H = 1, a = 0.5, c = -2,      serious   G' = -aG^T and P carries -a, in the specification and the       model test of the scalar case; bench run
+         z <= 1, rho = 0.5) ran z = 2, 3, 4, 4 and ended exhausted.             model.                                                          active with constraints active at the
+                                                                                                                                                optimum
+   DR-3  Truncation leaves the 6 low bits of the lane results         serious   The 6 bits stay live to the VRF input register and synthesis    netlist query of the floorplan and scan
+         unread, so synthesis removes them and a rounding ECO                   keeps them.                                                     target script, in CI
          cannot rebuild them within 400 cells.
-   DR-4  Round-half-even on 0x7FFFFF gives 0x20000, which wraps to   serious   Rounding saturates at the positive limit. The narrowing stage     model test of the rounding vectors;
-         the negative limit.                                                   keeps 2.0 ns of routed slow-corner slack at freeze.            r  outed slack of the narrowing stage
-                                                                                                                                                 (make narrowing: 4.691 ns in r05)
-   DR-5  A flop added by an ECO finds no free clock leaf under the   serious   Leaves serving the narrowing stage, u_regs and u_seq carry     c  lock-leaf query of the target script
-         fanout limit of 8.                                                    at most 6 sinks.                                                  (r05: 0 leaves over 6 sinks, 106 free
-                                                                                                                                                 slots near u_regs)
-   DR-6  Columns 30 and 31 come from one word and are selected in    minor     The loop budget counts both selects. The pass is 41 cycles     a  ssertion on the read-to-read distance in
-         consecutive cycles, which moves every later stage.                    at 16 lanes, and the read-to-read distance is 11 cycles.          the sequencer; bench figure
-                                                                                                                                                 iteration_cycles
-   DR-7  A coefficient load paused by a solve left half the banks    minor     Loads go one axis set at a time into read-free bank cycles,    b  ench run coef
-         new and half old.                                                     with a valid flag per axis; the sequencer skips an axis
-                                                                               whose flag is clear.
-   DR-8  An APB access waited for as long as the clk domain was in   minor     The clk reset state crosses to pclk and the access ends with   b  ench run resets
-         reset.                                                                PSLVERR.
-   DR-9  Parameter intake takes 160 cycles, not 128.                 minor     The budget counts 160 intake cycles and the specification     be  nch figure period_cycles
-                                                                               states the stall.
-   ====  ==========================================================  ========  ================================================================  ========================================
+   DR-4  Round-half-even on 0x7FFFFF gives 0x20000, which wraps to    serious   Rounding saturates at the positive limit. The narrowing stage   model test of the rounding vectors;
+         the negative limit.                                                    keeps 2.0 ns of routed slow-corner slack at freeze.             routed slack of the narrowing stage
+                                                                                                                                                (make narrowing: 4.691 ns in r05)
+   DR-5  A flop added by an ECO finds no free clock leaf under the    serious   Leaves serving the narrowing stage, u_regs and u_seq carry      clock-leaf query of the target script
+         fanout limit of 8.                                                     at most 6 sinks.                                                (r05: 0 leaves over 6 sinks, 106 free
+                                                                                                                                                slots near u_regs)
+   DR-6  Columns 30 and 31 come from one word and are selected in     minor     The loop budget counts both selects. The pass is 41 cycles      assertion on the read-to-read distance in
+         consecutive cycles, which moves every later stage.                     at 16 lanes, and the read-to-read distance is 11 cycles.        the sequencer; bench figure
+                                                                                                                                                iteration_cycles
+   DR-7  A coefficient load paused by a solve left half the banks     minor     Loads go one axis set at a time into read-free bank cycles,     bench run coef
+         new and half old.                                                      with a valid flag per axis; the sequencer skips an axis
+                                                                                whose flag is clear.
+   DR-8  An APB access waited for as long as the clk domain was in    minor     The clk reset state crosses to pclk and the access ends with    bench run resets
+         reset.                                                                 PSLVERR.
+   DR-9  Parameter intake takes 160 cycles, not 128.                  minor     The budget counts 160 intake cycles and the specification       bench figure period_cycles
+                                                                                states the stall.
+   ====  ===========================================================  ========  ==============================================================  ============================================
 
 2. Second Review
 ================
@@ -54,21 +54,21 @@ specification, and a bench run covers it.
 
 .. table:: Findings of the second review
 
-   ====  ==============================================================  ==========  ================================================================  ===========================================
-   id    failing case                                                    severity    fix                                                               covered by
-   ====  ==============================================================  ==========  ================================================================  ===========================================
-   R2-1  A frame sent during a solve overwrote p of all four axes,    s  erious   A  fter a whole frame s_param_tready stays low until axis 3 of    b  ench run streams (frame during a
-         so axes 1 to 3 combined new p with old bounds.                              that frame has finished PRED or been skipped.                  s  olve, second frame held off)
-   R2-2  After rst_n in mid-frame the receiver counted on into the       serious     Counts restart at every TLAST. A frame or set counts only with    bench runs resets and streams
-         next frame, and the coefficient loader set a valid flag                     TLAST on exactly its last beat; others are dropped through
-         over two half sets.                                                         their TLAST.
-   R2-3  The clk reset state, used as data in the APB response           serious     The reset synchronizer's output passes two more pclk flops     b  ench run apb_resets (rst_n swept over every
-         logic, changed asynchronously inside a wait state, so                       before the APB logic reads it, and rst_n's minimum length         cycle of one transfer)
-         PREADY and PSLVERR could disagree.                                          covers the delay.
-   R2-4  presetn alone, asserted while a write crossed into clk,      s  erious   A  ddress, data and write flag are pclk registers without         b  ench run resets (presetn in mid-write)
-         cleared address and data bits at different times, so a                      reset, loaded only by a new request. No request is raised
-         partial value could be written.                                             until the old acknowledge has fallen.
-   ====  ==============================================================  ==========  ================================================================  ===========================================
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   R2-1  A frame sent during a solve overwrote p of all four axes,    serious   After a whole frame s_param_tready stays low until axis 3 of    bench run streams (frame during a
+         so axes 1 to 3 combined new p with old bounds.                         that frame has finished PRED or been skipped.                   solve, second frame held off)
+   R2-2  After rst_n in mid-frame the receiver counted on into the    serious   Counts restart at every TLAST. A frame or set counts only with  bench runs resets and streams
+         next frame, and the coefficient loader set a valid flag                TLAST on exactly its last beat; others are dropped through
+         over two half sets.                                                    their TLAST.
+   R2-3  The clk reset state, used as data in the APB response        serious   The reset synchronizer's output passes two more pclk flops      bench run apb_resets (rst_n swept over every
+         logic, changed asynchronously inside a wait state, so                  before the APB logic reads it, and rst_n's minimum length       cycle of one transfer)
+         PREADY and PSLVERR could disagree.                                     covers the delay.
+   R2-4  presetn alone, asserted while a write crossed into clk,      serious   Address, data and write flag are pclk registers without         bench run resets (presetn in mid-write)
+         cleared address and data bits at different times, so a                 reset, loaded only by a new request. No request is raised
+         partial value could be written.                                        until the old acknowledge has fallen.
+   ====  ===========================================================  ========  ==============================================================  ============================================
 
 3. Review of the Implementation Plan
 ====================================
@@ -78,27 +78,27 @@ requirements in the same way. The findings and their fixes are below.
 
 .. table:: Findings of the third review
 
-   ====  ==============================================================  ==========  ================================================================  ========================================
-   id    failing case                                                    severity    fix                                                               covered by
-   ====  ==============================================================  ==========  ================================================================  ========================================
-   R3-1  The first beat of a new set, taken in the cycle the             serious     The sequencer marks the axis as being solved first and         b  ench run coef
-         sequencer sampled the axis's valid flag, changed one word                   samples its valid flag two cycles later.
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   R3-1  The first beat of a new set, taken in the cycle the          serious   The sequencer marks the axis as being solved first and          bench run coef
+         sequencer sampled the axis's valid flag, changed one word              samples its valid flag two cycles later.
          of a set under the solve.
-   R3-2  After presetn in mid SOLUTION read, the late read data          serious     The clk side drops a request that falls before it is              bench run resets (presetn in mid-read)
-         answered the next access, and that access's write was lost.                 acknowledged.
-   R3-3  rst_n while pclk sampled an acknowledge cleared the read        serious     The read data register has no reset. The outcome table            bench run apb_resets (rst_n swept over a
-         data, so a read completed OKAY with zero data.                              allows PSLVERR or a normal completion with the data read.         transfer)
-   R3-4  At 8 lanes two result registers per lane cannot hold four       serious     One result register for each row a lane owns.                  l  int and synthesis at 8 lanes only; the
-         rows until collection.                                                                                                                        bench runs at 16
-   R3-5  The point at which a register write takes effect was         m  inor     I  t takes effect at the clk register update; a start in the     be  nch run registers
-         given as the end of the transfer, several cycles late.                      window may use either value.
-   R3-6  The period budget's per-axis overhead was too small,            minor       The overhead is measured, and the bench holds period_cycles    b  ench figure period_cycles
-         leaving less margin at 8 lanes than stated.                                 to the specification's limit.
-   R3-7  No outcome was given for an error and an ERROR clear in one     minor       The set wins; a COEF_AXIS write as a first beat is taken       b  ench run registers
-         cycle, nor for a COEF_AXIS write as a set starts.                           leaves the set on the old axis.
-   R3-8  SKIPPED beats left bits 42:39 open, EARLY after a fourth        minor       SKIPPED beats are zero but for axis and SKIPPED; EARLY only    b  ench runs skip and active
-         GPASS was ambiguous, and SOLVES had no counting point.                      before the fourth GPASS; SOLVES counts at the axis 3 beat.
-   ====  ==============================================================  ==========  ================================================================  ========================================
+   R3-2  After presetn in mid SOLUTION read, the late read data       serious   The clk side drops a request that falls before it is            bench run resets (presetn in mid-read)
+         answered the next access, and that access's write was lost.            acknowledged.
+   R3-3  rst_n while pclk sampled an acknowledge cleared the read     serious   The read data register has no reset. The outcome table          bench run apb_resets (rst_n swept over a
+         data, so a read completed OKAY with zero data.                         allows PSLVERR or a normal completion with the data read.       transfer)
+   R3-4  At 8 lanes two result registers per lane cannot hold four    serious   One result register for each row a lane owns.                   lint and synthesis at 8 lanes only; the
+         rows until collection.                                                                                                                 bench runs at 16
+   R3-5  The point at which a register write takes effect was         minor     It takes effect at the clk register update; a start in the      bench run registers
+         given as the end of the transfer, several cycles late.                 window may use either value.
+   R3-6  The period budget's per-axis overhead was too small,         minor     The overhead is measured, and the bench holds period_cycles     bench figure period_cycles
+         leaving less margin at 8 lanes than stated.                            to the specification's limit.
+   R3-7  No outcome was given for an error and an ERROR clear in one  minor     The set wins; a COEF_AXIS write as a first beat is taken        bench run registers
+         cycle, nor for a COEF_AXIS write as a set starts.                      leaves the set on the old axis.
+   R3-8  SKIPPED beats left bits 42:39 open, EARLY after a fourth     minor     SKIPPED beats are zero but for axis and SKIPPED; EARLY only     bench runs skip and active
+         GPASS was ambiguous, and SOLVES had no counting point.                 before the fourth GPASS; SOLVES counts at the axis 3 beat.
+   ====  ===========================================================  ========  ==============================================================  ============================================
 
 4. Changes to the Plan
 ======================
