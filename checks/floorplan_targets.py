@@ -3,8 +3,11 @@
 # floorplan_targets.py - floorplan, pin and scan targets of a layout
 # ===========================================================================
 import argparse
+import math
 import re
 import sys
+
+import numpy
 
 from deflib import Def, Lef
 
@@ -19,7 +22,7 @@ class Report:
         self.passed = 0
 
     def item(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'}  {name:<22} {detail}")
+        print(f"{'PASS' if good else 'FAIL'}  {name:<26} {detail}")
         if good:
             self.passed += 1
         else:
@@ -243,6 +246,64 @@ def check_scan(layout, lef, report):
 
 
 # ---------------------------------------------------------------------------
+# Free area for ECO cells at the narrowing stage and the register file
+# ---------------------------------------------------------------------------
+FREE_GROUPS = (("narrowing stage", re.compile(r"^u_vrf\.(collect_q|bcast_q|src_q)\[")),
+               ("u_regs", re.compile(r"^u_regs\.")))
+FREE_WINDOW_UM = 20.0
+FREE_MIN = 0.30
+
+
+def paint(grid, x0, y0, x1, y1):
+    for row in range(max(0, math.floor(y0)), min(grid.shape[0], math.ceil(y1))):
+        height = min(y1, row + 1) - max(y0, row)
+        left = max(0, math.floor(x0))
+        right = min(grid.shape[1], math.ceil(x1))
+        if height <= 0 or right <= left:
+            continue
+        grid[row, left:right] += height
+        grid[row, left] -= height * (x0 - left)
+        grid[row, right - 1] -= height * (right - x1)
+
+
+def check_free_area(layout, lef, report):
+    x0, y0, x1, y1 = layout.die
+    shape = (math.ceil(y1 - y0), math.ceil(x1 - x0))
+    rows = numpy.zeros(shape)
+    for _, row_x, row_y, count, step in layout.rows:
+        paint(rows, row_x - x0, row_y - y0, row_x + count * step - x0, row_y + 3.78 - y0)
+    cells = numpy.zeros(shape)
+    members = {name: [] for name, _ in FREE_GROUPS}
+    for name, record in layout.components.items():
+        master = record["master"]
+        if record["placed"] is None or lef.cls.get(master, "").startswith("BLOCK"):
+            continue
+        if master not in lef.size:
+            raise ValueError(f"no LEF size for {master}")
+        if master.startswith("sg13g2_fill"):
+            continue
+        width, height = lef.size[master]
+        cell_x, cell_y = record["placed"][0] - x0, record["placed"][1] - y0
+        paint(cells, cell_x, cell_y, cell_x + width, cell_y + height)
+        for group, pattern in FREE_GROUPS:
+            if pattern.match(name):
+                members[group].append((cell_x + width / 2, cell_y + height / 2))
+    for group, _ in FREE_GROUPS:
+        if not members[group]:
+            report.item(f"free area {group}", False, "no registers found")
+            continue
+        mask = numpy.zeros(shape, dtype=bool)
+        for centre_x, centre_y in members[group]:
+            mask[max(0, round(centre_y - FREE_WINDOW_UM)):round(centre_y + FREE_WINDOW_UM),
+                 max(0, round(centre_x - FREE_WINDOW_UM)):round(centre_x + FREE_WINDOW_UM)] = True
+        row_area = rows[mask].sum()
+        free = 1.0 - cells[mask].sum() / row_area if row_area > 0 else 0.0
+        report.item(f"free area {group}", free >= FREE_MIN,
+                    f"{100 * free:.1f}% of {row_area:,.0f} um2 of rows within {FREE_WINDOW_UM:.0f} um of its "
+                    f"{len(members[group])} registers is free (at least {100 * FREE_MIN:.0f}%)")
+
+
+# ---------------------------------------------------------------------------
 # Collection path: all 24 bits live (design review DR-3)
 # ---------------------------------------------------------------------------
 def check_collection(layout, report, lanes, rows):
@@ -311,6 +372,7 @@ def main():
     check_collection(layout, report, arguments.lanes, 32 // arguments.lanes)
     if arguments.leaves:
         check_leaves(arguments.leaves, report)
+        check_free_area(layout, lef, report)
 
     print(f"targets: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -550,7 +550,10 @@ without a via row that cuts every vertical track below them.
 
 Both planned ECOs touch only the spine. The 24-bit collection path is kept
 whole (section 3). Placement near the narrowing stage and the register file
-keeps at least 30% free area. The clock tree leaves that serve the narrowing
+keeps at least 30% free area. It is measured on the final layout as the free
+share of the rows within 20 um of the registers of each (``u_vrf.collect_q``,
+``u_vrf.src_q`` and ``u_vrf.bcast_q`` for the narrowing stage, and every
+register of ``u_regs``), fill cells counted as free. The clock tree leaves that serve the narrowing
 stage, ``u_regs`` and ``u_seq`` carry at most 6 sinks each, and their free slots
 are recorded at netlist freeze. The register map reserves the address of the
 per-axis flag register.
