@@ -2,7 +2,7 @@
 # Makefile - darbuka build
 # ==============================================================================
 
-.PHONY: all synth outline floorplan place cts route final layout handoff clean-flow FORCE
+.PHONY: all synth outline floorplan place cts route final layout floorplan-picture handoff clean-flow FORCE
 all: place
 
 BUILD_DIR  = build/flow
@@ -176,6 +176,12 @@ $(FINAL): $(FINAL_DIR)/inputs.stamp
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	cat $(FINAL_DIR)/corners.txt
 	touch $@
+
+# The floorplan picture of the README and the specification: cells coloured
+# by unit, macros outlined, wires and grid left out.
+floorplan-picture: $(FINAL)
+	$(PYTHON_EXE) flow/floorplan_picture.py $(FINAL_DIR)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --output doc/images/floorplan.png
 
 # ------------------------------------------------------------------------------
 # Hand-off views
