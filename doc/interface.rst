@@ -18,8 +18,8 @@ which assert asynchronously.
    ==============  ===  =====  =====  =======================================
    port            dir  width  clock  function
    ==============  ===  =====  =====  =======================================
-   clk             in   1      -      core clock, 160 MHz
-   rst_n           in   1      -      core reset, active low
+   clk             in   1      n/a    core clock, 160 MHz
+   rst_n           in   1      n/a    core reset, active low
    s_coef_tdata    in   64     clk    coefficient stream data
    s_coef_tvalid   in   1      clk
    s_coef_tready   out  1      clk
@@ -32,8 +32,8 @@ which assert asynchronously.
    m_sol_tvalid    out  1      clk
    m_sol_tready    in   1      clk
    m_sol_tlast     out  1      clk    beat of axis 3
-   pclk            in   1      -      APB clock, 50 MHz, asynchronous to clk
-   presetn         in   1      -      APB reset, active low
+   pclk            in   1      n/a    APB clock, 50 MHz, asynchronous to clk
+   presetn         in   1      n/a    APB reset, active low
    paddr           in   12     pclk
    psel            in   1      pclk
    penable         in   1      pclk
@@ -42,9 +42,9 @@ which assert asynchronously.
    prdata          out  32     pclk
    pready          out  1      pclk
    pslverr         out  1      pclk
-   scan_en         in   1      -      scan shift enable, 0 in functional mode
-   scan_in         in   20     -      scan chain inputs
-   scan_out        out  20     -      scan chain outputs
+   scan_en         in   1      n/a    scan shift enable, 0 in functional mode
+   scan_in         in   20     n/a    scan chain inputs
+   scan_out        out  20     n/a    scan chain outputs
    ==============  ===  =====  =====  =======================================
 
 The streams follow AXI4-Stream: a beat passes on a rising clk edge with TVALID
@@ -154,10 +154,10 @@ ignored. No access returns PSLVERR except during a clk-domain reset
    0x00C    ERROR       W1C     0           0 FRAME_SHORT, 1 FRAME_LONG, 2 COEF_SHORT, 3 COEF_LONG
    0x010    TOL         RW      0           15:0 residual tolerance, 12 fraction bits
    0x014    SOLVES      RO      0           15:0 solves completed, wraps
-   0x018    AXIS_FLAGS  RO      0           reserved for the per-axis violation flags; reads 0
+   0x018    AXIS_FLAGS  W1C     0           3:0 VIOLATED, bit n for axis n (revision B on)
    0x020    BETA0..3    RW      0           15:0 momentum of axis n at 0x020 + 4n, 14 fraction bits
    0x030    RHO0..3     RW      0           15:0 dual step of axis n at 0x030 + 4n, 14 fraction bits
-   0x800    SOLUTION    RO      -           0x800 + 4 {axis[1:0], kind, index[4:0]}: stored z (kind 0)
+   0x800    SOLUTION    RO      n/a         0x800 + 4 {axis[1:0], kind, index[4:0]}: stored z (kind 0)
                                             or lambda (kind 1), 18 bits sign-extended to 32
    =======  ==========  ======  ==========  ==========================================================
 
@@ -172,6 +172,19 @@ value.
 AXIS is the axis being solved. A SOLUTION read is served in a cycle in which
 the sequencer does not use the solution bank, so it waits at most for one
 LOAD or store (about 100 cycles) before it completes.
+
+AXIS_FLAGS holds one sticky flag per axis. Bit n is set at the clk edge that
+writes an output beat of axis n with VIOLATED set into the output register,
+the edge at which m_sol_tvalid rises for that beat. Such a beat ends an axis
+that is exhausted with a violated constraint (*Darbuka-MPC Block
+Specification*, section 2.2), because an early exit needs the residual flag
+clear. A skipped axis, an early exit and an axis that ends within tolerance
+leave the flag unchanged. Writing 1 to a bit clears it and writing 0 leaves it
+unchanged. If a beat sets a bit in the same clk cycle as a write of 1 clears
+it, the bit stays set, so no event is lost. The flags are cleared by rst_n and
+kept through presetn alone. In revision A, the netlist-freeze revision,
+AXIS_FLAGS reads zero and ignores writes. The flags are present from revision
+B on.
 
 6. Concurrent Requests
 ======================
@@ -189,9 +202,9 @@ table states.
                                                          flag is still clear when its turn comes
    APB write to BETA, RHO, TOL or EARLY_EXIT in a solve  used from the first axis start after the register is updated
    APB write clearing RUN in a solve                     the solve finishes; no solve starts after the register is updated
-   CTRL write of COEF_AXIS as the first beat of a set    the set takes the value from before the write
-   is taken
+   COEF_AXIS written as a set's first beat is taken      the set takes the value from before the write
    error and ERROR write of 1 to the same bit together   the bit stays set
+   AXIS_FLAGS set and write of 1 to the same bit         the bit stays set (revision B on)
    parameter frame during a solve                        accepted once axis 3 has finished PRED or been skipped;
                                                          it is solved after the current solve
    second frame before the first is taken                held off with s_param_tready low
