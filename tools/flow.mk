@@ -66,6 +66,12 @@ define clock_tree
 	    $(LAYPNR) -exit -threads $(THREADS) checks/clock_tree.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
 
+# $(1) database, $(2) router violation report, $(3) report
+define route_check
+	ODB_FILE=$(1) DRC_REPORT=$(2) REPORT_FILE=$(3) \
+	    $(LAYPNR) -exit -threads $(THREADS) checks/route_check.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
 # $(1) database, $(2) folder
 define handoff_views
 	ODB_FILE=$(1) HANDOFF_DIR=$(2) \
