@@ -9,7 +9,7 @@ CHECK_DIR      = build/checks
 FINAL_DEF      = build/flow/final/darbuka.def
 LEAVES         = build/flow/final/clock_leaves.txt
 
-.PHONY: test model-test bench early targets targets-final narrowing clock-tree layout-check signoff
+.PHONY: test model-test bench early targets targets-final narrowing clock-tree route-check layout-check signoff
 
 # ------------------------------------------------------------------------------
 # Function
@@ -56,17 +56,26 @@ clock-tree: $(FINAL)
 	@cat $(CHECK_DIR)/clock_tree.txt
 	@grep -q '^clock tree: [0-9]* passed, 0 failed$$' $(CHECK_DIR)/clock_tree.txt
 
-# Constraints matched, macros legal, supplies connected, every net routed
-# without a router violation, and slack in every mode and corner.
+# Every signal net routed, and no marker left by the detailed router. The
+# sign-off routing check, which runs the router's checker afresh and traces
+# every wire, takes about 25 minutes here and runs in make signoff.
+route-check: $(FINAL)
+	@mkdir -p $(CHECK_DIR)
+	$(call route_check,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_REPORTS)/5_route_drc.rpt,$(CHECK_DIR)/route.txt)
+	@cat $(CHECK_DIR)/route.txt
+	@grep -q '^route check: passed$$' $(CHECK_DIR)/route.txt
+
+# Constraints matched, macros legal, supplies connected, and slack in every
+# mode and corner.
 layout-check: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG) --only constrained,macros,grid,routing,slack --out build/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only constrained,macros,grid,slack --out build/signoff/layout
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test bench early targets targets-final narrowing clock-tree layout-check equiv-layout scan-shift xcheck
-	@echo "test: 11 passed, 0 failed"
+test: model-test bench early targets targets-final narrowing clock-tree route-check layout-check equiv-layout scan-shift xcheck
+	@echo "test: 12 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
