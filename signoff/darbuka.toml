@@ -1,10 +1,9 @@
 # ===========================================================================
-# darbuka.toml - sign-off configuration of the darbuka level
+# darbuka.toml - sign-off configuration of revision A, netlist freeze
 # ===========================================================================
 
-include  = "signoff/darbuka.limits.toml"
-design   = "design.json"
-patience = 3
+include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml"]
+design  = "design.json"
 
 # ---------------------------------------------------------------------------
 # Built files
@@ -13,120 +12,3 @@ patience = 3
 synth = "build/flow/synth/darbuka.v"
 def   = "build/flow/final/darbuka.def"
 gds   = "build/flow/final/darbuka.gds"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/darbuka_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/darbuka_shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Ports that the specification's limits leave open
-# ---------------------------------------------------------------------------
-# Scan in functional mode: held by scan_en, timed against the chain's clock
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# Clocks and resets
-[[timing.port]]
-name   = "clk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "pclk"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "rst_n"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name   = "presetn"
-driver = "sg13g2_buf_4"
-
-# Scan shift: every port at a quarter of the 40 ns shift period
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Scan, added in layout
-# ---------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# ---------------------------------------------------------------------------
-# Clock-domain crossings
-# ---------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.req_q"]
-reason = "APB request of the four-phase handshake, into clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
-reason = "address, write flag and write data, held stable while the request is high"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.ack_q"]
-reason = "APB acknowledge of the four-phase handshake, into pclk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.rdata_q"]
-reason = "read data, held stable while the acknowledge is high"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-reason = "asynchronous resets, each released through its own synchronizer"
-
-# ---------------------------------------------------------------------------
-# Decks
-# ---------------------------------------------------------------------------
-[decks]
-extra_rules = false
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "registers sit at word addresses and no writable field reaches above bit 15"
-
-[[allow]]
-what   = "unread_input"
-names  = ["penable"]
-reason = "the slave starts the crossing request in the setup phase, and by protocol the access phase follows it; an assertion holds that PREADY comes only with PENABLE"
