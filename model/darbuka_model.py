@@ -28,6 +28,10 @@ MATRIX_P    = 3
 KIND_Z      = 0
 KIND_LAMBDA = 1
 
+TRUNCATE        = "truncate"
+ROUND_HALF_EVEN = "round_half_even"
+ROUNDING_MODES  = (TRUNCATE, ROUND_HALF_EVEN)
+
 PASS_CODES = {"PRED": 0, "FOLD": 1, "INNER": 2, "GPASS": 3, "STORE_Z": 4, "STORE_L": 5}
 
 ADDR_ID         = 0x000
@@ -92,8 +96,13 @@ def clamp(value, lb, ub):
     return max(value, lb << 6)
 
 
-def narrow(result):
-    return result >> 6
+def narrow(result, rounding=TRUNCATE):
+    """A 24-bit result narrowed to 18 bits as the vector register file does."""
+    if rounding == TRUNCATE:
+        return to_signed(result, 24) >> 6
+    if rounding == ROUND_HALF_EVEN:
+        return narrow_rhe_sat(result)
+    raise ValueError(f"unknown rounding {rounding!r}")
 
 
 def narrow_rhe_sat(result24):
@@ -267,7 +276,8 @@ class AxisResult:
                           self.violated, self.early, self.outer)
 
 
-def solve_axis(axis, matrices, params, beta, rho, tol, early_exit, z_start, lam_start):
+def solve_axis(axis, matrices, params, beta, rho, tol, early_exit, z_start, lam_start,
+               rounding=TRUNCATE):
     """One axis from LOAD to STORE_L, with 18-bit warm start vectors."""
     m, g, g_fold, p_matrix = matrices
     result = AxisResult(axis=axis, skipped=False)
@@ -287,7 +297,7 @@ def solve_axis(axis, matrices, params, beta, rho, tol, early_exit, z_start, lam_
 
     def collect(kind, values):
         result.passes.append((kind, list(values)))
-        return [narrow(v) for v in values]
+        return [narrow(v, rounding) for v in values]
 
     def fold(broadcast):
         acc = dot(g_fold, broadcast)
@@ -372,7 +382,11 @@ def solution_address(axis, kind, index):
 class Darbuka:
     """Register, bank and flag state of the block, one solve per frame."""
 
-    def __init__(self):
+    def __init__(self, rounding=TRUNCATE):
+        if rounding not in ROUNDING_MODES:
+            raise ValueError(f"unknown rounding {rounding!r}")
+        self.rounding = rounding
+
         # SRAM contents are unknown at power-up and survive rst_n
         self.coef_banks = [[None] * 256 for _ in range(BANKS)]
         self.solution_bank = [None] * 256
@@ -479,7 +493,8 @@ class Darbuka:
                                 rho=to_signed(self.rho[axis], 16),
                                 tol=to_signed(self.tol, 16),
                                 early_exit=bool(self.ctrl & CTRL_EARLY_EXIT),
-                                z_start=z_start, lam_start=lam_start)
+                                z_start=z_start, lam_start=lam_start,
+                                rounding=self.rounding)
             for index in range(ROWS):
                 self.solution_bank[solution_address(axis, KIND_Z, index)] = result.z[index]
                 self.solution_bank[solution_address(axis, KIND_LAMBDA, index)] = result.lam[index]

@@ -123,6 +123,83 @@ def test_narrow_rhe_sat(result24, expected):
     assert dm.narrow_rhe_sat(result24) == dm.to_signed(expected, 18)
 
 # ---------------------------------------------------------------------------
+# Narrowing in both modes
+# ---------------------------------------------------------------------------
+# 24-bit result, then the 18-bit value after truncation and after
+# round-half-even; ties are marked with the parity of the kept value.
+
+NARROWING_VECTORS = [
+    # positive limit
+    (0x7FFFDF, 0x1FFFF, 0x1FFFF),
+    (0x7FFFE0, 0x1FFFF, 0x1FFFF),   # tie, odd, held at the limit
+    (0x7FFFFF, 0x1FFFF, 0x1FFFF),
+    (0x7FFF9F, 0x1FFFE, 0x1FFFE),
+    (0x7FFFA0, 0x1FFFE, 0x1FFFE),   # tie, even
+    (0x7FFFA1, 0x1FFFE, 0x1FFFF),
+    (0x7FFF5F, 0x1FFFD, 0x1FFFD),
+    (0x7FFF60, 0x1FFFD, 0x1FFFE),   # tie, odd
+    (0x7FFF61, 0x1FFFD, 0x1FFFE),
+    # negative limit
+    (0x800000, 0x20000, 0x20000),
+    (0x800001, 0x20000, 0x20000),
+    (0x80001F, 0x20000, 0x20000),
+    (0x800020, 0x20000, 0x20000),   # tie, even
+    (0x800021, 0x20000, 0x20001),
+    (0x80005F, 0x20001, 0x20001),
+    (0x800060, 0x20001, 0x20002),   # tie, odd
+    (0x800061, 0x20001, 0x20002),
+    # around zero
+    (0x000000, 0x00000, 0x00000),
+    (0x00001F, 0x00000, 0x00000),
+    (0x000020, 0x00000, 0x00000),   # tie, even
+    (0x000021, 0x00000, 0x00001),
+    (0x00005F, 0x00001, 0x00001),
+    (0x000060, 0x00001, 0x00002),   # tie, odd
+    (0x000061, 0x00001, 0x00002),
+    (0xFFFFFF, 0x3FFFF, 0x00000),
+    (0xFFFFE1, 0x3FFFF, 0x00000),
+    (0xFFFFE0, 0x3FFFF, 0x00000),   # tie, odd
+    (0xFFFFDF, 0x3FFFF, 0x3FFFF),
+    (0xFFFFA1, 0x3FFFE, 0x3FFFF),
+    (0xFFFFA0, 0x3FFFE, 0x3FFFE),   # tie, even
+    (0xFFFF9F, 0x3FFFE, 0x3FFFE),
+    # ends of the z range
+    (0x1FFFA0, 0x07FFE, 0x07FFE),   # tie, even
+    (0x1FFF60, 0x07FFD, 0x07FFE),   # tie, odd
+    (0xE00060, 0x38001, 0x38002),   # tie, odd
+    (0xE00020, 0x38000, 0x38000),   # tie, even
+]
+
+
+@pytest.mark.parametrize("result24, truncated, rounded", NARROWING_VECTORS)
+def test_narrow_modes(result24, truncated, rounded):
+    signed = dm.to_signed(result24, 24)
+    for value in (result24, signed):
+        assert dm.to_unsigned(dm.narrow(value), 18) == truncated
+        assert dm.to_unsigned(dm.narrow(value, dm.TRUNCATE), 18) == truncated
+        assert dm.to_unsigned(dm.narrow(value, dm.ROUND_HALF_EVEN), 18) == rounded
+    assert dm.narrow(signed) == signed >> 6
+
+
+def test_rounding_mode_choice():
+    assert dm.Darbuka().rounding == dm.TRUNCATE
+    with pytest.raises(ValueError):
+        dm.narrow(0, "nearest")
+    with pytest.raises(ValueError):
+        dm.Darbuka("nearest")
+
+
+def test_rounding_reaches_the_solution():
+    # p = 0x60 / 64 LSB leaves every collected z on a tie with an odd kept bit
+    matrices = [filled(0), filled(0), filled(0), diagonal(0x100)]
+    truncated = solve(matrices, params(p=0x60))
+    rounded = dm.solve_axis(0, matrices, params(p=0x60), 0, 0, 0, False, [0] * ROWS, [0] * ROWS,
+                            rounding=dm.ROUND_HALF_EVEN)
+    assert truncated.passes == rounded.passes
+    assert truncated.z == [1] * ROWS
+    assert rounded.z == [2] * ROWS
+
+# ---------------------------------------------------------------------------
 # Operators
 # ---------------------------------------------------------------------------
 
@@ -394,6 +471,7 @@ def test_fixed_point_tracks_float(seed):
 
 def test_cases_match_generator(tmp_path):
     gen_cases.generate(tmp_path)
+    gen_cases.generate(tmp_path / "round", dm.ROUND_HALF_EVEN)
     names = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
     committed = sorted(p.relative_to(CASES_DIR) for p in CASES_DIR.rglob("*.hex"))
     assert names and names == committed
@@ -420,6 +498,54 @@ def test_case_files_read_back():
     for period in range(4):
         beats += model.solve(frames[dm.FRAME_BEATS * period:dm.FRAME_BEATS * (period + 1)]).beats
     assert beats == expect
+
+
+def unguarded_rhe(result24):
+    value = dm.to_signed(result24, 24)
+    dropped = value & 0x3F
+    up = dropped > 0x20 or (dropped == 0x20 and value >> 6 & 1)
+    return dm.to_signed((value >> 6) + up, 18)
+
+
+def test_vector_case_covers_narrowing_vectors():
+    probed = {probe.value for problem in gen_cases.vector_problems(2) for probe in problem.probes}
+    assert {result24 for result24, _, _ in NARROWING_VECTORS} - {0} <= probed
+
+
+def test_vector_case_shows_rounding(monkeypatch):
+    case = next(case for case in gen_cases.ROUNDING_CASES if case.name == "vectors")
+    rounded = gen_cases.run_case(case, dm.ROUND_HALF_EVEN)
+    truncated = gen_cases.run_case(case, dm.TRUNCATE, check=False)
+    with monkeypatch.context() as patch:
+        patch.setattr(dm, "narrow_rhe_sat", unguarded_rhe)
+        wrapped = gen_cases.run_case(case, dm.ROUND_HALF_EVEN, check=False)
+
+    # Each probed value is shown by a stored word. y of a swinging row shows
+    # in the row above it, which copies it in the last inner pass.
+    shown = set()
+    for axis, problem in enumerate(rounded.problems):
+        for probe in problem.probes:
+            row = probe.row - 1 if axis == 0 else probe.row
+            shown.add((probe.period, dm.solution_address(axis, probe.port_kind, row), probe.value))
+
+    checked = {"truncate": 0, "guard": 0}
+    for period, address, value in shown:
+        word = rounded.results[period].solution[address]
+        if dm.narrow(value) != dm.narrow(value, dm.ROUND_HALF_EVEN):
+            assert truncated.results[period].solution[address] != word
+            checked["truncate"] += 1
+        if 0x7FFFE0 <= value <= 0x7FFFFF:
+            assert wrapped.results[period].solution[address] != word
+            checked["guard"] += 1
+    assert checked == {"truncate": 40, "guard": 9}
+
+    # Outputs that truncation changes, beats included
+    assert rounded.results[0].beats != truncated.results[0].beats
+    assert [result.beats for result in rounded.results] != [result.beats for result in wrapped.results]
+
+    # The crafted values themselves need round-half-even upstream
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.run_case(case, dm.TRUNCATE)
 
 
 def read_hex(path):
