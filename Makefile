@@ -187,19 +187,19 @@ floorplan-picture: $(FINAL)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, abstract LEF, netlist, SPEF, constraints of both modes, a timing model
-# of each corner in mode func, and the pin order. The SPEF comes from the
-# kit's nominal extraction rules and serves every corner.
+# GDS, abstract LEF, netlist, a SPEF of each RC corner, constraints of both
+# modes, a timing model of each corner in mode func, and the pin order. Each
+# model is written with its own corner's SPEF, the constraints with the slow
+# one.
 HANDOFF_DIR   = build/handoff
 HANDOFF       = $(HANDOFF_DIR)/done
-HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl \
+HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl flow/extract_corner.tcl \
                 constraints/darbuka_func.sdc constraints/darbuka_shift.sdc
 CORNER_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
                 $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
 MODEL_LIBS_slow = $(SLOW_LIBS)
 MODEL_LIBS_typ  = $(call CORNER_LIBS,typ_1p20V_25C,typ_1p20V_25C)
 MODEL_LIBS_fast = $(call CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
-FINAL_SPEF    = $(LAYOUT_RESULTS)/6_final.spef
 
 define newline
 
@@ -213,11 +213,14 @@ $(HANDOFF_DIR)/inputs.stamp: $(FINAL) FORCE
 
 $(HANDOFF): $(HANDOFF_DIR)/inputs.stamp
 	find $(HANDOFF_DIR) -mindepth 1 ! -name inputs.stamp -delete
-	cp $(FINAL_DIR)/darbuka.gds $(FINAL_SPEF) $(HANDOFF_DIR)/
-	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/darbuka.spef
+	cp $(FINAL_DIR)/darbuka.gds $(HANDOFF_DIR)/
+	DEF_FILE=$(FINAL_DIR)/darbuka.def LEF_FILES='$(LAYOUT_LEFS)' SPEF_DIR=$(HANDOFF_DIR) \
+	    RCX_RULES=$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules \
+	    openroad -no_splash -no_init -exit -threads $(THREADS) flow/extract_corner.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/extract.log; exit 1; }
 	$(call handoff_views,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR))
-	$(foreach mode,func shift,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(FINAL_SPEF),$(SLOW_LIBS),constraints/darbuka_$(mode).sdc,$(HANDOFF_DIR)/$(mode).log,SDC_OUT=$(HANDOFF_DIR)/darbuka_$(mode).sdc)$(newline))
-	$(foreach corner,slow typ fast,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(FINAL_SPEF),$(MODEL_LIBS_$(corner)),constraints/darbuka_func.sdc,$(HANDOFF_DIR)/$(corner).log,DARBUKA_IDEAL_DRIVE=1 CORNER=$(corner) MODEL_FILE=$(HANDOFF_DIR)/darbuka_$(corner).lib)$(newline))
+	$(foreach mode,func shift,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR)/darbuka_slow.spef,$(SLOW_LIBS),constraints/darbuka_$(mode).sdc,$(HANDOFF_DIR)/$(mode).log,SDC_OUT=$(HANDOFF_DIR)/darbuka_$(mode).sdc)$(newline))
+	$(foreach corner,slow typ fast,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR)/darbuka_$(corner).spef,$(MODEL_LIBS_$(corner)),constraints/darbuka_func.sdc,$(HANDOFF_DIR)/$(corner).log,DARBUKA_IDEAL_DRIVE=1 CORNER=$(corner) MODEL_FILE=$(HANDOFF_DIR)/darbuka_$(corner).lib)$(newline))
 	ls -l $(HANDOFF_DIR)
 	touch $@
 

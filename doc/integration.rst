@@ -20,7 +20,9 @@ database of the layout. Each is rebuilt when the layout or its scripts change.
    ``darbuka.gds``        layout, with the kit's SRAM and cell layouts merged
    ``darbuka.lef``        abstract: outline, pins, and obstructions on Metal1 to TopMetal1
    ``darbuka.v``          routed netlist without fill cells, scan inserted
-   ``darbuka.spef``       parasitics of the routed block, from the kit's nominal rules
+   ``darbuka_slow.spef``  parasitics at max RC (slow corner)
+   ``darbuka_typ.spef``   parasitics at nominal RC (typical corner)
+   ``darbuka_fast.spef``  parasitics at min RC (fast corner)
    ``darbuka_func.sdc``   constraints of mode func with every port delay written out
    ``darbuka_shift.sdc``  constraints of mode shift
    ``darbuka_slow.lib``   timing model, slow_1p08V_125C, mode func
@@ -33,13 +35,24 @@ Each timing model is written in a session of its own with one corner loaded,
 because with several corners loaded the fast model takes the slow corner's
 clock-to-output delays and hides hold misses at the chip. The models are
 written with ideal input drive, so that the chip's own drivers are not
-counted twice. The SPEF serves every corner. The kit's extraction rules are
-nominal, and sign-off scales their capacitance by 1.12 and 0.88 for the
-corners.
+counted twice.
+
+Each SPEF goes with the timing model and Liberty corner of the same name:
+``darbuka_slow.lib`` with ``darbuka_slow.spef``, ``darbuka_typ.lib`` with
+``darbuka_typ.spef`` and ``darbuka_fast.lib`` with ``darbuka_fast.spef``. The
+constraints of both modes are written with the slow SPEF. The kit's
+extraction rules hold one nominal model, so the three files hold the same
+values and differ in their unit line: ``*C_UNIT 1.12 PF`` at max RC and
+``*C_UNIT 0.88 PF`` at min RC, with resistance the same in all three. A
+reader must honour that unit line. The three files of the r10 layout were
+compared net by net with the extraction of sign-off run r09, which read the
+same layout, and all 157,928 nets were equal in capacitance and resistance.
 
 The models leave out the crossing exceptions between clk and pclk, which use
-``-from`` and ``-to`` between registers inside the block. No crossing reaches
-a port.
+``-from`` and ``-to`` between registers inside the block. The bounds of the
+clk and pclk crossings and of the two resets' synchronizers lie inside the
+block and are closed there. No crossing reaches a port, so the chip times
+each port against its own clock only.
 
 2. Placement at the Chip
 ========================
@@ -58,8 +71,10 @@ chip's fill run must cover the block.
 3. Clocks and Timing
 ====================
 
-Port budgets count from the mean clock arrival inside the block, so the chip
-can balance its tree against the block's insertion delay. The clock tree
+Port budgets count from the mean clock arrival inside the block. The chip's
+clock tree must therefore deliver clk and pclk to the block's clock pins so
+that the block's mean insertion delay below lines up with the chip's own
+registers on each interface. The clock tree
 check of run r08 measured the late arrival at the registers, at the slow
 corner, as shown below.
 
