@@ -184,7 +184,8 @@ unchanged. If a beat sets a bit in the same clk cycle as a write of 1 clears
 it, the bit stays set, so no event is lost. The flags are cleared by rst_n and
 kept through presetn alone. In revision A, the netlist-freeze revision,
 AXIS_FLAGS reads zero and ignores writes. The flags are present from revision
-B on.
+B on. ID reads the same value in every revision, so firmware must take the
+revision from the chip's own identification.
 
 6. Concurrent Requests
 ======================

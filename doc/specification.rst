@@ -129,7 +129,8 @@ The operators used in section 2.2 are defined as follows.
    S24(v), S18(v)  saturate v to the signed 24-bit or 18-bit range
    v >> k          arithmetic shift right (floor)
    clamp(v,lb,ub)  lb and ub shifted left by 6; ub is applied first, then lb
-   narrowing       result >> 6 in the vector register file (truncation, bits 23:6)
+   narrowing       result >> 6 in the vector register file (truncation, bits 23:6);
+                   round-half-even with saturation from revision C
    ==============  ===============================================================
 
 The sum S24(N(acc) + f) is formed in 25 bits and then saturated. The products
@@ -139,9 +140,20 @@ lambda0 shift the stored 18-bit values left by 6.
 
 The six fraction bits that narrowing drops stay live from the update unit's
 sum through the lane result register and the collection bus to the vector
-register file's input register. Synthesis keeps them, because a later change
-to round-half-even narrowing needs them and could not rebuild them within its
-cell budget (DR-3).
+register file's input register. Synthesis keeps them, because the rounding of
+revision C reads them and could not rebuild them within its cell budget
+(DR-3).
+
+From revision C the vector register file narrows each 24-bit result by
+round-half-even with saturation. Bits 23:6 are kept, and one is added when
+bit 5 is set and any of bits 4:0 or bit 6 is set. A kept value of 0x1FFFF is
+never incremented, so results from 0x7FFFE0 to 0x7FFFFF narrow to 0x1FFFF
+instead of wrapping to 0x20000 (DR-4), and a negative result cannot overflow
+when it is rounded up. The rounding applies to every collected vector, and so
+to the broadcast of the next pass and to the stored z and lambda. The p
+elements, the LOAD data and the zero source of the broadcast register are not
+rounded. The rounding is formed within stage 10 (section 6.1), so a pass stays
+at 41 cycles at 16 lanes.
 
 4. Units
 ========
@@ -197,6 +209,7 @@ register unless the note says otherwise.
    frame_take                                                      1                 u_seq       u_param_in  one-cycle pulse: the solve of the pending frame starts
    p_release                                                       1                 u_seq       u_param_in  one-cycle pulse: axis 3 finished PRED or was skipped
    out_we, out_data, out_last                                      1, 48, 1          u_seq       u_sol_out   write of an output beat, only while out_full is low
+   out_we, out_data[39], out_data[37:36]                           1, 1, 2           u_seq       u_regs      revision B on: beat write, its VIOLATED bit and axis, which set AXIS_FLAGS
    out_full                                                        1                 u_sol_out   u_seq       the output register holds a beat not yet taken
    ctrl_run, ctrl_early_exit, tol, beta, rho                       1, 1, 16, 64, 64  u_regs      u_seq       register fields; beta and rho hold axis n in bits 16n+15:16n
    ctrl_coef_en, ctrl_coef_axis                                    1, 2              u_regs      u_coef
@@ -562,3 +575,34 @@ The narrowing stage must keep at least 2.0 ns of setup slack on the routed
 database at the slow corner with OCV at netlist freeze, so that a rounding
 stage (round bit, saturation guard and 18-bit increment) fits without moving
 the loop.
+
+11.1 Revisions
+--------------
+
+Two ECOs follow netlist freeze. ECO 2 (the per-axis flags) is needed by the
+next stepping's firmware in any case, while ECO 1 (rounding of the narrowing)
+waits for the customer's approval. ECO 2 is therefore applied first, on the
+frozen database, and ECO 1 on ECO 2's routed database, so that either answer
+has a signed-off revision: revision C if the rounding is approved, revision B
+if it is not. The table lists the revisions.
+
+.. table:: Revisions
+
+   ========  ========================================  ====================  ==========================
+   revision  contents                                  start database        sign-off configuration
+   ========  ========================================  ====================  ==========================
+   A         netlist freeze                            built by make         ``signoff/darbuka.toml``
+   B         A with ECO 2, AXIS_FLAGS                  A's final database    ``signoff/darbuka_b.toml``
+   C         B with ECO 1, round-half-even narrowing   B's final database    ``signoff/darbuka_c.toml``
+   ========  ========================================  ====================  ==========================
+
+The frozen RTL, constraints and scripts stay as they are, so that make
+rebuilds revision A. Each ECO keeps its RTL and test changes as patches in
+``eco/``, which make applies to a copy of the sources. The copy is
+synthesized with the frozen settings, the fan-in cones of the changed and new
+registers are copied from that netlist into the start database, and cells
+that no longer drive anything are removed. The new cells are legalized with
+every other cell locked, and only the changed nets are routed again.
+Placement, macros, pins, grid and clock tree stay frozen, and each ECO adds or
+moves at most 400 cells. New flops are scan flops on a clock leaf with a free
+slot and in the scan chain of their neighbourhood.
