@@ -65,10 +65,13 @@ route-check: $(FINAL)
 	@cat $(CHECK_DIR)/route.txt
 	@grep -q '^route check: passed$$' $(CHECK_DIR)/route.txt
 
-# Constraints matched, macros legal, supplies connected, and slack in every
-# mode and corner.
+# Macros legal, supplies connected, and slack in every mode and corner. The
+# constraint checks (every endpoint constrained, no constraint that matches
+# nothing, exceptions) run in make early on the placed layout, whose endpoints
+# and constraint targets the clock tree and routing leave unchanged. On the
+# routed layout they take about 16 minutes and run in make signoff.
 layout-check: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG) --only constrained,macros,grid,slack --out build/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,slack --out build/signoff/layout
 
 # ------------------------------------------------------------------------------
 # Continuous integration
