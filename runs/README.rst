@@ -33,5 +33,7 @@ The first whole sign-off run, on the layout of r05, is recorded in
 ``r06_first_signoff.rst``. The second (r09), on the layout of r08, and the
 third (r10), ``make signoff`` from a clean checkout, are in
 ``r09_signoff.rst``. Its figures are in ``signoff.csv``, which the sign-off
-command writes with ``--record``. Run r11 changed only the grid script of
-aa6ec94 in a copy, and stopped in the grid step.
+command writes with ``--record``. ``r10_margins.rst`` records the worst setup
+and hold endpoints of the r10 layout, timed again with the sign-off
+parasitics. Run r11 changed only the grid script of aa6ec94 in a copy, and
+stopped in the grid step.
