@@ -119,3 +119,34 @@ through the same cases as the plan.
                                              on an early exit the FOLD changes no row state.
    SOLUTION window on APB                    Firmware and the testbench can read every stored z and lambda.
    ========================================  ===================================================================
+
+5. ECO Reviews
+==============
+
+Each ECO's design was reviewed by working cases through its RTL change and
+its register or number format, in the same way as the plan. The findings and
+their answers are below.
+
+.. table:: Findings of the ECO 2 review (revision B)
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   RB-1  The RTL patch alone left the registers run expecting the     serious   Revision B's bench patch expects the flags from the beats'      revision B bench runs registers and flags
+         reserved zero at AXIS_FLAGS, and no bench check covered a              VIOLATED bits and adds a flags run: set by an exhausted axis
+         set, a W1C clear, a set and clear in one cycle or presetn              only, W1C, set and clear in one cycle, rst_n, presetn alone,
+         alone. Taking the axis from the axis port instead of the               accesses after each reset.
+         beat still passed the active run.
+   RB-2  The unit signal table did not list the beat signals that     minor     Row added in section 4.1 of the specification.                  document
+         reach u_regs from revision B on.
+   RB-3  Firmware cannot tell revision A from revision B, since ID    minor     None in the block: ID names the block, and the chip's own       document (interface, AXIS_FLAGS)
+         is unchanged and a revision A reads AXIS_FLAGS as zero.                identification names the revision, as the interface document
+                                                                                states.
+   ====  ===========================================================  ========  ==============================================================  ============================================
+
+The cases below showed no fault: a beat held back by output back-pressure
+during a W1C write, RUN cleared in a solve, a last dual update within
+tolerance at the fourth outer iteration, early exit on and off, a skipped
+axis, the APB read racing a set, the W1C write crossing from pclk, presetn
+alone during a W1C write, rst_n in the cycle that a beat is written, a read
+during the clk domain's reset, and the read of every other address.
