@@ -75,10 +75,10 @@ Port budgets count from the mean clock arrival inside the block. The chip's
 clock tree must therefore deliver clk and pclk to the block's clock pins so
 that the block's mean insertion delay below lines up with the chip's own
 registers on each interface. The clock tree
-check of run r08 measured the late arrival at the registers, at the slow
+check of run r12 measured the late arrival at the registers, at the slow
 corner, as shown below.
 
-.. table:: Clock arrival, run r08
+.. table:: Clock arrival, run r12
 
    =====  ==============  ===========  =========
    clock  earliest (ns)   latest (ns)  mean (ns)

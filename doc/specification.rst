@@ -503,7 +503,10 @@ west channel that carries the APB pins.
 The RTL is frozen at the commit that states this section. At freeze the
 synthesized cells cover 2,014,081 um2 (134,718 cells, 18,506 flops) and the
 18 macros 1,611,227 um2. At 56% utilization and 1.6:1 the outline is fixed as
-below, and the die stays under 7 mm2. From freeze on, an RTL change needs a
+below, and the die stays under 7 mm2. The outline is committed as
+``flow/outline.mk``, written by ``flow/floorplan.py``, and the flow reads it
+as it stands, so that no later synthesis moves it. The specification's limits
+hold the die area to this outline. From freeze on, an RTL change needs a
 reason from a report, a review or a failing test.
 
 .. table:: Frozen outline
@@ -515,7 +518,33 @@ reason from a report, a review or a failing test.
    core  3,218.40    2,014.74     6.484
    ====  ==========  ===========  ==========
 
-9.2 Pins
+9.2 Netlist Freeze
+------------------
+
+The netlist is frozen at commit 9b1fd7c, whose ``make`` rebuilds the frozen
+database, revision A of section 11.1. Its whole sign-off (run r12) passed in
+modes func and shift at the slow, typical and fast corners, at the frozen
+outline. From then on the frozen RTL, constraints and flow scripts stay as
+they are, and each ECO is a script on that database. The table gives the
+frozen database's figures.
+
+.. table:: Netlist freeze, run r12
+
+   =====================  ==============================================
+   figure                 value
+   =====================  ==============================================
+   synthesized cells      134,718, of which 18,506 flops
+   cell area              2.471 mm2 (placed, fill left out)
+   die                    3,233.76 x 2,029.86 um, 6.564 mm2
+   func, setup / hold     slow +0.276 / +0.132 ns, typical +1.382 /
+                          +0.107 ns, fast +1.916 / +0.083 ns
+   shift, setup / hold    slow +0.714 / +0.132 ns, typical +3.039 /
+                          +0.107 ns, fast +4.289 / +0.083 ns
+   static IR drop         0.10% VDD, 0.13% VSS
+   narrowing stage slack  4.823 ns (slow corner, routed)
+   =====================  ==============================================
+
+9.3 Pins
 --------
 
 All three streams stand on the north edge, west to east in the order

@@ -27,6 +27,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r08  GDS                 dc9683c  +0.326    0         +0.062     0         0    2.471      r07_bank_clocks.rst
    r10  GDS, sign-off       c866f58  +0.326    0         +0.062     0         0    2.471      r09_signoff.rst
    r11  grid, trial         n/a      n/a       n/a       n/a        n/a       n/a  n/a        r11_grid.rst
+   r12  GDS, sign-off       9b1fd7c  +0.326    0         +0.062     0         0    2.471      r12_freeze.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -36,4 +37,5 @@ third (r10), ``make signoff`` from a clean checkout, are in
 command writes with ``--record``. ``r10_margins.rst`` records the worst setup
 and hold endpoints of the r10 layout, timed again with the sign-off
 parasitics. Run r11 changed only the grid script of aa6ec94 in a copy, and
-stopped in the grid step.
+stopped in the grid step. Run r12, at netlist freeze, is in
+``r12_freeze.rst``.
