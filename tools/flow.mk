@@ -83,3 +83,35 @@ define timing_model
 	$(6) ODB_FILE=$(1) SPEF_FILE=$(2) LIB_FILES='$(3)' SDC_FILE=$(4) \
 	    $(LAYPNR) -exit -threads $(THREADS) flow/timing_model.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
+
+# ------------------------------------------------------------------------------
+# Functional ECOs
+# ------------------------------------------------------------------------------
+
+# $(1) database, $(2) netlist, $(3) places
+define eco_start
+	ODB_FILE=$(1) NETLIST_FILE=$(2) PLACES_FILE=$(3) \
+	    $(LAYPNR) -exit -threads $(ECO_THREADS) flow/eco_start.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+# $(1) start database, $(2) its SDC, $(3) patch script, $(4) prefix of new
+# names, $(5) database written, $(6) folder of the report and log
+define eco_layout
+	START_ODB=$(1) START_SDC=$(2) PATCH_FILE=$(3) ECO_PREFIX=$(4) OUTPUT_ODB=$(5) \
+	    REPORT_DIR=$(6) REPORT_FILE=$(6)/eco.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    PLATFORM_DIR=$(PLATFORM_VIEWS) FASTROUTE_TCL=flow/fastroute.tcl RCX_RULES=$(PLATFORM_VIEWS)/rcx_patterns.rules \
+	    SLOW_LIB_FILES='$(LAYOUT_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' FILL_CELLS='$(ECO_FILL_CELLS)' \
+	    DETAILED_ROUTE_END_ITERATION=$(ECO_END_ITER) \
+	    MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS)) \
+	    $(LAYPNR) -exit -threads $(ECO_THREADS) flow/eco.tcl > $(6)/eco.log 2>&1 || { tail -20 $(6)/eco.log; exit 1; }
+endef
+
+# The stock flow's final report and GDS merge on the 6_1_fill database of a
+# variant of its own. $(1) work folder, $(2) variant, $(3) netlist
+define eco_finish
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(1)) FLOW_VARIANT=$(2) \
+	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS) \
+	    SYNTH_NETLIST_FILES=$(abspath $(3)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
+	    do-6_report do-gds > $(1)/finish.log 2>&1 || { tail -20 $(1)/finish.log; exit 1; }
+endef
