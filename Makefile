@@ -233,3 +233,4 @@ clean-flow:
 	    $(BUILD_DIR)/cts $(BUILD_DIR)/route $(FINAL_DIR) $(HANDOFF_DIR)
 include checks/checks.mk
 include checks/verify.mk
+include eco/eco.mk

@@ -5,16 +5,7 @@
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(DEF_FILE)
 
-# Fill and tap cells, with supply pins alone
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach cell [$library getMasters] {
-        set signal 0
-        foreach term [$cell getMTerms] {
-            if {[$term getSigType] ni {POWER GROUND}} { set signal 1 }
-        }
-        if {!$signal} { lappend physical [$cell getName] }
-    }
-}
+source [file dirname [info script]]/../flow/physical_cells.tcl
+set physical [physical_masters]
 
 write_verilog -remove_cells $physical $::env(NETLIST_FILE)

@@ -1,0 +1,191 @@
+# ==============================================================================
+# eco.mk - functional ECOs on the routed database
+# ==============================================================================
+
+.PHONY: eco-b eco-c eco-b-equiv eco-c-equiv eco-b-scan eco-c-scan eco-b-design eco-c-design \
+        eco-b-checks eco-c-checks eco-b-bench eco-c-bench
+
+ECO_DIR      = build/eco
+ECO_THREADS ?= 6
+
+# ------------------------------------------------------------------------------
+# Revisions
+# ------------------------------------------------------------------------------
+
+# Each revision is its patches in order, the registers that they change and
+# the database that it starts from. Registers that appear in the new netlist
+# are found without a list.
+ECO_PATCHES_b   ?= $(sort $(wildcard eco/flag/*.patch))
+ECO_REGISTERS_b ?= eco/flag/registers
+ECO_START_b     ?= build/flow/final/darbuka.odb
+ECO_START_SDC_b ?= build/flow/layout/results/ihp-sg13g2/darbuka/base/6_final.sdc
+
+ECO_PATCHES_c   ?= $(ECO_PATCHES_b) $(sort $(wildcard eco/round/*.patch))
+ECO_REGISTERS_c ?= eco/round/registers
+ECO_START_c     ?= $(ECO_DIR)/b/final/darbuka.odb
+ECO_START_SDC_c ?= $(ECO_DIR)/b/final/darbuka.sdc
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# The sources that a patched copy needs to synthesize and check itself
+ECO_SOURCES = $(sort $(shell git ls-files -- rtl tb model tests constraints design.json Makefile \
+                  tools flow checks signoff eco 2>/dev/null) $(wildcard eco/eco.mk))
+
+# Layout settings are read from the flow's own files.
+eco_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk flow/route.mk)
+
+ECO_FILL_CELLS  = $(call eco_setting,FILL_CELLS)
+ECO_END_ITER    = $(call eco_setting,DETAILED_ROUTE_END_ITERATION)
+ECO_LAYERS      = $(call eco_setting,MIN_ROUTING_LAYER) $(call eco_setting,MAX_ROUTING_LAYER)
+ECO_FAST_LIBS   = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Hold slack that new paths are mended to, ahead of the sign-off corners
+ECO_HOLD_MARGIN = 0.05
+
+ECO_LAYOUT_FILES = flow/eco.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
+
+# ------------------------------------------------------------------------------
+# Stages of one revision
+# ------------------------------------------------------------------------------
+
+# $(1) revision
+define eco_revision
+
+ECO_$(1) = $(ECO_DIR)/$(1)
+ECO_RESULTS_$(1) = $(ECO_DIR)/$(1)/layout/results/ihp-sg13g2/darbuka/eco_$(1)
+
+# Patched copy of the sources, synthesized by its own make
+$$(ECO_$(1))/src/inputs.stamp: FORCE
+	$$(call stamp,$$(ECO_SOURCES) $$(ECO_PATCHES_$(1)))
+
+$$(ECO_$(1))/src/done: $$(ECO_$(1))/src/inputs.stamp
+	@test -n "$$(strip $$(ECO_PATCHES_$(1)))" || { echo "revision $(1) has no patch"; exit 1; }
+	cd $$(ECO_$(1))/src && rm -rf rtl tb model tests constraints design.json Makefile tools flow checks signoff eco
+	tar -c $$(ECO_SOURCES) | tar -x -C $$(ECO_$(1))/src
+	for file in $$(ECO_PATCHES_$(1)); do \
+	    patch -d $$(ECO_$(1))/src -p1 -s --no-backup-if-mismatch < $$$$file || exit 1; done
+	touch $$@
+
+$$(ECO_$(1))/netlist.v: $$(ECO_$(1))/src/done FORCE
+	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory synth THREADS=$$(ECO_THREADS)
+	cmp -s $$(ECO_$(1))/src/$$(NETLIST) $$@ || cp $$(ECO_$(1))/src/$$(NETLIST) $$@
+
+# Netlist, places and clock leaves of the start database
+$$(ECO_$(1))/start/inputs.stamp: FORCE
+	$$(call stamp,$$(ECO_START_$(1)) flow/eco_start.tcl flow/physical_cells.tcl flow/clock_leaves.tcl tools/flow.mk)
+
+$$(ECO_$(1))/start/done: $$(ECO_$(1))/start/inputs.stamp
+	$$(call eco_start,$$(ECO_START_$(1)),$$(@D)/darbuka.v,$$(@D)/places.txt)
+	$$(call clock_leaves,$$(ECO_START_$(1)),$$(@D)/clock_leaves.txt,8)
+	touch $$@
+
+# Patch script
+$$(ECO_$(1))/patch/inputs.stamp: $$(ECO_$(1))/netlist.v $$(ECO_$(1))/start/done FORCE
+	$$(call stamp,$$(ECO_$(1))/netlist.v $$(ECO_$(1))/start/inputs.stamp $$(ECO_REGISTERS_$(1)) flow/eco_patch.py)
+
+$$(ECO_$(1))/patch/patch.tcl: $$(ECO_$(1))/patch/inputs.stamp
+	python3 flow/eco_patch.py --netlist $$(ECO_$(1))/netlist.v --start $$(ECO_$(1))/start/darbuka.v \
+	    --places $$(ECO_$(1))/start/places.txt --leaves $$(ECO_$(1))/start/clock_leaves.txt \
+	    --registers $$(ECO_REGISTERS_$(1)) --liberty $$(word 1,$$(LAYOUT_LIBS)) \
+	    $$(addprefix --lef ,$$(wordlist 2,99,$$(LAYOUT_LEFS))) --prefix eco_$(1) --tcl $$@ \
+	    > $$(@D)/patch.txt || { cat $$(@D)/patch.txt; exit 1; }
+	tail -3 $$(@D)/patch.txt
+
+# Placement, routing and timing of the patch, then the stock flow's report
+# and GDS merge on the database that it wrote
+$$(ECO_$(1))/final/inputs.stamp: $$(ECO_$(1))/patch/patch.tcl FORCE
+	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_HOLD_MARGIN)
+
+$$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
+	rm -rf $$(ECO_$(1))/layout
+	mkdir -p $$(ECO_RESULTS_$(1))
+	$$(call eco_layout,$$(ECO_START_$(1)),$$(ECO_START_SDC_$(1)),$$(ECO_$(1))/patch/patch.tcl,eco_$(1),$$(ECO_RESULTS_$(1))/6_1_fill.odb,$$(ECO_$(1))/layout)
+	cp $$(ECO_START_SDC_$(1)) $$(ECO_RESULTS_$(1))/6_1_fill.sdc
+	$$(call eco_finish,$$(ECO_$(1))/layout,eco_$(1),$$(ECO_$(1))/netlist.v)
+	cp $$(ECO_RESULTS_$(1))/6_final.odb $$(@D)/darbuka.odb
+	cp $$(ECO_RESULTS_$(1))/6_final.def $$(@D)/darbuka.def
+	cp $$(ECO_RESULTS_$(1))/6_final.gds $$(@D)/darbuka.gds
+	cp $$(ECO_RESULTS_$(1))/6_final.v $$(@D)/darbuka.v
+	cp $$(ECO_RESULTS_$(1))/6_1_fill.sdc $$(@D)/darbuka.sdc
+	cp $$(ECO_RESULTS_$(1))/6_final.spef $$(@D)/darbuka.spef
+	cp $$(ECO_$(1))/layout/reports/ihp-sg13g2/darbuka/eco_$(1)/6_corners.rpt $$(@D)/corners.txt
+	cp $$(ECO_$(1))/layout/changes.txt $$(ECO_$(1))/layout/setup.rpt $$(ECO_$(1))/layout/hold.rpt $$(@D)/
+	cat $$(ECO_$(1))/patch/patch.txt $$(ECO_$(1))/layout/eco.txt > $$(@D)/eco.txt
+	tail -8 $$(@D)/eco.txt
+	cat $$(@D)/corners.txt
+	touch $$@
+
+eco-$(1): $$(ECO_$(1))/final/done
+
+# Equivalence of the final netlist with the patched RTL, scan_en at 0, by the
+# patched copy's own check
+$$(ECO_$(1))/equiv/inputs.stamp: $$(ECO_$(1))/final/done FORCE
+	$$(call stamp,$$(ECO_$(1))/final/darbuka.def $$(ECO_$(1))/src/inputs.stamp)
+
+$$(ECO_$(1))/equiv/done: $$(ECO_$(1))/equiv/inputs.stamp
+	rm -f $$(@D)/verdict.txt
+	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory equiv-layout \
+	    LAYOUT_DEF=$$(abspath $$(ECO_$(1))/final/darbuka.def) VERIFY_THREADS=$$(ECO_THREADS)
+	grep 'Verdict:' $$(ECO_$(1))/src/build/verify/equiv/layout.out > $$(@D)/verdict.txt
+	touch $$@
+
+eco-$(1)-equiv: $$(ECO_$(1))/equiv/done
+
+# Scan chains of the final netlist, shifted in simulation
+eco-$(1)-scan: $$(ECO_$(1))/final/done
+	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory scan-shift \
+	    LAYOUT_DEF=$$(abspath $$(ECO_$(1))/final/darbuka.def) VERIFY_THREADS=$$(ECO_THREADS)
+
+# The design file of the patched sources for sign-off, which reads from the
+# project's root. The case data and the specification stay the project's own.
+$$(ECO_$(1))/design.json: $$(ECO_$(1))/src/done
+	python3 -c 'import json, sys; \
+	    root = sys.argv[1]; design = json.load(open(root + "design.json")); \
+	    design["files"] = [root + name for name in design["files"]]; \
+	    design["bench"]["files"] = [root + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $$(ECO_$(1))/src/ $$@
+
+eco-$(1)-design: $$(ECO_$(1))/design.json
+
+# The project's own layout checks on the revision's final database:
+# floorplan and scan targets with clock-leaf slots and free area, narrowing
+# stage slack, clock tree, routing, and the patched RTL's reset X check
+eco-$(1)-checks: $$(ECO_$(1))/final/done
+	@mkdir -p $$(ECO_$(1))/checks
+	$$(call clock_leaves,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/checks/clock_leaves.txt,$$(LEAF_SINKS))
+	python3 checks/floorplan_targets.py $$(ECO_$(1))/final/darbuka.def $$(addprefix --lef ,$$(LAYOUT_LEFS)) \
+	    --config flow/config.mk --area $$(AREA) --leaves $$(ECO_$(1))/checks/clock_leaves.txt \
+	    | tee $$(ECO_$(1))/checks/targets.txt
+	@grep -q '^targets: .* 0 failed$$$$' $$(ECO_$(1))/checks/targets.txt
+	$$(call narrowing_slack,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/final/darbuka.sdc,$$(ECO_$(1))/final/darbuka.spef,$$(ECO_$(1))/checks/narrowing.txt)
+	@awk '/^narrowing stage slack/ { found = 1; print; if ($$$$4 < $$(NARROWING_MIN_$(1))) bad = 1 } END { exit (!found || bad) }' \
+	    $$(ECO_$(1))/checks/narrowing.txt
+	$$(call clock_tree,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/final/darbuka.sdc,$$(ECO_$(1))/final/darbuka.spef,$$(ECO_$(1))/checks/clock_tree.txt)
+	@grep -q '^clock tree: [0-9]* passed, 0 failed$$$$' $$(ECO_$(1))/checks/clock_tree.txt
+	$$(call route_check,$$(ECO_$(1))/final/darbuka.odb,$$(lastword $$(wildcard $$(ECO_$(1))/layout/route_drc.rpt $$(ECO_$(1))/layout/mended_drc.rpt)),$$(ECO_$(1))/checks/route.txt)
+	@cat $$(ECO_$(1))/checks/route.txt
+	@grep -q '^route check: passed$$$$' $$(ECO_$(1))/checks/route.txt
+	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory xcheck
+
+# The revision's bench, from its own sign-off configuration
+eco-$(1)-bench: $$(ECO_$(1))/design.json
+	signoff run signoff/darbuka_$(1).toml --only lock,design,bench --out build/signoff/bench_$(1)
+
+endef
+
+$(eval $(call eco_revision,b))
+$(eval $(call eco_revision,c))
+
+# Revision B's start is revision A's final database, which the layout builds.
+$(ECO_DIR)/b/start/inputs.stamp: $(if $(filter $(FINAL_DIR)/%,$(ECO_START_b)),$(FINAL))
+
+# The rounding stage of revision C holds positive slack; revision B keeps the
+# reserve of netlist freeze for it.
+NARROWING_MIN_b = 2.0
+NARROWING_MIN_c = 0.0
+
+# Revision C starts from the final database of revision B.
+$(ECO_DIR)/c/start/inputs.stamp: $(if $(filter $(ECO_DIR)/b/%,$(ECO_START_c)),$(ECO_DIR)/b/final/done)
