@@ -77,15 +77,23 @@ layout-check: $(FINAL)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test bench early targets targets-final narrowing clock-tree route-check layout-check equiv-layout scan-shift xcheck
-	@echo "test: 12 passed, 0 failed"
+test: model-test bench early targets targets-final narrowing clock-tree route-check layout-check equiv-layout scan-shift xcheck \
+      eco-b-bench eco-c-bench
+	@echo "test: 14 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off of the level, then the project's own checks of the same
-# layout. Runs outside continuous integration.
+# The whole sign-off of each revision, then the project's own checks of the
+# same layout: revision A, then B on A's database, then C on B's. Runs outside
+# continuous integration.
 signoff: $(FINAL)
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory targets-final narrowing clock-tree equiv-layout scan-shift xcheck
+	$(MAKE) --no-print-directory targets-final narrowing clock-tree route-check equiv-layout scan-shift xcheck
+	$(MAKE) --no-print-directory eco-b eco-b-design
+	signoff run signoff/darbuka_b.toml
+	$(MAKE) --no-print-directory eco-b-checks eco-b-equiv eco-b-scan
+	$(MAKE) --no-print-directory eco-c eco-c-design
+	signoff run signoff/darbuka_c.toml
+	$(MAKE) --no-print-directory eco-c-checks eco-c-equiv eco-c-scan

@@ -150,3 +150,29 @@ tolerance at the fourth outer iteration, early exit on and off, a skipped
 axis, the APB read racing a set, the W1C write crossing from pclk, presetn
 alone during a W1C write, rst_n in the cycle that a beat is written, a read
 during the clk domain's reset, and the read of every other address.
+
+.. table:: Findings of the ECO 1 review (revision C)
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   RC-1  Synthesis maps the increment as a ripple chain, since the    minor     The reserve's reasoning in section 11 is corrected. Revision    routed slack of the narrowing stage on
+         path has slack, and a trial graft cost the narrowing stage             C's narrowing stage is held to positive slack and its figure    revision C's final database
+         4.0 ns: 0.817 ns left, where the 2.0 ns reserve assumed                is recorded before and after the ECO.
+         about 1.7 ns of gates.
+   RC-2  The 400-cell budget did not say whether fill cells count,    minor     The budget counts the frozen check's cells added and moved.     frozen check of revision C, goal
+         and a trial graft replaced 631 fill cells with 760.                    Fill stays in place except where a new cell needs its room.     eco_cells
+   RC-3  The cases README undercounted the words that change          minor     Sentence corrected.                                             model test of the vectors case
+         without the saturation guard.
+   RC-4  The committed bench read only the truncation cases and had   minor     Revision C's bench patch adds a case folder plusarg and the     revision C bench runs, all with
+         no vectors run, so nothing checked the rounding at the                 vectors run; every revision C run reads tests/cases/round.      +cases=tests/cases/round
+         ports.
+   ====  ===========================================================  ========  ==============================================================  ============================================
+
+The cases below showed no fault: all 2^24 inputs of the patched narrowing
+against the model, each broadcast source (only the collection is rounded),
+every collected vector and the stored z and lambda, the warm start of a
+rounded value, ties on both sides of zero, the saturation guard against the
+sign, a rounded z against its bounds, the residual test and the ECO 2 flag on
+a rounded z, the 8-lane timing of the narrowing, and the cell estimate of the
+new cone.
