@@ -2,7 +2,8 @@
 # Makefile - darbuka build
 # ==============================================================================
 
-.PHONY: all synth outline floorplan place cts route final layout floorplan-picture handoff clean-flow FORCE
+.PHONY: all synth outline floorplan place cts route final layout floorplan-picture handoff handoff-a handoff-b handoff-c \
+        clean-flow FORCE
 all: place
 
 BUILD_DIR  = build/flow
@@ -192,7 +193,6 @@ floorplan-picture: $(FINAL)
 # model is written with its own corner's SPEF, the constraints with the slow
 # one.
 HANDOFF_DIR   = build/handoff
-HANDOFF       = $(HANDOFF_DIR)/done
 HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl flow/extract_corner.tcl \
                 constraints/darbuka_func.sdc constraints/darbuka_shift.sdc
 CORNER_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
@@ -206,23 +206,33 @@ define newline
 
 endef
 
-handoff: $(HANDOFF)
+# $(1) revision, $(2) folder of its final database, $(3) stage that builds it
+define handoff_revision
+$$(HANDOFF_DIR)/$(1)/inputs.stamp: $(3) FORCE
+	$$(call stamp,$(2)/darbuka.odb $(2)/darbuka.def $(2)/darbuka.gds $$(HANDOFF_FILES))
 
-$(HANDOFF_DIR)/inputs.stamp: $(FINAL) FORCE
-	$(call stamp,$(FINAL_DIR)/inputs.stamp $(HANDOFF_FILES))
+$$(HANDOFF_DIR)/$(1)/done: $$(HANDOFF_DIR)/$(1)/inputs.stamp
+	find $$(@D) -mindepth 1 ! -name inputs.stamp -delete
+	cp $(2)/darbuka.gds $$(@D)/
+	DEF_FILE=$(2)/darbuka.def LEF_FILES='$$(LAYOUT_LEFS)' SPEF_DIR=$$(@D) \
+	    RCX_RULES=$$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules \
+	    openroad -no_splash -no_init -exit -threads $$(THREADS) flow/extract_corner.tcl > $$(@D)/extract.log 2>&1 \
+	    || { tail -20 $$(@D)/extract.log; exit 1; }
+	$$(call handoff_views,$(2)/darbuka.odb,$$(@D))
+	$$(foreach mode,func shift,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_slow.spef,$$(SLOW_LIBS),constraints/darbuka_$$(mode).sdc,$$(@D)/$$(mode).log,SDC_OUT=$$(@D)/darbuka_$$(mode).sdc)$$(newline))
+	$$(foreach corner,slow typ fast,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_$$(corner).spef,$$(MODEL_LIBS_$$(corner)),constraints/darbuka_func.sdc,$$(@D)/$$(corner).log,DARBUKA_IDEAL_DRIVE=1 CORNER=$$(corner) MODEL_FILE=$$(@D)/darbuka_$$(corner).lib)$$(newline))
+	ls -l $$(@D)
+	touch $$@
 
-$(HANDOFF): $(HANDOFF_DIR)/inputs.stamp
-	find $(HANDOFF_DIR) -mindepth 1 ! -name inputs.stamp -delete
-	cp $(FINAL_DIR)/darbuka.gds $(HANDOFF_DIR)/
-	DEF_FILE=$(FINAL_DIR)/darbuka.def LEF_FILES='$(LAYOUT_LEFS)' SPEF_DIR=$(HANDOFF_DIR) \
-	    RCX_RULES=$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules \
-	    openroad -no_splash -no_init -exit -threads $(THREADS) flow/extract_corner.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/extract.log; exit 1; }
-	$(call handoff_views,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR))
-	$(foreach mode,func shift,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR)/darbuka_slow.spef,$(SLOW_LIBS),constraints/darbuka_$(mode).sdc,$(HANDOFF_DIR)/$(mode).log,SDC_OUT=$(HANDOFF_DIR)/darbuka_$(mode).sdc)$(newline))
-	$(foreach corner,slow typ fast,$(call timing_model,$(FINAL_DIR)/darbuka.odb,$(HANDOFF_DIR)/darbuka_$(corner).spef,$(MODEL_LIBS_$(corner)),constraints/darbuka_func.sdc,$(HANDOFF_DIR)/$(corner).log,DARBUKA_IDEAL_DRIVE=1 CORNER=$(corner) MODEL_FILE=$(HANDOFF_DIR)/darbuka_$(corner).lib)$(newline))
-	ls -l $(HANDOFF_DIR)
-	touch $@
+handoff-$(1): $$(HANDOFF_DIR)/$(1)/done
+endef
+
+# Revision A from the layout, B and C from their ECOs
+$(eval $(call handoff_revision,a,$(FINAL_DIR),$(FINAL)))
+$(eval $(call handoff_revision,b,build/eco/b/final,build/eco/b/final/done))
+$(eval $(call handoff_revision,c,build/eco/c/final,build/eco/c/final/done))
+
+handoff: handoff-a handoff-b handoff-c
 
 # ------------------------------------------------------------------------------
 # Cleaning
