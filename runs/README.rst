@@ -38,4 +38,5 @@ command writes with ``--record``. ``r10_margins.rst`` records the worst setup
 and hold endpoints of the r10 layout, timed again with the sign-off
 parasitics. Run r11 changed only the grid script of aa6ec94 in a copy, and
 stopped in the grid step. Run r12, at netlist freeze, is in
-``r12_freeze.rst``.
+``r12_freeze.rst``, and ``r13_ci_time.rst`` records the CI runs that brought
+continuous integration under 30 minutes.
