@@ -45,6 +45,11 @@ ECO_FAST_LIBS   = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Hold slack that new paths are mended to, ahead of the sign-off corners
 ECO_HOLD_MARGIN = 0.05
 
+# Setup slack that new paths are mended to. The ECO's own extraction read the
+# path from u_apb.addr_q to u_regs.rdata_q[3] of revision B at +0.281 ns, and
+# sign-off at -0.097 ns, so new paths keep 0.4 ns by the ECO's own reading.
+export ECO_SETUP_MARGIN = 0.4
+
 ECO_LAYOUT_FILES = flow/eco.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
 
 # ------------------------------------------------------------------------------
@@ -97,7 +102,7 @@ $$(ECO_$(1))/patch/patch.tcl: $$(ECO_$(1))/patch/inputs.stamp
 # Placement, routing and timing of the patch, then the stock flow's report
 # and GDS merge on the database that it wrote
 $$(ECO_$(1))/final/inputs.stamp: $$(ECO_$(1))/patch/patch.tcl FORCE
-	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_HOLD_MARGIN)
+	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_HOLD_MARGIN ECO_SETUP_MARGIN)
 
 $$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
 	rm -rf $$(ECO_$(1))/layout

@@ -116,11 +116,15 @@ proc mend {} {
     set db    [ord::get_db]
     set changed {}
     set paths [find_timing_paths -through $::eco_pins -path_delay max -corner slow \
-        -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+        -group_path_count 50 -endpoint_path_count 1 -slack_max $::setup_margin -sort_by_slack]
+    set buffers 0
     foreach path $paths {
+        set stuck ""
+        set end [get_property $path endpoint]
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set name [get_full_name [get_cells -of_objects $pin]]
+            if {$pin ne $end} { set stuck "" }
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 foreach candidate $::eco_cells {
@@ -131,13 +135,27 @@ proc mend {} {
             set master [[$inst getMaster] getName]
             if {![regexp {^(.*)_(\d+)$} $master -> base drive]} continue
             if {[string match *df* $base] || [string match *tie* $base] || [string match *dlygate* $base]} continue
+            set stuck $inst
             foreach larger {2 4 8} {
                 if {$larger > $drive && [$db findMaster ${base}_$larger] ne "NULL"} {
                     replace_cell $name ${base}_$larger
                     lappend changed [$inst getName]
+                    set stuck ""
                     break
                 }
             }
+        }
+
+        # A new cell with no stronger variant that drives the end pin gets a
+        # buffer beside it, which then drives the wire to the end.
+        if {$stuck ne "" && [$stuck getName] ni $changed} {
+            lassign [$stuck getLocation] x y
+            set buffer [insert_buffer -load_pins $end -buffer_cell $::setup_buffer \
+                -buffer_name ${::prefix}_drive[incr buffers] -net_name ${::prefix}_drive_net$buffers \
+                -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]]
+            set name [get_full_name $buffer]
+            lappend ::eco_cells $name
+            lappend changed $name [$stuck getName]
         }
     }
     set paths [find_timing_paths -through $::eco_pins -path_delay min -corner fast \
@@ -154,7 +172,7 @@ proc mend {} {
         lappend ::eco_cells $name
         lappend changed $name
     }
-    note "mend: [expr {[llength $changed] - $count}] new cells resized, $count delay cells added"
+    note "mend: [expr {[llength $changed] - $count - 2 * $buffers}] new cells resized, $buffers buffers and $count delay cells added"
     lsort -unique $changed
 }
 
@@ -300,11 +318,13 @@ global_route -end_incremental
 # Timing on global routes
 # ------------------------------------------------------------------------------
 
-set hold_cell   sg13g2_dlygate4sd3_1
+set hold_cell    sg13g2_dlygate4sd3_1
+set setup_buffer sg13g2_buf_4
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 estimate_parasitics -global_routing
 lassign [report_slack "global route"] setup hold
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin} {
     global_route -start_incremental
     set mended [mend]
     place_edits $mended
@@ -326,7 +346,7 @@ if {[check_antennas] > 0} {
 define_process_corner -ext_model_index 0 X
 extract
 lassign [report_slack routed] setup hold
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin} {
     global_route -start_incremental
     set mended [mend]
     place_edits $mended
