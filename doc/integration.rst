@@ -9,8 +9,17 @@ Darbuka-MPC Integration
 1. Views
 ========
 
-``make handoff`` writes the views below into ``build/handoff`` from the final
-database of the layout. Each is rebuilt when the layout or its scripts change.
+The block has three revisions. Revision A is the frozen netlist, revision B
+adds the per-axis flags of ECO 2 to it, and revision C adds the rounding of
+ECO 1 to revision B. ECO 2 went first because the next stepping's firmware
+needs it in any case, while the rounding waits for the customer's approval.
+The chip takes revision C if the rounding is approved and revision B if it
+is not. Revision A serves only as the start of both.
+
+``make handoff`` writes the views below into ``build/handoff/a``, ``b`` and
+``c`` from the final database of each revision. Each is rebuilt when that
+database or the scripts change. The abstract LEF and the pin order are the
+same in all three revisions, since no ECO moves a pin or a macro.
 
 .. table:: Hand-off views
 

@@ -603,7 +603,12 @@ per-axis flag register.
 The narrowing stage must keep at least 2.0 ns of setup slack on the routed
 database at the slow corner with OCV at netlist freeze, so that a rounding
 stage (round bit, saturation guard and 18-bit increment) fits without moving
-the loop.
+the loop. At freeze it keeps 4.823 ns. Synthesis of revision C maps the
+increment as a ripple chain, because the path has slack, so the grafted
+rounding costs about 3.8 ns rather than the 1.7 ns of a lookahead increment.
+The reserve absorbs it: revision C's narrowing stage keeps 1.033 ns, and its
+own check holds that stage to positive slack, while revision B keeps the
+2.0 ns bound.
 
 11.1 Revisions
 --------------
