@@ -28,6 +28,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r10  GDS, sign-off       c866f58  +0.326    0         +0.062     0         0    2.471      r09_signoff.rst
    r11  grid, trial         n/a      n/a       n/a       n/a        n/a       n/a  n/a        r11_grid.rst
    r12  GDS, sign-off       9b1fd7c  +0.326    0         +0.062     0         0    2.471      r12_freeze.rst
+   r14  ECO 2, sign-off     fe3937e  +0.326    0         +0.062     0         0    n/a        r14_eco_b.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -39,4 +40,6 @@ and hold endpoints of the r10 layout, timed again with the sign-off
 parasitics. Run r11 changed only the grid script of aa6ec94 in a copy, and
 stopped in the grid step. Run r12, at netlist freeze, is in
 ``r12_freeze.rst``, and ``r13_ci_time.rst`` records the CI runs that brought
-continuous integration under 30 minutes.
+continuous integration under 30 minutes. Runs r14 and r15 are the ECO
+revisions B and C; their WNS and hold are the flow's own report of the ECO
+database, and their sign-off figures are in their records.

@@ -16,3 +16,21 @@ darbuka,setup_slack_ns,0.275812
 darbuka,synth_cells,134718
 darbuka,timed_endpoints,79494
 darbuka,wire_length_um,8.21988e+06
+darbuka_b,bench_axis_overhead_cycles,105
+darbuka_b,bench_intake_cycles,159
+darbuka_b,bench_iteration_cycles,41
+darbuka_b,bench_period_cycles,8786
+darbuka_b,cell_area_um2,2.47145e+06
+darbuka_b,core_area_um2,6.48424e+06
+darbuka_b,die_area_um2,6.56408e+06
+darbuka_b,eco_cells,106
+darbuka_b,excepted_endpoints,956
+darbuka_b,exceptions,14
+darbuka_b,hold_slack_ns,0.082581
+darbuka_b,max_delays_ns,6.25
+darbuka_b,period_ns,6.25
+darbuka_b,power_mw,162.855
+darbuka_b,setup_slack_ns,0.03205
+darbuka_b,synth_cells,135701
+darbuka_b,timed_endpoints,79518
+darbuka_b,wire_length_um,8.24723e+06
