@@ -29,6 +29,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r11  grid, trial         n/a      n/a       n/a       n/a        n/a       n/a  n/a        r11_grid.rst
    r12  GDS, sign-off       9b1fd7c  +0.326    0         +0.062     0         0    2.471      r12_freeze.rst
    r14  ECO 2, sign-off     fe3937e  +0.326    0         +0.062     0         0    n/a        r14_eco_b.rst
+   r15  ECO 1, sign-off     bd19e57  +0.326    0         +0.062     0         0    n/a        r15_eco_c.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
