@@ -3,6 +3,9 @@
 # ==============================================================================
 
 SIGNOFF_CONFIG = signoff/darbuka.toml
+# Options of every whole sign-off run by make signoff; the release run is
+# make signoff SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS  =
 PLACED_DEF     = $(LAYOUT_RESULTS)/3_place.def
 CHECK_DIR      = build/checks
 
@@ -89,11 +92,11 @@ test: model-test bench early targets targets-final narrowing clock-tree route-ch
 # same layout: revision A, then B on A's database, then C on B's. Runs outside
 # continuous integration.
 signoff: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory targets-final narrowing clock-tree route-check equiv-layout scan-shift xcheck
 	$(MAKE) --no-print-directory eco-b eco-b-design
-	signoff run signoff/darbuka_b.toml
+	signoff run signoff/darbuka_b.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-b-checks eco-b-equiv eco-b-scan
 	$(MAKE) --no-print-directory eco-c eco-c-design
-	signoff run signoff/darbuka_c.toml
+	signoff run signoff/darbuka_c.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-c-checks eco-c-equiv eco-c-scan
