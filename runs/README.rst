@@ -30,6 +30,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r12  GDS, sign-off       9b1fd7c  +0.326    0         +0.062     0         0    2.471      r12_freeze.rst
    r14  ECO 2, sign-off     fe3937e  +0.326    0         +0.062     0         0    n/a        r14_eco_b.rst
    r15  ECO 1, sign-off     bd19e57  +0.326    0         +0.062     0         0    n/a        r15_eco_c.rst
+   r16  release 1.0         46fef66  +0.326    0         +0.062     0         0    2.471      r16_release.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -43,4 +44,6 @@ stopped in the grid step. Run r12, at netlist freeze, is in
 ``r12_freeze.rst``, and ``r13_ci_time.rst`` records the CI runs that brought
 continuous integration under 30 minutes. Runs r14 and r15 are the ECO
 revisions B and C; their WNS and hold are the flow's own report of the ECO
-database, and their sign-off figures are in their records.
+database, and their sign-off figures are in their records. Run r16 is the
+release run, ``make signoff`` with the release bars from a clean checkout,
+of revisions A, B and C (``r16_release.rst``).
