@@ -21,6 +21,11 @@ is not. Revision A serves only as the start of both.
 database or the scripts change. The abstract LEF and the pin order are the
 same in all three revisions, since no ECO moves a pin or a macro.
 
+Release 1.0 is commit 46fef66: its release run, ``make signoff`` with the
+sign-off command's release bars from a clean checkout, signed off all three
+revisions, and ``make handoff`` of that commit builds the released views
+(``runs/r16_release.rst``).
+
 .. table:: Hand-off views
 
    =====================  ==================================================================
