@@ -12,7 +12,8 @@ CHECK_DIR      = build/checks
 FINAL_DEF      = build/flow/final/darbuka.def
 LEAVES         = build/flow/final/clock_leaves.txt
 
-.PHONY: test model-test bench early targets targets-final narrowing clock-tree route-check layout-check signoff
+.PHONY: test model-test bench early targets targets-final narrowing clock-tree route-check layout-check signoff \
+        eco-b-grid eco-c-grid
 
 # ------------------------------------------------------------------------------
 # Function
@@ -75,6 +76,26 @@ route-check: $(FINAL)
 # routed layout they take about 16 minutes and run in make signoff.
 layout-check: $(FINAL)
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid,slack --out build/signoff/layout
+
+# ------------------------------------------------------------------------------
+# ECO grid
+# ------------------------------------------------------------------------------
+
+# Supply special wiring of each revision against its start database, shape by
+# shape, which covers the rails and straps on layers that signals share. The
+# targets build nothing, so a missing DEF fails rather than starting an ECO.
+GRID_DEF_b      ?= $(ECO_DIR)/b/final/darbuka.def
+GRID_START_b    ?= $(FINAL_DEF)
+GRID_REPORT_b   ?= $(ECO_DIR)/b/checks/grid.txt
+
+GRID_DEF_c      ?= $(ECO_DIR)/c/final/darbuka.def
+GRID_START_c    ?= $(ECO_DIR)/b/final/darbuka.def
+GRID_REPORT_c   ?= $(ECO_DIR)/c/checks/grid.txt
+
+eco-b-grid eco-c-grid: eco-%-grid:
+	@mkdir -p $(dir $(GRID_REPORT_$*))
+	python3 checks/supply_wiring.py $(GRID_DEF_$*) $(GRID_START_$*) 2>&1 | tee $(GRID_REPORT_$*)
+	@grep -q '^supply wiring: .* 0 differ$$' $(GRID_REPORT_$*)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -640,3 +640,39 @@ every other cell locked, and only the changed nets are routed again.
 Placement, macros, pins, grid and clock tree stay frozen, and each ECO adds or
 moves at most 400 cells. New flops are scan flops on a clock leaf with a free
 slot and in the scan chain of their neighbourhood.
+
+11.2 Frozen Items
+-----------------
+
+Sign-off compares the final layout of each revision with its start database.
+Its frozen check fails on any change to the kept items and to any wire, via or
+fill on the grid-only layers, apart from the cells that the revision's
+configuration lists with a reason (new flops and the cells that the ECO
+removed). The Metal1 rails, the Metal5 straps and fill and the Via1 to Via4
+cuts of the grid share their layers with signal wiring that an ECO reroutes,
+so no sign-off item covers them. The project's own comparison of the VDD and
+VSS special wiring with the start database stands in for them. It fails on
+any added, removed or changed wire, via or via definition, and on a file,
+section, net or line that it cannot read. The table lists the frozen items.
+
+.. table:: Frozen items
+
+   ==================================  ==============================================  ================================
+   item                                unchanged                                       compared by
+   ==================================  ==============================================  ================================
+   ports                               top-level ports                                 sign-off, frozen ``ports``
+   clock tree                          cells, places and sinks                         sign-off, frozen ``clock_tree``
+   placement                           no start cell moved or removed                  sign-off, frozen ``placement``
+   pins, pin order                     pin shapes, edge and order                      sign-off, frozen ``pins``,
+                                                                                       ``pin_order``
+   outline                             die and core                                    sign-off, frozen ``outline``
+   TopMetal1, TopVia1                  every wire, via and fill (stripes, supply       sign-off, frozen ``layers``
+                                       pins, Metal5 to TopMetal1 vias)
+   Metal1 rails, Metal5 straps and     every special wire and via of VDD and VSS       ``make eco-b-grid``,
+   fill, Via1 to Via4                                                                  ``eco-c-grid``
+   ==================================  ==============================================  ================================
+
+The netlist and the logic are not kept, because a functional ECO changes
+both. Instead, each revision's layout netlist is proved equal to its patched
+RTL, by the sign-off equivalence checks and with scan held off by
+``make eco-b-equiv`` and ``eco-c-equiv``.

@@ -20,6 +20,9 @@ gds   = "build/eco/b/final/darbuka.gds"
 start = "build/flow/final/darbuka.def"
 keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
+# Grid-only layers, which no signal route uses
+layers = ["TopMetal1", "TopVia1"]
+
 # New flops and the cells that the ECO removed, as build/eco/b/final/changes.txt
 # lists them
 except = [

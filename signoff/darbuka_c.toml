@@ -20,6 +20,9 @@ gds   = "build/eco/c/final/darbuka.gds"
 start = "build/eco/b/final/darbuka.def"
 keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
+# Grid-only layers, which no signal route uses
+layers = ["TopMetal1", "TopVia1"]
+
 # Cells that the ECO removed, as build/eco/c/final/changes.txt lists them
 except = [
     "_131285_", "_131286_", "_131578_", "_131579_", "_131582_", "_131583_",
