@@ -98,9 +98,10 @@ endef
 # names, $(5) database written, $(6) folder of the report and log
 define eco_layout
 	START_ODB=$(1) START_SDC=$(2) PATCH_FILE=$(3) ECO_PREFIX=$(4) OUTPUT_ODB=$(5) \
-	    REPORT_DIR=$(6) REPORT_FILE=$(6)/eco.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    PLATFORM_DIR=$(PLATFORM_VIEWS) FASTROUTE_TCL=flow/fastroute.tcl RCX_RULES=$(PLATFORM_VIEWS)/rcx_patterns.rules \
-	    SLOW_LIB_FILES='$(LAYOUT_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' FILL_CELLS='$(ECO_FILL_CELLS)' \
+	    REPORT_DIR=$(6) REPORT_FILE=$(6)/eco.txt \
+	    PLATFORM_DIR=$(PLATFORM_VIEWS) FASTROUTE_TCL=flow/fastroute.tcl RCX_RULES=$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules \
+	    SLOW_LIB_FILES='$(LAYOUT_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' \
+	    SLOW_KIT_LIB_FILES='$(SLOW_LIBS)' FAST_KIT_LIB_FILES='$(ECO_FAST_KIT_LIBS)' FILL_CELLS='$(ECO_FILL_CELLS)' \
 	    DETAILED_ROUTE_END_ITERATION=$(ECO_END_ITER) \
 	    MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS)) \
 	    $(LAYPNR) -exit -threads $(ECO_THREADS) flow/eco.tcl > $(6)/eco.log 2>&1 || { tail -20 $(6)/eco.log; exit 1; }
