@@ -7,6 +7,7 @@ POPPY          ?= poppy
 VERIFY_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
 SIM_TIMEOUT_S  ?= 1800
+RUN_TIMEOUT_S  ?= 60
 
 comma := ,
 EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBS)))
@@ -55,4 +56,17 @@ endef
 define simulate
 	timeout $(SIM_TIMEOUT_S) $(POPPY) sim $(1) --top $(2) -nospecify --timescale 1ns/1ps --seed 1 \
 	    --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# The bench's runs one after another, four states from an unknown start, each
+# with its exit code beside its log. A run is named by its plusargs without
+# the leading + and joined by commas, and its files by that name with _ for /.
+# $(1) sources, $(2) top, $(3) runs, $(4) plusargs of every run, $(5) folder
+define simulate_runs
+	for run in $(3); do \
+	    log=$(5)/$$(echo "$$run" | tr / _); \
+	    timeout $(RUN_TIMEOUT_S) $(POPPY) sim $(1) $$(echo "+$$run" | sed 's/,/ +/g') $(4) --top $(2) -nospecify \
+	        --timescale 1ns/1ps --seed 1 --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) \
+	        > $$log.log 2>&1; echo $$? > $$log.exit; \
+	done
 endef
