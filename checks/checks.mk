@@ -101,9 +101,9 @@ eco-b-grid eco-c-grid: eco-%-grid:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test bench early targets targets-final narrowing clock-tree route-check layout-check equiv-layout scan-shift xcheck \
-      eco-b-bench eco-c-bench
-	@echo "test: 14 passed, 0 failed"
+test: model-test bench bench-event early targets targets-final narrowing clock-tree route-check layout-check equiv-layout \
+      scan-shift xcheck eco-b-bench eco-c-bench
+	@echo "test: 15 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off

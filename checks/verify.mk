@@ -1,12 +1,12 @@
 # ==============================================================================
-# verify.mk - equivalence, scan shift and reset checks
+# verify.mk - equivalence, scan shift, reset and bench checks
 # ==============================================================================
 
 include tools/verify.mk
 
 VERIFY_DIR = build/verify
 
-.PHONY: equiv equiv-layout scan-shift xcheck
+.PHONY: equiv equiv-layout scan-shift xcheck bench-event
 
 # Cell and macro models of the kit
 KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -87,3 +87,35 @@ xcheck: $(KIT_MODELS) $(RTL_FILES) checks/xcheck.sv
 	$(call simulate,$(KIT_MODELS) $(RTL_FILES) checks/xcheck.sv,xcheck,$(XCHECK_DIR)/sim.log)
 	@grep '^xcheck: ' $(XCHECK_DIR)/sim.log
 	@grep -qx 'xcheck: 1 passed, 0 failed' $(XCHECK_DIR)/sim.log
+
+# ------------------------------------------------------------------------------
+# Bench in four states
+# ------------------------------------------------------------------------------
+
+# The sign-off's bench runs from design.json, on the RTL with the kit's models.
+# Verilator orders the processes woken by one edge in a fixed way of its own,
+# so a race in the bench can pass there and still fail here.
+BENCH_EVENT_DIR = $(VERIFY_DIR)/bench_event
+BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES     = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_RUNS      = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; \
+                      print(*(",".join(arg[1:] for arg in run.split()) for run in bench["plusargs"]))')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-event: $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) design.json
+	@test -n "$(BENCH_RUNS)" -a -n "$(BENCH_PERIOD_NS)" || { echo "bench-event: no runs or clock in design.json"; exit 1; }
+	rm -rf $(BENCH_EVENT_DIR)
+	@mkdir -p $(BENCH_EVENT_DIR)
+	$(call simulate_runs,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP),$(BENCH_RUNS),+period_ns=$(BENCH_PERIOD_NS),$(BENCH_EVENT_DIR))
+	@for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_EVENT_DIR)/$$(echo "$$run" | tr / _).log; status=$$(cat $${log%.log}.exit 2>/dev/null); \
+	    if test "$$status" = 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "passed $$run"; \
+	    else \
+	        echo "failed $$run, exit $${status:-none}: $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log 2>/dev/null)"; \
+	    fi; \
+	done > $(BENCH_EVENT_DIR)/runs.txt
+	@cat $(BENCH_EVENT_DIR)/runs.txt
+	@echo "bench-event: $$(grep -c '^passed' $(BENCH_EVENT_DIR)/runs.txt) passed, $$(grep -c '^failed' $(BENCH_EVENT_DIR)/runs.txt) failed" \
+	    | tee -a $(BENCH_EVENT_DIR)/runs.txt
+	@grep -qx 'bench-event: [1-9][0-9]* passed, 0 failed' $(BENCH_EVENT_DIR)/runs.txt
