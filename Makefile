@@ -189,17 +189,31 @@ floorplan-picture: $(FINAL)
 # ------------------------------------------------------------------------------
 
 # GDS, abstract LEF, netlist, a SPEF of each RC corner, constraints of both
-# modes, a timing model of each corner in mode func, and the pin order. Each
-# model is written with its own corner's SPEF, the constraints with the slow
-# one.
+# modes, a timing model of each mode and corner, and the pin order. Each model
+# is written with its own corner's SPEF, the constraints with the slow one.
 HANDOFF_DIR   = build/handoff
-HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl flow/extract_corner.tcl \
+HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl flow/extract_corner.tcl flow/parasitics.tcl \
                 constraints/darbuka_func.sdc constraints/darbuka_shift.sdc
-CORNER_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-                $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
-MODEL_LIBS_slow = $(SLOW_LIBS)
+HANDOFF_MODES = func shift
+
+# Models and constraints are timed with sign-off's Liberty files: the
+# platform's cell library (0.1.3) and the kit's SRAM views. The kit's own cell
+# library (0.1.4) is not used here. $(1) cell corner, $(2) SRAM corner
+CORNER_LIBS     = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_$(1).lib \
+                  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(2).lib)
+MODEL_LIBS_slow = $(call CORNER_LIBS,slow_1p08V_125C,slow_1p08V_125C)
 MODEL_LIBS_typ  = $(call CORNER_LIBS,typ_1p20V_25C,typ_1p20V_25C)
 MODEL_LIBS_fast = $(call CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Sign-off's extraction of each corner, beside the hand-off SPEF of that corner
+SIGNOFF_SPEF_slow = slow_1p08V_125C.spef
+SIGNOFF_SPEF_typ  = typ_1p20V_25C.spef
+SIGNOFF_SPEF_fast = fast_1p32V_m40C.spef
+
+# Sign-off output folder of each revision, for make spef-compare-REVISION
+SIGNOFF_OUT_a ?= build/signoff/darbuka
+SIGNOFF_OUT_b ?= build/signoff/darbuka_b
+SIGNOFF_OUT_c ?= build/signoff/darbuka_c
 
 define newline
 
@@ -209,7 +223,7 @@ endef
 # $(1) revision, $(2) folder of its final database, $(3) stage that builds it
 define handoff_revision
 $$(HANDOFF_DIR)/$(1)/inputs.stamp: $(3) FORCE
-	$$(call stamp,$(2)/darbuka.odb $(2)/darbuka.def $(2)/darbuka.gds $$(HANDOFF_FILES))
+	$$(call stamp,$(2)/darbuka.odb $(2)/darbuka.def $(2)/darbuka.gds $$(HANDOFF_FILES),HANDOFF_MODES MODEL_LIBS_slow MODEL_LIBS_typ MODEL_LIBS_fast)
 
 $$(HANDOFF_DIR)/$(1)/done: $$(HANDOFF_DIR)/$(1)/inputs.stamp
 	find $$(@D) -mindepth 1 ! -name inputs.stamp -delete
@@ -219,18 +233,28 @@ $$(HANDOFF_DIR)/$(1)/done: $$(HANDOFF_DIR)/$(1)/inputs.stamp
 	    openroad -no_splash -no_init -exit -threads $$(THREADS) flow/extract_corner.tcl > $$(@D)/extract.log 2>&1 \
 	    || { tail -20 $$(@D)/extract.log; exit 1; }
 	$$(call handoff_views,$(2)/darbuka.odb,$$(@D))
-	$$(foreach mode,func shift,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_slow.spef,$$(SLOW_LIBS),constraints/darbuka_$$(mode).sdc,$$(@D)/$$(mode).log,SDC_OUT=$$(@D)/darbuka_$$(mode).sdc)$$(newline))
-	$$(foreach corner,slow typ fast,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_$$(corner).spef,$$(MODEL_LIBS_$$(corner)),constraints/darbuka_func.sdc,$$(@D)/$$(corner).log,DARBUKA_IDEAL_DRIVE=1 CORNER=$$(corner) MODEL_FILE=$$(@D)/darbuka_$$(corner).lib)$$(newline))
+	$$(foreach mode,$$(HANDOFF_MODES),$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_slow.spef,$$(MODEL_LIBS_slow),constraints/darbuka_$$(mode).sdc,$$(@D)/$$(mode).log,SDC_OUT=$$(@D)/darbuka_$$(mode).sdc)$$(newline))
+	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,slow typ fast,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_$$(corner).spef,$$(MODEL_LIBS_$$(corner)),constraints/darbuka_$$(mode).sdc,$$(@D)/$$(mode)_$$(corner).log,DARBUKA_IDEAL_DRIVE=1 MODEL_FILE=$$(@D)/darbuka_$$(mode)_$$(corner).lib)$$(newline)))
 	ls -l $$(@D)
 	touch $$@
 
 handoff-$(1): $$(HANDOFF_DIR)/$(1)/done
+
+# Each hand-off SPEF against sign-off's extraction of the same layout. All
+# three corners are compared before the target fails.
+spef-compare-$(1): $$(HANDOFF_DIR)/$(1)/done
+	@test -d $$(SIGNOFF_OUT_$(1)) || { echo "sign-off output $$(SIGNOFF_OUT_$(1)) of revision $(1) not found"; exit 1; }
+	@status=0; $$(foreach corner,slow typ fast,python3 checks/spef_compare.py --plain-unit \
+	    $$(HANDOFF_DIR)/$(1)/darbuka_$$(corner).spef $$(SIGNOFF_OUT_$(1))/parasitics/$$(SIGNOFF_SPEF_$$(corner)) || status=1;) \
+	    exit $$$$status
 endef
 
 # Revision A from the layout, B and C from their ECOs
 $(eval $(call handoff_revision,a,$(FINAL_DIR),$(FINAL)))
 $(eval $(call handoff_revision,b,build/eco/b/final,build/eco/b/final/done))
 $(eval $(call handoff_revision,c,build/eco/c/final,build/eco/c/final/done))
+
+.PHONY: spef-compare-a spef-compare-b spef-compare-c
 
 handoff: handoff-a handoff-b handoff-c
 

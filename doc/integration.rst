@@ -28,39 +28,53 @@ revisions, and ``make handoff`` of that commit builds the released views
 
 .. table:: Hand-off views
 
-   =====================  ==================================================================
-   file                   contents
-   =====================  ==================================================================
-   ``darbuka.gds``        layout, with the kit's SRAM and cell layouts merged
-   ``darbuka.lef``        abstract: outline, pins, and obstructions on Metal1 to TopMetal1
-   ``darbuka.v``          routed netlist without fill cells, scan inserted
-   ``darbuka_slow.spef``  parasitics at max RC (slow corner)
-   ``darbuka_typ.spef``   parasitics at nominal RC (typical corner)
-   ``darbuka_fast.spef``  parasitics at min RC (fast corner)
-   ``darbuka_func.sdc``   constraints of mode func with every port delay written out
-   ``darbuka_shift.sdc``  constraints of mode shift
-   ``darbuka_slow.lib``   timing model, slow_1p08V_125C, mode func
-   ``darbuka_typ.lib``    timing model, typ_1p20V_25C, mode func
-   ``darbuka_fast.lib``   timing model, fast_1p32V_m40C (SRAMs at m55C), mode func
-   ``darbuka_pins.txt``   pin order: edge, name, layer and centre of every signal pin
-   =====================  ==================================================================
+   ==========================  ==================================================================
+   file                        contents
+   ==========================  ==================================================================
+   ``darbuka.gds``             layout, with the kit's SRAM and cell layouts merged
+   ``darbuka.lef``             abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+   ``darbuka.v``               routed netlist without fill cells, scan inserted
+   ``darbuka_slow.spef``       parasitics at max RC (slow corner)
+   ``darbuka_typ.spef``        parasitics at nominal RC (typical corner)
+   ``darbuka_fast.spef``       parasitics at min RC (fast corner)
+   ``darbuka_func.sdc``        constraints of mode func with every port delay written out
+   ``darbuka_shift.sdc``       constraints of mode shift with every port delay written out
+   ``darbuka_func_slow.lib``   timing model, mode func, slow_1p08V_125C
+   ``darbuka_func_typ.lib``    timing model, mode func, typ_1p20V_25C
+   ``darbuka_func_fast.lib``   timing model, mode func, fast_1p32V_m40C (SRAMs at m55C)
+   ``darbuka_shift_slow.lib``  timing model, mode shift, slow_1p08V_125C
+   ``darbuka_shift_typ.lib``   timing model, mode shift, typ_1p20V_25C
+   ``darbuka_shift_fast.lib``  timing model, mode shift, fast_1p32V_m40C (SRAMs at m55C)
+   ``darbuka_pins.txt``        pin order: edge, name, layer and centre of every signal pin
+   ==========================  ==================================================================
 
+The chip's functional timing reads the mode func models, and its scan timing
+the mode shift models. Each library is named after its file (for example
+``darbuka_shift_fast``), so that models of both modes can be loaded together.
 Each timing model is written in a session of its own with one corner loaded,
 because with several corners loaded the fast model takes the slow corner's
 clock-to-output delays and hides hold misses at the chip. The models are
 written with ideal input drive, so that the chip's own drivers are not
 counted twice.
 
-Each SPEF goes with the timing model and Liberty corner of the same name:
-``darbuka_slow.lib`` with ``darbuka_slow.spef``, ``darbuka_typ.lib`` with
-``darbuka_typ.spef`` and ``darbuka_fast.lib`` with ``darbuka_fast.spef``. The
-constraints of both modes are written with the slow SPEF. The kit's
-extraction rules hold one nominal model, so the three files hold the same
-values and differ in their unit line: ``*C_UNIT 1.12 PF`` at max RC and
-``*C_UNIT 0.88 PF`` at min RC, with resistance the same in all three. A
-reader must honour that unit line. The three files of the r10 layout were
-compared net by net with the extraction of sign-off run r09, which read the
-same layout, and all 157,928 nets were equal in capacitance and resistance.
+The models and constraints are timed with the Liberty files that sign-off
+uses: the platform's copy of the standard cell library, revision 0.1.3, and
+the same SRAM views as sign-off at each corner. The kit's own standard cell
+library, revision 0.1.4, gives lower margins. ``make kit-timing-a`` (and
+``-b``, ``-c``) times the same layout with 0.1.4, and the README's targets
+tables give each revision's worst setup and hold under both revisions.
+
+Each SPEF goes with the timing models and Liberty corner of the same name, for
+example ``darbuka_func_slow.lib`` and ``darbuka_shift_slow.lib`` with
+``darbuka_slow.spef``. The constraints of both modes are written with the
+slow SPEF. The kit's extraction rules hold one nominal model, so max and min
+RC multiply every capacitance by 1.12 and 0.88 and keep the resistance, as
+sign-off's extraction does. Each file holds its own corner's values under the
+plain unit line ``*C_UNIT 1 PF``, so a reader needs no scale of its own.
+``make spef-compare-a`` (and ``-b``, ``-c``) compares the three files net by
+net with sign-off's extraction of the same layout, applying each file's own
+unit line, and fails on any net or value that differs by more than a relative
+1e-5.
 
 The models leave out the crossing exceptions between clk and pclk, which use
 ``-from`` and ``-to`` between registers inside the block. The bounds of the
