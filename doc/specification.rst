@@ -676,3 +676,44 @@ The netlist and the logic are not kept, because a functional ECO changes
 both. Instead, each revision's layout netlist is proved equal to its patched
 RTL, by the sign-off equivalence checks and with scan held off by
 ``make eco-b-equiv`` and ``eco-c-equiv``.
+
+11.3 ECO Timing
+---------------
+
+An ECO times its new paths, and the paths through start nets that gain or
+lose a pin, at four corners: the sign-off corners slow_1p08V_125C and
+fast_1p32V_m40C with the platform's cell library (revision 0.1.3), which
+sign-off reads, and the same corners with the kit's own revision 0.1.4. After
+detailed routing each corner reads the parasitics of its own RC corner (max RC
+at slow, min RC at fast), extracted as the hand-off SPEF files are, which
+equal sign-off's extraction net for net. Every path must meet the target in
+the table below.
+
+.. table:: ECO slack targets (ns)
+
+   ===========================  =====================  ======  ======
+   check                        base                   guard   target
+   ===========================  =====================  ======  ======
+   setup, slow, 0.1.3           revision A's worst     0.045   0.321
+                                setup, +0.276
+   hold, fast, 0.1.3            revision A's worst     0.005   0.088
+                                hold, +0.083
+   setup and hold, every other  0                      0.045,  0.045,
+   check, both libraries                               0.005   0.005
+   ===========================  =====================  ======  ======
+
+Revision A's figures are the worst of mode func in release run r16, so that
+an ECO that meets its targets leaves each revision at least revision A's func
+figures in both modes. The
+guard is the largest amount by which the ECO read one of its ten worst paths
+better than sign-off read the same layout in the first trial of revision B
+(run r17), rounded up to 5 ps.
+
+A path short of its target is mended in this order. A start net on the path
+that carries new loads as well is split by a buffer placed at its driver,
+which then drives the new loads alone, so that the start path sees one small
+input again. New cells on the path get the next larger drive, and a new end
+driver without one gets a buffer beside it. A hold miss gets a delay cell
+ahead of its end pin. Start cells are never changed or moved. The ECO mends
+once on global routes and up to three times after detailed routing, and it
+stops with an error if any new or touched path is left with negative slack.

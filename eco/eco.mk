@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: eco-b eco-c eco-b-equiv eco-c-equiv eco-b-scan eco-c-scan eco-b-design eco-c-design \
-        eco-b-checks eco-c-checks eco-b-bench eco-c-bench
+        eco-b-checks eco-c-checks eco-b-bench eco-c-bench eco-b-readings eco-c-readings
 
 ECO_DIR      = build/eco
 ECO_THREADS ?= 6
@@ -42,15 +42,25 @@ ECO_LAYERS      = $(call eco_setting,MIN_ROUTING_LAYER) $(call eco_setting,MAX_R
 ECO_FAST_LIBS   = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-# Hold slack that new paths are mended to, ahead of the sign-off corners
-ECO_HOLD_MARGIN = 0.05
+ECO_FAST_KIT_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-# Setup slack that new paths are mended to. The ECO's own extraction read the
-# path from u_apb.addr_q to u_regs.rdata_q[3] of revision B at +0.281 ns, and
-# sign-off at -0.097 ns, so new paths keep 0.4 ns by the ECO's own reading.
-export ECO_SETUP_MARGIN = 0.4
+# Slack that new and touched paths are mended to: revision A's worst setup at
+# the slow corner and worst hold at the fast corner, mode func, from the
+# release run r16. The kit library's corners are mended to zero.
+export ECO_SETUP_TARGET = 0.276
+export ECO_HOLD_TARGET  = 0.083
 
-ECO_LAYOUT_FILES = flow/eco.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
+# Guards over the targets, from the difference between the ECO's reading of
+# its ten worst new or touched paths and sign-off's reading of the same
+# layout (run r17)
+export ECO_SETUP_GUARD = 0.045
+export ECO_HOLD_GUARD  = 0.005
+
+# Rounds of mending after detailed routing
+export ECO_ROUTED_ROUNDS = 3
+
+ECO_LAYOUT_FILES = flow/eco.tcl flow/parasitics.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one revision
@@ -102,7 +112,7 @@ $$(ECO_$(1))/patch/patch.tcl: $$(ECO_$(1))/patch/inputs.stamp
 # Placement, routing and timing of the patch, then the stock flow's report
 # and GDS merge on the database that it wrote
 $$(ECO_$(1))/final/inputs.stamp: $$(ECO_$(1))/patch/patch.tcl FORCE
-	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_HOLD_MARGIN ECO_SETUP_MARGIN)
+	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD ECO_ROUTED_ROUNDS)
 
 $$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
 	rm -rf $$(ECO_$(1))/layout
@@ -117,7 +127,8 @@ $$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
 	cp $$(ECO_RESULTS_$(1))/6_1_fill.sdc $$(@D)/darbuka.sdc
 	cp $$(ECO_RESULTS_$(1))/6_final.spef $$(@D)/darbuka.spef
 	cp $$(ECO_$(1))/layout/reports/ihp-sg13g2/darbuka/eco_$(1)/6_corners.rpt $$(@D)/corners.txt
-	cp $$(ECO_$(1))/layout/changes.txt $$(ECO_$(1))/layout/setup.rpt $$(ECO_$(1))/layout/hold.rpt $$(@D)/
+	cp $$(ECO_$(1))/layout/changes.txt $$(ECO_$(1))/layout/setup.rpt $$(ECO_$(1))/layout/hold.rpt \
+	    $$(ECO_$(1))/layout/readings.tsv $$(@D)/
 	cat $$(ECO_$(1))/patch/patch.txt $$(ECO_$(1))/layout/eco.txt > $$(@D)/eco.txt
 	tail -8 $$(@D)/eco.txt
 	cat $$(@D)/corners.txt
@@ -157,7 +168,8 @@ eco-$(1)-design: $$(ECO_$(1))/design.json
 
 # The project's own layout checks on the revision's final database:
 # floorplan and scan targets with clock-leaf slots and free area, narrowing
-# stage slack, clock tree, routing, and the patched RTL's reset X check
+# stage slack, clock tree, routing, the patched RTL's reset X check and the
+# supply wiring against the start database
 eco-$(1)-checks: $$(ECO_$(1))/final/done
 	@mkdir -p $$(ECO_$(1))/checks
 	$$(call clock_leaves,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/checks/clock_leaves.txt,$$(LEAF_SINKS))
@@ -170,10 +182,19 @@ eco-$(1)-checks: $$(ECO_$(1))/final/done
 	    $$(ECO_$(1))/checks/narrowing.txt
 	$$(call clock_tree,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/final/darbuka.sdc,$$(ECO_$(1))/final/darbuka.spef,$$(ECO_$(1))/checks/clock_tree.txt)
 	@grep -q '^clock tree: [0-9]* passed, 0 failed$$$$' $$(ECO_$(1))/checks/clock_tree.txt
-	$$(call route_check,$$(ECO_$(1))/final/darbuka.odb,$$(lastword $$(wildcard $$(ECO_$(1))/layout/route_drc.rpt $$(ECO_$(1))/layout/mended_drc.rpt)),$$(ECO_$(1))/checks/route.txt)
+	$$(call route_check,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/layout/final_drc.rpt,$$(ECO_$(1))/checks/route.txt)
 	@cat $$(ECO_$(1))/checks/route.txt
 	@grep -q '^route check: passed$$$$' $$(ECO_$(1))/checks/route.txt
 	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory xcheck
+	$$(MAKE) --no-print-directory eco-$(1)-grid
+
+# The ECO's reading of its worst new or touched paths against sign-off's
+# reading of the same layout, after a sign-off run of the revision
+eco-$(1)-readings: $$(ECO_$(1))/final/done
+	@mkdir -p $$(ECO_$(1))/checks
+	python3 flow/eco_readings.py $$(ECO_$(1))/final/readings.tsv build/signoff/darbuka_$(1) \
+	    > $$(ECO_$(1))/checks/readings.txt
+	cat $$(ECO_$(1))/checks/readings.txt
 
 # The revision's bench, from its own sign-off configuration
 eco-$(1)-bench: $$(ECO_$(1))/design.json

@@ -2,13 +2,18 @@
 # eco.tcl - functional ECO on the routed database
 # ==============================================================================
 
-define_corners slow fast
+# The sign-off corners, and the same corners with the kit's own revision of
+# the cell library, which new and touched paths must also meet
+define_corners slow fast slow_kit fast_kit
 foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
 foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
+foreach library $::env(SLOW_KIT_LIB_FILES) { read_liberty -corner slow_kit $library }
+foreach library $::env(FAST_KIT_LIB_FILES) { read_liberty -corner fast_kit $library }
 read_db $::env(START_ODB)
 read_sdc $::env(START_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/parasitics.tcl
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -82,98 +87,213 @@ proc inst_nets {names} {
 
 proc sta_name {name} { string map [list "\\" ""] $name }
 
-# Slack of the worst path through the new cells, or 1e9 without one
-proc worst_slack {delay corner} {
-    set paths [find_timing_paths -through $::eco_pins -path_delay $delay -corner $corner \
-        -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} { return 1e9 }
-    get_property [lindex $paths 0] slack
-}
+# Slack that new and touched paths must keep, by check and corner: at the
+# sign-off corners at least revision A's worst, at the kit library's corners
+# at least zero, each plus the guard that covers the difference between this
+# script's reading and sign-off's.
+set targets [dict create \
+    max,slow     [expr {$::env(ECO_SETUP_TARGET) + $::env(ECO_SETUP_GUARD)}] \
+    min,fast     [expr {$::env(ECO_HOLD_TARGET) + $::env(ECO_HOLD_GUARD)}] \
+    min,slow     $::env(ECO_HOLD_GUARD) \
+    max,fast     $::env(ECO_SETUP_GUARD) \
+    max,slow_kit $::env(ECO_SETUP_GUARD) \
+    min,slow_kit $::env(ECO_HOLD_GUARD) \
+    max,fast_kit $::env(ECO_SETUP_GUARD) \
+    min,fast_kit $::env(ECO_HOLD_GUARD)]
 
-proc report_slack {label} {
+proc update_objects {} {
     set ::eco_pins [get_pins -of_objects [get_cells [lmap name $::eco_cells { sta_name $name }]]]
-    set setup [worst_slack max slow]
-    set hold  [worst_slack min fast]
-    set touched [get_nets -quiet [lmap name $::eco_nets { sta_name $name }]]
-    set old_setup 1e9
-    set old_hold 1e9
-    if {[llength $touched]} {
-        set paths [find_timing_paths -through $touched -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
-        if {[llength $paths]} { set old_setup [get_property [lindex $paths 0] slack] }
-        set paths [find_timing_paths -through $touched -path_delay min -corner fast -group_path_count 1 -sort_by_slack]
-        if {[llength $paths]} { set old_hold [get_property [lindex $paths 0] slack] }
-    }
-    note [format "%-22s new paths: setup %8.3f slow, hold %8.3f fast; touched nets: setup %8.3f, hold %8.3f" \
-        $label $setup $hold $old_setup $old_hold]
-    list $setup $hold
+    set ::touched [get_nets -quiet [lmap name $::eco_nets { sta_name $name }]]
+    set ::eco_sta [dict create]
+    foreach name $::eco_cells { dict set ::eco_sta [sta_name $name] 1 }
 }
 
-# Setup misses through new cells are mended by a larger drive of the new
-# cells on the path, hold misses by a delay cell ahead of the end pin. Start
-# cells are never changed. Returns the instances changed or added.
-proc mend {} {
+# Worst paths through new cells or touched start nets, one an endpoint
+proc eco_paths {delay corner count {slack_max 1e9}} {
+    find_timing_paths -through [concat $::eco_pins $::touched] -path_delay $delay -corner $corner \
+        -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack
+}
+
+proc worst_path {delay corner through} {
+    set paths [find_timing_paths -through $through -path_delay $delay -corner $corner \
+        -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return {1e9 none} }
+    set path [lindex [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0 1]
+    list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+# One line a check and corner, new paths and paths through touched start
+# nets apart. Returns the checks and corners short of their target.
+proc report_slack {label} {
+    update_objects
+    note "$label"
+    set short {}
+    dict for {key target} $::targets {
+        lassign [split $key ,] delay corner
+        lassign [worst_path $delay $corner $::eco_pins] new new_end
+        lassign [expr {[llength $::touched] ? [worst_path $delay $corner $::touched] : {1e9 none}}] old old_end
+        set flag [expr {min($new, $old) < $target ? "short" : "met"}]
+        if {$flag eq "short"} {
+            lappend short $key
+            report_checks -through [concat $::eco_pins $::touched] -path_delay $delay -corner $corner \
+                -fields {fanout cap slew} -digits 3
+        }
+        note [format "  %-5s %-9s new %8.3f  touched %8.3f  target %6.3f  %-5s %s" \
+            [expr {$delay eq "max" ? "setup" : "hold"}] $corner $new $old $target $flag \
+            [expr {$new <= $old ? $new_end : $old_end}]]
+        dict set ::worst $key [expr {min($new, $old)}]
+    }
+    return $short
+}
+
+proc is_new {pin} { dict exists $::eco_sta [get_full_name [get_cells -of_objects $pin]] }
+
+# A start net that carries new loads as well is given a buffer at its driver
+# for the new loads, so that the start path sees one small input again. Only
+# nets on which the short path goes on to a start cell are split.
+proc isolate {path} {
+    set block [ord::get_db_block]
+    set points [lmap point [get_property $path points] { get_property $point pin }]
+    set added {}
+    for {set index 0} {$index < [llength $points] - 1} {incr index} {
+        set driver [lindex $points $index]
+        set load [lindex $points [expr {$index + 1}]]
+        if {[get_property $driver direction] ne "output" || [is_new $driver] || [is_new $load]} continue
+        set net [get_nets -of_objects $driver]
+        set name [get_full_name $net]
+        if {[dict exists $::isolated $name]} continue
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            if {[is_new $pin]} { lappend loads $pin }
+        }
+        if {![llength $loads]} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set count [incr ::isolations]
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $::isolation_buffer \
+            -buffer_name ${::prefix}_split$count -net_name ${::prefix}_split_net$count \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]]
+        dict set ::isolated $name 1
+        lappend ::eco_cells [get_full_name $buffer]
+        lappend added [get_full_name $buffer]
+        update_objects
+    }
+    return $added
+}
+
+# One step of mending. Start nets on short setup paths that carry new loads
+# are split first; then new cells on the path are given the next larger
+# drive, and a new end driver without one gets a buffer beside it. Hold
+# misses get a delay cell ahead of the end pin. Start cells are never
+# changed. Returns the instances changed or added.
+proc mend {short} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set changed {}
-    set paths [find_timing_paths -through $::eco_pins -path_delay max -corner slow \
-        -group_path_count 50 -endpoint_path_count 1 -slack_max $::setup_margin -sort_by_slack]
     set buffers 0
-    foreach path $paths {
-        set stuck ""
-        set end [get_property $path endpoint]
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {$pin ne $end} { set stuck "" }
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                foreach candidate $::eco_cells {
-                    if {[sta_name $candidate] eq $name} { set inst [$block findInst $candidate] }
+    set splits 0
+    set delays 0
+    foreach key $short {
+        lassign [split $key ,] delay corner
+        if {$delay ne "max"} continue
+        foreach path [eco_paths max $corner 50 [dict get $::targets $key]] {
+            set added [isolate $path]
+            incr splits [llength $added]
+            lappend changed {*}$added
+        }
+    }
+    foreach key $short {
+        lassign [split $key ,] delay corner
+        if {$delay ne "max"} continue
+        foreach path [eco_paths max $corner 50 [dict get $::targets $key]] {
+            set stuck ""
+            set end [get_property $path endpoint]
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {$pin ne $end} { set stuck "" }
+                if {![dict exists $::eco_sta $name]} continue
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    foreach candidate $::eco_cells {
+                        if {[sta_name $candidate] eq $name} { set inst [$block findInst $candidate] }
+                    }
+                }
+                if {$inst eq "NULL" || [$inst getName] in $changed} continue
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*)_(\d+)$} $master -> base drive]} continue
+                if {[string match *df* $base] || [string match *tie* $base] || [string match *dlygate* $base]} continue
+                set stuck $inst
+                foreach larger {2 4 8} {
+                    if {$larger > $drive && [$db findMaster ${base}_$larger] ne "NULL"} {
+                        replace_cell $name ${base}_$larger
+                        lappend changed [$inst getName]
+                        set stuck ""
+                        break
+                    }
                 }
             }
-            if {$inst eq "NULL" || [$inst getName] ni $::eco_cells || [$inst getName] in $changed} continue
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.*)_(\d+)$} $master -> base drive]} continue
-            if {[string match *df* $base] || [string match *tie* $base] || [string match *dlygate* $base]} continue
-            set stuck $inst
-            foreach larger {2 4 8} {
-                if {$larger > $drive && [$db findMaster ${base}_$larger] ne "NULL"} {
-                    replace_cell $name ${base}_$larger
-                    lappend changed [$inst getName]
-                    set stuck ""
-                    break
-                }
+
+            # A new cell with no stronger variant that drives the end pin gets
+            # a buffer beside it, which then drives the wire to the end.
+            if {$stuck ne "" && [$stuck getName] ni $changed} {
+                lassign [$stuck getLocation] x y
+                set buffer [insert_buffer -load_pins $end -buffer_cell $::setup_buffer \
+                    -buffer_name ${::prefix}_drive[incr ::drives] -net_name ${::prefix}_drive_net$::drives \
+                    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]]
+                set name [get_full_name $buffer]
+                lappend ::eco_cells $name
+                lappend changed $name [$stuck getName]
+                incr buffers
             }
         }
-
-        # A new cell with no stronger variant that drives the end pin gets a
-        # buffer beside it, which then drives the wire to the end.
-        if {$stuck ne "" && [$stuck getName] ni $changed} {
-            lassign [$stuck getLocation] x y
-            set buffer [insert_buffer -load_pins $end -buffer_cell $::setup_buffer \
-                -buffer_name ${::prefix}_drive[incr buffers] -net_name ${::prefix}_drive_net$buffers \
+        update_objects
+    }
+    foreach key $short {
+        lassign [split $key ,] delay corner
+        if {$delay ne "min"} continue
+        foreach path [eco_paths min $corner 50 [dict get $::targets $key]] {
+            set end [get_property $path endpoint]
+            set cell [get_cells -of_objects $end]
+            lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+            set buffer [insert_buffer -load_pins $end -buffer_cell $::hold_cell \
+                -buffer_name ${::prefix}_hold[incr ::holds] -net_name ${::prefix}_hold_net$::holds \
                 -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]]
             set name [get_full_name $buffer]
             lappend ::eco_cells $name
-            lappend changed $name [$stuck getName]
+            lappend changed $name
+            incr delays
+        }
+        update_objects
+    }
+    set changed [lsort -unique $changed]
+    note "mend: $splits start nets split, [expr {[llength $changed] - $splits - $delays - $buffers}] new cells resized, $buffers buffers and $delays delay cells added"
+    return $changed
+}
+
+# The ten worst new or touched paths of each check and corner, for the
+# comparison with sign-off's reading of the same layout
+proc write_readings {file} {
+    set stream [open $file w]
+    puts $stream [join {check corner slack endpoint startpoint} \t]
+    dict for {key target} $::targets {
+        lassign [split $key ,] delay corner
+        set rows {}
+        foreach path [eco_paths $delay $corner 20] {
+            lappend rows [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                [get_full_name [get_property [lindex [get_property $path points] 0] pin]]]
+        }
+        set seen [dict create]
+        foreach row [lsort -real -index 0 $rows] {
+            lassign $row slack endpoint startpoint
+            if {[dict exists $seen $endpoint] || [dict size $seen] == 10} continue
+            dict set seen $endpoint 1
+            puts $stream [join [list [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
+                [format %.4f $slack] $endpoint $startpoint] \t]
         }
     }
-    set paths [find_timing_paths -through $::eco_pins -path_delay min -corner fast \
-        -group_path_count 50 -endpoint_path_count 1 -slack_max $::hold_margin -sort_by_slack]
-    set count 0
-    foreach path $paths {
-        set end [get_property $path endpoint]
-        set cell [get_cells -of_objects $end]
-        lassign [[$block findInst [get_full_name $cell]] getLocation] x y
-        set buffer [insert_buffer -load_pins $end -buffer_cell $::hold_cell \
-            -buffer_name ${::prefix}_hold[incr count] -net_name ${::prefix}_hold_net$count \
-            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]]
-        set name [get_full_name $buffer]
-        lappend ::eco_cells $name
-        lappend changed $name
-    }
-    note "mend: [expr {[llength $changed] - $count - 2 * $buffers}] new cells resized, $buffers buffers and $count delay cells added"
-    lsort -unique $changed
+    close $stream
 }
 
 # Only the fill cells around the new cells give way, and those that no new
@@ -236,13 +356,14 @@ proc route_edits {names} {
     global_route -end_incremental
 }
 
-# Extracted parasitics reach the timer through a SPEF file.
+# Each corner is timed on its own RC corner's parasitics, written as the
+# hand-off's extraction writes them, which equal sign-off's net for net. The
+# files of the last round stay, for a comparison with sign-off's.
 proc extract {} {
-    set spef $::env(REPORT_DIR)/eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    write_corner_spefs $::env(REPORT_DIR) eco
+    foreach {corner rc} {slow slow fast fast slow_kit slow fast_kit fast} {
+        read_spef -corner $corner $::env(REPORT_DIR)/eco_$rc.spef
+    }
 }
 
 proc detail_route {label} {
@@ -253,6 +374,7 @@ proc detail_route {label} {
     set stream [open $drc]
     set violations [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
+    file copy -force $drc $::env(REPORT_DIR)/final_drc.rpt
     note "$label: $violations routing violations"
     return $violations
 }
@@ -318,15 +440,20 @@ global_route -end_incremental
 # Timing on global routes
 # ------------------------------------------------------------------------------
 
-set hold_cell    sg13g2_dlygate4sd3_1
-set setup_buffer sg13g2_buf_4
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_cell        sg13g2_dlygate4sd3_1
+set setup_buffer     sg13g2_buf_4
+set isolation_buffer sg13g2_buf_4
+set isolated   [dict create]
+set isolations 0
+set drives     0
+set holds      0
+set worst      [dict create]
+
 estimate_parasitics -global_routing
-lassign [report_slack "global route"] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin} {
+set short [report_slack "global route"]
+if {[llength $short]} {
     global_route -start_incremental
-    set mended [mend]
+    set mended [mend $short]
     place_edits $mended
     route_edits $mended
     estimate_parasitics -global_routing
@@ -343,20 +470,25 @@ if {[check_antennas] > 0} {
     set violations [detail_route antenna]
 }
 
-define_process_corner -ext_model_index 0 X
 extract
-lassign [report_slack routed] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin} {
+set short [report_slack routed]
+for {set round 1} {$round <= $::env(ECO_ROUTED_ROUNDS) && [llength $short]} {incr round} {
     global_route -start_incremental
-    set mended [mend]
+    set mended [mend $short]
+    if {![llength $mended]} break
     place_edits $mended
     route_edits $mended
-    set violations [detail_route mended]
+    set violations [detail_route mended$round]
     extract
-    lassign [report_slack "routed, mended"] setup hold
+    set short [report_slack "routed, mended $round"]
 }
 if {$violations} { utl::error FLW 803 "$violations routing violations left" }
-set timing_met [expr {$setup >= 0 && $hold >= 0}]
+write_readings $::env(REPORT_DIR)/readings.tsv
+set timing_met 1
+dict for {key slack} $worst {
+    if {$slack < 0} { set timing_met 0 }
+}
+if {[llength $short]} { note "short of target after mending: $short" }
 
 # ------------------------------------------------------------------------------
 # Fill and database
@@ -446,10 +578,11 @@ if {[dict get $counts logic,moved] || [dict get $counts fill,moved] || [dict get
 }
 
 # Worst new paths, routed
-report_checks -through $eco_pins -path_delay max -corner slow -fields {fanout cap slew} -digits 3 \
-    > $::env(REPORT_DIR)/setup.rpt
-report_checks -through $eco_pins -path_delay min -corner fast -fields {fanout cap slew} -digits 3 \
-    > $::env(REPORT_DIR)/hold.rpt
+report_checks -through [concat $eco_pins $touched] -path_delay max -corner slow -fields {fanout cap slew} \
+    -digits 3 -group_path_count 5 -endpoint_path_count 1 > $::env(REPORT_DIR)/setup.rpt
+report_checks -through [concat $eco_pins $touched] -path_delay min -corner fast -fields {fanout cap slew} \
+    -digits 3 -group_path_count 5 -endpoint_path_count 1 > $::env(REPORT_DIR)/hold.rpt
+
 close $report
 write_db $::env(OUTPUT_ODB)
-if {!$timing_met} { utl::error FLW 806 "new paths miss timing after mending" }
+if {!$timing_met} { utl::error FLW 806 "new or touched paths have negative slack after mending" }
