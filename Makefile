@@ -268,3 +268,4 @@ clean-flow:
 include checks/checks.mk
 include checks/verify.mk
 include eco/eco.mk
+include checks/kit_timing.mk

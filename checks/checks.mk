@@ -110,14 +110,15 @@ test: model-test bench bench-event early targets targets-final narrowing clock-t
 # ------------------------------------------------------------------------------
 
 # The whole sign-off of each revision, then the project's own checks of the
-# same layout: revision A, then B on A's database, then C on B's. Runs outside
+# same layout: revision A, then B on A's database, then C on B's. An ECO
+# revision's own timing reading is compared with sign-off's. Runs outside
 # continuous integration.
 signoff: $(FINAL)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory targets-final narrowing clock-tree route-check equiv-layout scan-shift xcheck
 	$(MAKE) --no-print-directory eco-b eco-b-design
 	signoff run signoff/darbuka_b.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-b-checks eco-b-equiv eco-b-scan
+	$(MAKE) --no-print-directory eco-b-checks eco-b-equiv eco-b-scan eco-b-readings
 	$(MAKE) --no-print-directory eco-c eco-c-design
 	signoff run signoff/darbuka_c.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-c-checks eco-c-equiv eco-c-scan
+	$(MAKE) --no-print-directory eco-c-checks eco-c-equiv eco-c-scan eco-c-readings
