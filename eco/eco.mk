@@ -57,10 +57,15 @@ export ECO_HOLD_TARGET  = 0.083
 export ECO_SETUP_GUARD = 0.045
 export ECO_HOLD_GUARD  = 0.005
 
+# Extraction of each round, by the hand-off's script in the open tool
+export ECO_EXTRACT_EXE     = openroad
+export ECO_EXTRACT_THREADS = $(ECO_THREADS)
+export ECO_LEF_FILES       = $(LAYOUT_LEFS)
+
 # Rounds of mending after detailed routing
 export ECO_ROUTED_ROUNDS = 3
 
-ECO_LAYOUT_FILES = flow/eco.tcl flow/parasitics.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
+ECO_LAYOUT_FILES = flow/eco.tcl flow/extract_corner.tcl flow/parasitics.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
 
 # ------------------------------------------------------------------------------
 # Stages of one revision
@@ -112,7 +117,7 @@ $$(ECO_$(1))/patch/patch.tcl: $$(ECO_$(1))/patch/inputs.stamp
 # Placement, routing and timing of the patch, then the stock flow's report
 # and GDS merge on the database that it wrote
 $$(ECO_$(1))/final/inputs.stamp: $$(ECO_$(1))/patch/patch.tcl FORCE
-	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD ECO_ROUTED_ROUNDS)
+	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD ECO_ROUTED_ROUNDS ECO_EXTRACT_EXE ECO_LEF_FILES)
 
 $$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
 	rm -rf $$(ECO_$(1))/layout

@@ -13,7 +13,6 @@ read_db $::env(START_ODB)
 read_sdc $::env(START_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
-source [file dirname [info script]]/parasitics.tcl
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -356,14 +355,25 @@ proc route_edits {names} {
     global_route -end_incremental
 }
 
-# Each corner is timed on its own RC corner's parasitics, written as the
-# hand-off's extraction writes them, which equal sign-off's net for net. The
-# files of the last round stay, for a comparison with sign-off's.
+# Each corner is timed on its own RC corner's parasitics. They come from the
+# hand-off's extraction script, run by the open tool on a DEF of the current
+# layout, as sign-off extracts the final DEF: the router's own extraction of
+# its database gave up to 2% more capacitance on some nets. The files of the
+# last round stay, for a comparison with sign-off's.
+set script_dir [file dirname [info script]]
 proc extract {} {
-    write_corner_spefs $::env(REPORT_DIR) eco
+    set folder $::env(REPORT_DIR)/extract
+    file mkdir $folder
+    write_def $folder/eco.def
+    set ::env(DEF_FILE) $folder/eco.def
+    set ::env(LEF_FILES) $::env(ECO_LEF_FILES)
+    set ::env(SPEF_DIR) $folder
+    exec $::env(ECO_EXTRACT_EXE) -no_splash -no_init -exit -threads $::env(ECO_EXTRACT_THREADS) \
+        $::script_dir/extract_corner.tcl > $folder/extract.log 2>@1
     foreach {corner rc} {slow slow fast fast slow_kit slow fast_kit fast} {
-        read_spef -corner $corner $::env(REPORT_DIR)/eco_$rc.spef
+        read_spef -corner $corner $folder/darbuka_$rc.spef
     }
+    file delete $folder/eco.def
 }
 
 proc detail_route {label} {

@@ -23,14 +23,14 @@ darbuka_b,bench_period_cycles,8786
 darbuka_b,cell_area_um2,2.47145e+06
 darbuka_b,core_area_um2,6.48424e+06
 darbuka_b,die_area_um2,6.56408e+06
-darbuka_b,eco_cells,106
+darbuka_b,eco_cells,112
 darbuka_b,excepted_endpoints,956
 darbuka_b,exceptions,14
 darbuka_b,hold_slack_ns,0.082581
 darbuka_b,max_delays_ns,6.25
 darbuka_b,period_ns,6.25
 darbuka_b,power_mw,162.855
-darbuka_b,setup_slack_ns,0.03205
+darbuka_b,setup_slack_ns,0.275812
 darbuka_b,synth_cells,135701
 darbuka_b,timed_endpoints,79518
 darbuka_b,wire_length_um,8.24723e+06
@@ -44,11 +44,11 @@ darbuka_c,die_area_um2,6.56408e+06
 darbuka_c,eco_cells,91
 darbuka_c,excepted_endpoints,956
 darbuka_c,exceptions,14
-darbuka_c,hold_slack_ns,0.082581
+darbuka_c,hold_slack_ns,0.082499
 darbuka_c,max_delays_ns,6.25
 darbuka_c,period_ns,6.25
 darbuka_c,power_mw,162.877
-darbuka_c,setup_slack_ns,0.031014
+darbuka_c,setup_slack_ns,0.275813
 darbuka_c,synth_cells,134964
 darbuka_c,timed_endpoints,79518
 darbuka_c,wire_length_um,8.25347e+06
