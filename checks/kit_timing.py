@@ -63,7 +63,9 @@ def read_report(path, mode, corner, library):
             raise ReportError(f"{path} has no worst {check} slack")
         if len(run["rows"][check]) != ENDPOINTS:
             raise ReportError(f"{path} has {len(run['rows'][check])} {check} endpoints, {ENDPOINTS} wanted")
-        if run["rows"][check][0][0] != run["worst"][check]:
+        # Both figures are printed to 0.1 ps from values that the report
+        # holds within 0.05 ps of each other, so they may round apart by one.
+        if abs(run["rows"][check][0][0] - run["worst"][check]) > 1.05e-4:
             raise ReportError(f"{path}: worst {check} endpoint and worst {check} slack differ")
 
     # The run must have read what its name says.
