@@ -176,3 +176,35 @@ rounded value, ties on both sides of zero, the saturation guard against the
 sign, a rounded z against its bounds, the residual test and the ECO 2 flag on
 a rounded z, the 8-lane timing of the narrowing, and the cell estimate of the
 new cone.
+
+A review of release 1.0 read its ECO scripts, sign-off configurations,
+hand-off views and bench against the requirements. Its findings and the
+answers of release 1.1 are below.
+
+.. table:: Findings of the release 1.0 review
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   G1    Revisions B and C kept +0.032 and +0.031 ns of setup slack   serious   Each ECO round is timed at four corners on each RC corner's     run r17 (ECO against sign-off readings);
+         at the slow corner against revision A's +0.276 ns: the                 own parasitics, extracted as sign-off extracts them, and new    release run r18, sign-off of B and C,
+         ECO's new loads slowed the APB read path, and its nominal              and touched paths are mended to A's worst slack plus a          ``make eco-b-readings``, ``eco-c-readings``
+         extraction read the path 0.4 ns better than sign-off.                  measured guard. Start nets with new loads on a short path are
+                                                                                split by a buffer at their driver (section 11.3).
+   G2    Neither frozen table kept an item that covers the grid,      serious   The frozen tables keep the grid-only layers TopMetal1 and       sign-off frozen check of B and C, r18;
+         though the README cited the frozen check for it.                       TopVia1. The Metal1 rails, Metal5 straps and their vias are     ``make eco-b-grid``, ``eco-c-grid`` (seen
+                                                                                compared by the project's own supply wiring check (section      to fail on a moved rail)
+                                                                                11.2).
+   G3    Sign-off and the layout time with cell library 0.1.3; with   minor     The integration notes name 0.1.3 for sign-off and the views,    ``make kit-timing-a``, ``-b``, ``-c``;
+         the kit's 0.1.4 revision A fell to +0.047 / +0.044 ns, and             the hand-off models now read 0.1.3 as sign-off does, and the    the ECO's kit corners
+         B and C were not timed with it.                                        README gives each revision's figures under 0.1.4. The ECO
+                                                                                keeps new and touched paths non-negative under 0.1.4.
+   G4    The hand-off SPEF files scaled nominal values by their unit  minor     Each file holds its corner's values under a plain unit and is   ``make spef-compare-a``, ``-b``, ``-c``,
+         line, so a reader that ignores the unit reads nominal                  compared net by net with sign-off's extraction.                 r18
+         parasitics at every corner.
+   G5    The timing models covered mode func only, so the chip's      minor     Models of mode shift at each corner, each written by a run of   ``make handoff``, r18
+         scan timing had no view of the block.                                  its own with one corner loaded.
+   G6    One coefficient bench check failed in the event-driven       minor     The bench's cycle count moves by a non-blocking update in a     ``make bench-event`` in ``make test``;
+         simulator: the bench's cycle counter raced the stream                  process of its own.                                             sign-off bench and mutants
+         source on the clk edge.
+   ====  ===========================================================  ========  ==============================================================  ============================================

@@ -21,10 +21,13 @@ is not. Revision A serves only as the start of both.
 database or the scripts change. The abstract LEF and the pin order are the
 same in all three revisions, since no ECO moves a pin or a macro.
 
-Release 1.0 is commit 46fef66: its release run, ``make signoff`` with the
-sign-off command's release bars from a clean checkout, signed off all three
-revisions, and ``make handoff`` of that commit builds the released views
-(``runs/r16_release.rst``).
+Release 1.1 is commit d6934be: its release run r18, ``make signoff`` with
+the sign-off command's release bars from a clean checkout, signed off all
+three revisions, and ``make handoff`` of that commit built the released
+views (``runs/r18_release.rst``). Release 1.1 replaces release 1.0 (commit
+46fef66), whose revisions B and C kept less setup margin and whose views had
+scaled SPEF units, no mode shift models and models timed with cell library
+0.1.4.
 
 .. table:: Hand-off views
 
@@ -74,7 +77,8 @@ plain unit line ``*C_UNIT 1 PF``, so a reader needs no scale of its own.
 ``make spef-compare-a`` (and ``-b``, ``-c``) compares the three files net by
 net with sign-off's extraction of the same layout, applying each file's own
 unit line, and fails on any net or value that differs by more than a relative
-1e-5.
+1e-5. In release run r18 all nine files of the three revisions passed, with a
+largest relative difference of 4.4e-16.
 
 The models leave out the crossing exceptions between clk and pclk, which use
 ``-from`` and ``-to`` between registers inside the block. The bounds of the

@@ -31,6 +31,8 @@ that the figure was not kept. The records beside this file explain the runs that
    r14  ECO 2, sign-off     fe3937e  +0.326    0         +0.062     0         0    n/a        r14_eco_b.rst
    r15  ECO 1, sign-off     bd19e57  +0.326    0         +0.062     0         0    n/a        r15_eco_c.rst
    r16  release 1.0         46fef66  +0.326    0         +0.062     0         0    2.471      r16_release.rst
+   r17  ECO B, C, trials    d6934be  +0.326    0         +0.062     0         0    n/a        r17_eco_margin.rst
+   r18  release 1.1         d6934be  +0.326    0         +0.062     0         0    2.471      r18_release.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -46,4 +48,7 @@ continuous integration under 30 minutes. Runs r14 and r15 are the ECO
 revisions B and C; their WNS and hold are the flow's own report of the ECO
 database, and their sign-off figures are in their records. Run r16 is the
 release run, ``make signoff`` with the release bars from a clean checkout,
-of revisions A, B and C (``r16_release.rst``).
+of revisions A, B and C (``r16_release.rst``). Run r17 redid revisions B and
+C with the ECO timed on sign-off's parasitics, in three trials of which the
+third ran the scripts of d6934be (``r17_eco_margin.rst``), and r18 is the
+release run of release 1.1 (``r18_release.rst``).
