@@ -176,3 +176,29 @@ file's own unit line. All nine passed:
 
 The hand-off files write each scaled value to nine digits, so they equal
 sign-off's unit-scaled values to the double's rounding.
+
+Cell library 0.1.4
+------------------
+
+``make kit-timing-a``, ``-b`` and ``-c`` timed the three layouts with the
+kit's cell library 0.1.4 and, as a cross-check, with the platform's 0.1.3,
+whose figures equal sign-off's above to 0.1 ps. The summary of revision C
+stopped at d6934be, because its fast corner's worst hold printed +0.0450 and
+its worst path +0.0449; commit 3cadc82 lets the summary allow one printed
+unit, and its summary of the same reports gave the figures below.
+
+.. table:: Worst slack under cell library 0.1.4 (ns), setup / hold
+
+   ========  ===============  ===================  ===================  ===================
+   mode      corner           A                    B                    C
+   ========  ===============  ===================  ===================  ===================
+   func      slow_1p08V_125C  +0.0465 / +0.1082    +0.0465 / +0.1082    +0.0465 / +0.1082
+   func      fast_1p32V_m40C  +1.8418 / +0.0438    +1.8417 / +0.0440    +1.8432 / +0.0450
+   shift     slow_1p08V_125C  +0.6336 / +0.1082    +0.3947 / +0.1082    +0.3981 / +0.1082
+   shift     fast_1p32V_m40C  +4.2433 / +0.0438    +4.1875 / +0.0440    +4.1885 / +0.0450
+   ========  ===============  ===================  ===================  ===================
+
+The worst setup in func is revision A's lane paths (``g_lane[12].u_lane.high_q[48]``)
+and the worst hold the coefficient port (``u_coef.queue_data_q[0][32]``), in
+all three. In shift the worst setup of B and C is the ECO 2 read path to
+``u_regs.rdata_q``, which keeps +0.39 ns under 0.1.4.
