@@ -107,6 +107,18 @@ define eco_layout
 	    $(LAYPNR) -exit -threads $(ECO_THREADS) flow/eco.tcl > $(6)/eco.log 2>&1 || { tail -20 $(6)/eco.log; exit 1; }
 endef
 
+# Metal-only change on spare cells, with the same arguments
+define eco_metal
+	START_ODB=$(1) START_SDC=$(2) PATCH_FILE=$(3) ECO_PREFIX=$(4) OUTPUT_ODB=$(5) \
+	    REPORT_DIR=$(6) REPORT_FILE=$(6)/eco.txt \
+	    PLATFORM_DIR=$(PLATFORM_VIEWS) FASTROUTE_TCL=flow/fastroute.tcl RCX_RULES=$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules \
+	    SLOW_LIB_FILES='$(LAYOUT_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' \
+	    SLOW_KIT_LIB_FILES='$(SLOW_LIBS)' FAST_KIT_LIB_FILES='$(ECO_FAST_KIT_LIBS)' \
+	    DETAILED_ROUTE_END_ITERATION=$(ECO_END_ITER) \
+	    MIN_ROUTING_LAYER=$(word 1,$(ECO_LAYERS)) MAX_ROUTING_LAYER=$(word 2,$(ECO_LAYERS)) \
+	    $(LAYPNR) -exit -threads $(ECO_THREADS) flow/eco_metal.tcl > $(6)/eco.log 2>&1 || { tail -20 $(6)/eco.log; exit 1; }
+endef
+
 # The stock flow's final report and GDS merge on the 6_1_fill database of a
 # variant of its own. $(1) work folder, $(2) variant, $(3) netlist
 define eco_finish

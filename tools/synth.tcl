@@ -27,12 +27,25 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Probe, hold and clock gate cells are unusable for mapping, and the scan flops
 # are swapped in after the floorplan.
-set_dont_use {
+set barred {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 }
+
+# A netlist for a metal-only change maps its gates onto the spare cell types
+# alone (SPARE_CELLS). Registers, ties and clock gates stay as they are.
+if {[info exists ::env(SPARE_CELLS)] && [string trim $::env(SPARE_CELLS)] ne ""} {
+    set kept {sg13g2_df* sg13g2_sdf* sg13g2_dl[hl]* sg13g2_*gcp_* sg13g2_tie* sg13g2_fill_* sg13g2_decap_*}
+    foreach cell [get_lib_cells sg13g2_*] {
+        set name [get_property $cell name]
+        if {$name in $::env(SPARE_CELLS)} continue
+        if {[llength [lmap pattern $kept { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        lappend barred $name
+    }
+}
+set_dont_use [lsort -unique $barred]
 
 # ------------------------------------------------------------------------------
 # Registers
