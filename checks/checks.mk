@@ -13,7 +13,7 @@ FINAL_DEF      = build/flow/final/darbuka.def
 LEAVES         = build/flow/final/clock_leaves.txt
 
 .PHONY: test model-test bench early targets targets-final narrowing clock-tree route-check layout-check signoff \
-        eco-b-grid eco-c-grid
+        eco-b-grid eco-c-grid eco-d-grid eco-e-grid
 
 # ------------------------------------------------------------------------------
 # Function
@@ -92,7 +92,15 @@ GRID_DEF_c      ?= $(ECO_DIR)/c/final/darbuka.def
 GRID_START_c    ?= $(ECO_DIR)/b/final/darbuka.def
 GRID_REPORT_c   ?= $(ECO_DIR)/c/checks/grid.txt
 
-eco-b-grid eco-c-grid: eco-%-grid:
+GRID_DEF_d      ?= $(ECO_DIR)/d/final/darbuka.def
+GRID_START_d    ?= $(ECO_DIR)/b/final/darbuka.def
+GRID_REPORT_d   ?= $(ECO_DIR)/d/checks/grid.txt
+
+GRID_DEF_e      ?= $(ECO_DIR)/e/final/darbuka.def
+GRID_START_e    ?= $(ECO_DIR)/d/final/darbuka.def
+GRID_REPORT_e   ?= $(ECO_DIR)/e/checks/grid.txt
+
+eco-b-grid eco-c-grid eco-d-grid eco-e-grid: eco-%-grid:
 	@mkdir -p $(dir $(GRID_REPORT_$*))
 	python3 checks/supply_wiring.py $(GRID_DEF_$*) $(GRID_START_$*) 2>&1 | tee $(GRID_REPORT_$*)
 	@grep -q '^supply wiring: .* 0 differ$$' $(GRID_REPORT_$*)
@@ -110,9 +118,9 @@ test: model-test bench bench-event early targets targets-final narrowing clock-t
 # ------------------------------------------------------------------------------
 
 # The whole sign-off of each revision, then the project's own checks of the
-# same layout: revision A, then B on A's database, then C on B's. An ECO
-# revision's own timing reading is compared with sign-off's. Runs outside
-# continuous integration.
+# same layout: revision A, then B on A's database, C on B's, D on B's and E
+# on D's. An ECO revision's own timing reading is compared with sign-off's.
+# Runs outside continuous integration.
 signoff: $(FINAL)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory targets-final narrowing clock-tree route-check equiv-layout scan-shift xcheck
@@ -122,3 +130,9 @@ signoff: $(FINAL)
 	$(MAKE) --no-print-directory eco-c eco-c-design
 	signoff run signoff/darbuka_c.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-c-checks eco-c-equiv eco-c-scan eco-c-readings
+	$(MAKE) --no-print-directory eco-d eco-d-design
+	signoff run signoff/darbuka_d.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-d-checks eco-d-equiv eco-d-scan eco-d-readings
+	$(MAKE) --no-print-directory eco-e eco-e-design
+	signoff run signoff/darbuka_e.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-e-checks eco-e-equiv eco-e-scan eco-e-readings

@@ -2,7 +2,7 @@
 # kit_timing.mk - final layouts timed with the kit's cell library
 # ==============================================================================
 
-.PHONY: kit-timing-a kit-timing-b kit-timing-c
+.PHONY: kit-timing-a kit-timing-b kit-timing-c kit-timing-d kit-timing-e
 
 KIT_TIMING_DIR     = build/kit_timing
 KIT_TIMING_THREADS = 4
@@ -31,11 +31,13 @@ KIT_TIMING_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach
 # Revisions
 # ------------------------------------------------------------------------------
 
-# Revision A from the layout, B and C from their ECOs. Each layout is read as
-# it stands, and its stage is never rebuilt from here.
+# Revision A from the layout, B to E from their ECO stages. Each layout is
+# read as it stands, and its stage is never rebuilt from here.
 KIT_TIMING_LAYOUT_a = $(FINAL_DIR)
 KIT_TIMING_LAYOUT_b = build/eco/b/final
 KIT_TIMING_LAYOUT_c = build/eco/c/final
+KIT_TIMING_LAYOUT_d = build/eco/d/final
+KIT_TIMING_LAYOUT_e = build/eco/e/final
 
 # $(1) revision
 define kit_timing_revision
@@ -78,6 +80,6 @@ $$(KIT_TIMING_DIR)/$(1)/$(2)_$(3)_$(4).txt: $$(KIT_TIMING_DIR)/$(1)/parasitics.d
 	test -s $$@
 endef
 
-$(foreach revision,a b c,$(eval $(call kit_timing_revision,$(revision))))
-$(foreach revision,a b c,$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach library,0.1.4 0.1.3,\
+$(foreach revision,a b c d e,$(eval $(call kit_timing_revision,$(revision))))
+$(foreach revision,a b c d e,$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach library,0.1.4 0.1.3,\
     $(eval $(call kit_timing_run,$(revision),$(mode),$(corner),$(library)))))))

@@ -25,6 +25,38 @@ ECO_REGISTERS_c ?= eco/round/registers
 ECO_START_c     ?= $(ECO_DIR)/b/final/darbuka.odb
 ECO_START_SDC_c ?= $(ECO_DIR)/b/final/darbuka.sdc
 
+ECO_PATCH_FILE_b = $(ECO_DIR)/b/patch/patch.tcl
+ECO_PATCH_FILE_c = $(ECO_DIR)/c/patch/patch.tcl
+ECO_LAYOUT_b     = eco_layout
+ECO_LAYOUT_c     = eco_layout
+
+# Revision D is revision B with islands of spare cells, which the spare
+# script places in place of a patch. Its sources are B's.
+ECO_PATCHES_d    ?= $(ECO_PATCHES_b)
+ECO_REGISTERS_d  ?= $(ECO_REGISTERS_b)
+ECO_START_d      ?= $(ECO_DIR)/b/final/darbuka.odb
+ECO_START_SDC_d  ?= $(ECO_DIR)/b/final/darbuka.sdc
+ECO_PATCH_FILE_d  = flow/spares.tcl
+ECO_LAYOUT_d      = eco_layout
+
+# Revision E is ECO 1 on revision D in metal and via layers alone: C's
+# sources, synthesized onto the spare types, and every new gate bound to a
+# free spare cell of D.
+SPARE_CELLS = $(sort $(shell awk '/^set [a-z]+_island \{/ { inside = 1; next } /^\}/ { inside = 0 } \
+                  inside && $$1 ~ /^sg13g2_/ { print $$1 }' flow/spares.tcl))
+ECO_PATCHES_e       ?= $(ECO_PATCHES_c)
+ECO_REGISTERS_e     ?= $(ECO_REGISTERS_c)
+ECO_START_e         ?= $(ECO_DIR)/d/final/darbuka.odb
+ECO_START_SDC_e     ?= $(ECO_DIR)/d/final/darbuka.sdc
+ECO_PATCH_FILE_e     = $(ECO_DIR)/e/patch/patch.tcl
+ECO_LAYOUT_e         = eco_metal
+ECO_SYNTH_FLAGS_e    = SPARE_CELLS='$(SPARE_CELLS)'
+ECO_PATCH_INPUTS_e   = $(ECO_DIR)/d/final/spares.txt
+ECO_PATCH_FLAGS_e    = --spares $(ECO_DIR)/d/final/spares.txt --region '$(NARROWING_REGISTERS)' --reach 40
+
+# Registers of the narrowing stage, around which the spare count is taken
+NARROWING_REGISTERS = ^u_vrf\.(collect_q|bcast_q|src_q)\[
+
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
@@ -66,6 +98,10 @@ export ECO_LEF_FILES       = $(LAYOUT_LEFS)
 export ECO_ROUTED_ROUNDS = 3
 
 ECO_LAYOUT_FILES = flow/eco.tcl flow/extract_corner.tcl flow/parasitics.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
+ECO_LAYOUT_FILES_b = $(ECO_LAYOUT_FILES)
+ECO_LAYOUT_FILES_c = $(ECO_LAYOUT_FILES)
+ECO_LAYOUT_FILES_d = $(ECO_LAYOUT_FILES)
+ECO_LAYOUT_FILES_e = flow/eco_metal.tcl $(filter-out flow/eco.tcl,$(ECO_LAYOUT_FILES))
 
 # ------------------------------------------------------------------------------
 # Stages of one revision
@@ -90,7 +126,7 @@ $$(ECO_$(1))/src/done: $$(ECO_$(1))/src/inputs.stamp
 	touch $$@
 
 $$(ECO_$(1))/netlist.v: $$(ECO_$(1))/src/done FORCE
-	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory synth THREADS=$$(ECO_THREADS)
+	$$(MAKE) -C $$(ECO_$(1))/src --no-print-directory synth THREADS=$$(ECO_THREADS) $$(ECO_SYNTH_FLAGS_$(1))
 	cmp -s $$(ECO_$(1))/src/$$(NETLIST) $$@ || cp $$(ECO_$(1))/src/$$(NETLIST) $$@
 
 # Netlist, places and clock leaves of the start database
@@ -104,25 +140,25 @@ $$(ECO_$(1))/start/done: $$(ECO_$(1))/start/inputs.stamp
 
 # Patch script
 $$(ECO_$(1))/patch/inputs.stamp: $$(ECO_$(1))/netlist.v $$(ECO_$(1))/start/done FORCE
-	$$(call stamp,$$(ECO_$(1))/netlist.v $$(ECO_$(1))/start/inputs.stamp $$(ECO_REGISTERS_$(1)) flow/eco_patch.py)
+	$$(call stamp,$$(ECO_$(1))/netlist.v $$(ECO_$(1))/start/inputs.stamp $$(ECO_REGISTERS_$(1)) flow/eco_patch.py $$(ECO_PATCH_INPUTS_$(1)))
 
 $$(ECO_$(1))/patch/patch.tcl: $$(ECO_$(1))/patch/inputs.stamp
 	python3 flow/eco_patch.py --netlist $$(ECO_$(1))/netlist.v --start $$(ECO_$(1))/start/darbuka.v \
 	    --places $$(ECO_$(1))/start/places.txt --leaves $$(ECO_$(1))/start/clock_leaves.txt \
 	    --registers $$(ECO_REGISTERS_$(1)) --liberty $$(word 1,$$(LAYOUT_LIBS)) \
-	    $$(addprefix --lef ,$$(wordlist 2,99,$$(LAYOUT_LEFS))) --prefix eco_$(1) --tcl $$@ \
+	    $$(addprefix --lef ,$$(wordlist 2,99,$$(LAYOUT_LEFS))) --prefix eco_$(1) --tcl $$@ $$(ECO_PATCH_FLAGS_$(1)) \
 	    > $$(@D)/patch.txt || { cat $$(@D)/patch.txt; exit 1; }
 	tail -3 $$(@D)/patch.txt
 
 # Placement, routing and timing of the patch, then the stock flow's report
 # and GDS merge on the database that it wrote
-$$(ECO_$(1))/final/inputs.stamp: $$(ECO_$(1))/patch/patch.tcl FORCE
-	$$(call stamp,$$(ECO_$(1))/patch/patch.tcl $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD ECO_ROUTED_ROUNDS ECO_EXTRACT_EXE ECO_LEF_FILES)
+$$(ECO_$(1))/final/inputs.stamp: $$(ECO_PATCH_FILE_$(1)) FORCE
+	$$(call stamp,$$(ECO_PATCH_FILE_$(1)) $$(ECO_START_$(1)) $$(ECO_START_SDC_$(1)) $$(ECO_LAYOUT_FILES_$(1)),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD ECO_ROUTED_ROUNDS ECO_EXTRACT_EXE ECO_LEF_FILES)
 
 $$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
 	rm -rf $$(ECO_$(1))/layout
 	mkdir -p $$(ECO_RESULTS_$(1))
-	$$(call eco_layout,$$(ECO_START_$(1)),$$(ECO_START_SDC_$(1)),$$(ECO_$(1))/patch/patch.tcl,eco_$(1),$$(ECO_RESULTS_$(1))/6_1_fill.odb,$$(ECO_$(1))/layout)
+	$$(call $$(ECO_LAYOUT_$(1)),$$(ECO_START_$(1)),$$(ECO_START_SDC_$(1)),$$(ECO_PATCH_FILE_$(1)),eco_$(1),$$(ECO_RESULTS_$(1))/6_1_fill.odb,$$(ECO_$(1))/layout)
 	cp $$(ECO_START_SDC_$(1)) $$(ECO_RESULTS_$(1))/6_1_fill.sdc
 	$$(call eco_finish,$$(ECO_$(1))/layout,eco_$(1),$$(ECO_$(1))/netlist.v)
 	cp $$(ECO_RESULTS_$(1))/6_final.odb $$(@D)/darbuka.odb
@@ -134,7 +170,8 @@ $$(ECO_$(1))/final/done: $$(ECO_$(1))/final/inputs.stamp
 	cp $$(ECO_$(1))/layout/reports/ihp-sg13g2/darbuka/eco_$(1)/6_corners.rpt $$(@D)/corners.txt
 	cp $$(ECO_$(1))/layout/changes.txt $$(ECO_$(1))/layout/setup.rpt $$(ECO_$(1))/layout/hold.rpt \
 	    $$(ECO_$(1))/layout/readings.tsv $$(@D)/
-	cat $$(ECO_$(1))/patch/patch.txt $$(ECO_$(1))/layout/eco.txt > $$(@D)/eco.txt
+	test ! -f $$(ECO_$(1))/layout/spares.txt || cp $$(ECO_$(1))/layout/spares.txt $$(@D)/
+	cat $$(wildcard $$(ECO_$(1))/patch/patch.txt) $$(ECO_$(1))/layout/eco.txt > $$(@D)/eco.txt
 	tail -8 $$(@D)/eco.txt
 	cat $$(@D)/corners.txt
 	touch $$@
@@ -209,6 +246,8 @@ endef
 
 $(eval $(call eco_revision,b))
 $(eval $(call eco_revision,c))
+$(eval $(call eco_revision,d))
+$(eval $(call eco_revision,e))
 
 # Revision B's start is revision A's final database, which the layout builds.
 $(ECO_DIR)/b/start/inputs.stamp: $(if $(filter $(FINAL_DIR)/%,$(ECO_START_b)),$(FINAL))
@@ -217,6 +256,24 @@ $(ECO_DIR)/b/start/inputs.stamp: $(if $(filter $(FINAL_DIR)/%,$(ECO_START_b)),$(
 # reserve of netlist freeze for it.
 NARROWING_MIN_b = 2.0
 NARROWING_MIN_c = 0.0
+NARROWING_MIN_d = 2.0
+NARROWING_MIN_e = 0.0
 
 # Revision C starts from the final database of revision B.
 $(ECO_DIR)/c/start/inputs.stamp: $(if $(filter $(ECO_DIR)/b/%,$(ECO_START_c)),$(ECO_DIR)/b/final/done)
+
+# Revision D starts from the final database of revision B and synthesizes
+# B's sources for the final report and the equivalence check.
+$(ECO_DIR)/d/final/inputs.stamp: $(ECO_DIR)/b/final/done $(ECO_DIR)/d/netlist.v
+$(ECO_DIR)/d/start/inputs.stamp: $(ECO_DIR)/b/final/done
+
+# Guards of revisions D and E, from the agreement that run r18 measured
+# between the ECO's readings of its ten worst new or touched paths and
+# sign-off's: within 2.8 ps for setup and 0.2 ps for hold
+ECO_MEASURED_GUARDS = $(ECO_DIR)/d/final/inputs.stamp $(ECO_DIR)/d/final/done \
+                      $(ECO_DIR)/e/final/inputs.stamp $(ECO_DIR)/e/final/done
+$(ECO_MEASURED_GUARDS): private ECO_SETUP_GUARD = 0.003
+$(ECO_MEASURED_GUARDS): private ECO_HOLD_GUARD  = 0.001
+
+# Revision E starts from the final database of revision D and its spares.
+$(ECO_DIR)/e/start/inputs.stamp: $(ECO_DIR)/d/final/done

@@ -518,6 +518,7 @@ class Patch:
         self.register_q = {}                 # (register, pin) -> key
         self.cone = defaultdict(int)
         self.reused = defaultdict(int)
+        self.spare_mode = False
         self.index = defaultdict(list)
         for net in start.driver:
             if net not in start.port_nets:
@@ -567,6 +568,10 @@ class Patch:
         return self.start.cells[cell][1].get(pin)
 
     def tie(self, value):
+        # On spare cells a tie pin takes a free slot of an existing tie net,
+        # chosen once the cell has its place.
+        if self.spare_mode:
+            return ("tienet", value)
         master, pin = TIE_CELLS[value]
         cell = self.add_cell(master)
         net = self.add_net()
@@ -691,6 +696,8 @@ class Patch:
 
         buffers = 0
         for key, pins in loads.items():
+            if key[0] == "tienet":
+                continue
             if key[0] == "new":
                 room = MAX_FANOUT
             else:
@@ -777,6 +784,151 @@ class Patch:
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+def read_spares(path):
+    """Spare cells of the start database: island, place and type."""
+    spares = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["island", "x_um"]:
+        fail(f"{path} is not a spare list")
+    for line in lines[1:]:
+        words = line.split("\t")
+        if len(words) != 5:
+            fail(f"{path}: unparsed line: {line}")
+        island, x, y, cell, master = words
+        spares[cell] = (master, (float(x), float(y)), island)
+    if not spares:
+        fail(f"{path} lists no spare cell")
+    return spares
+
+
+def bind_spares(patch, place, free, places):
+    """Binds each new cell to a free spare of its type: first the nearest
+    spare to the mean place of its drivers and loads, in the order in which
+    the cells were built, then swaps between cells of one type, or moves to
+    a free spare, wherever that shortens their wires."""
+    members = patch.net_members()
+    nets_of = defaultdict(list)
+    for key, cells in members.items():
+        if key[0] in ("new", "old"):
+            for cell in cells:
+                nets_of[cell].append(key)
+    drivers = {}
+    for key in members:
+        if key[0] == "old":
+            driver = patch.start.driver.get(key[1])
+            if driver and driver[0]:
+                drivers[key] = places[driver[0]]
+    bound = {}
+
+    def where(cell):
+        if cell in bound:
+            return free_place[bound[cell]]
+        if cell in place:
+            return place[cell]
+        return places[cell]
+
+    def others(cell):
+        points = []
+        for key in nets_of[cell]:
+            points.extend(where(o) for o in members[key] if o != cell)
+            if key in drivers:
+                points.append(drivers[key])
+        return points
+
+    def cost(cell, point):
+        return sum(distance(point, other) for other in others(cell))
+
+    free_place = {name: entry[1] for name, entry in free.items()}
+    by_master = defaultdict(set)
+    for name, entry in free.items():
+        by_master[entry[0]].add(name)
+    short = defaultdict(int)
+    for cell, (master, _) in patch.cells.items():
+        short[master] += 1
+    short = {m: n - len(by_master[m]) for m, n in short.items() if n > len(by_master[m])}
+    if short:
+        fail("too few free spares: " + ", ".join(f"{m} short by {n}" for m, n in sorted(short.items())))
+
+    for cell, (master, _) in patch.cells.items():
+        points = others(cell) or [place[cell]]
+        target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        spare = min(by_master[master], key=lambda name: (distance(free_place[name], target), name))
+        by_master[master].discard(spare)
+        bound[cell] = spare
+
+    for _ in range(20):
+        gain = 0.0
+        cells = list(patch.cells)
+        for first in cells:
+            master = patch.cells[first][0]
+            for second in cells:
+                if second <= first or patch.cells[second][0] != master:
+                    continue
+                a, b = bound[first], bound[second]
+                before = cost(first, free_place[a]) + cost(second, free_place[b])
+                after = cost(first, free_place[b]) + cost(second, free_place[a])
+                if after < before - 0.01:
+                    bound[first], bound[second] = b, a
+                    gain += before - after
+            for spare in sorted(by_master[master]):
+                current = bound[first]
+                before = cost(first, free_place[current])
+                after = cost(first, free_place[spare])
+                if after < before - 0.01:
+                    by_master[master].discard(spare)
+                    by_master[master].add(current)
+                    bound[first] = spare
+                    gain += before - after
+        if gain < 0.1:
+            break
+    return bound, {cell: free_place[spare] for cell, spare in bound.items()}
+
+
+def write_spare_script(lines, patch, bound, removed, diodes, dead_nets, dead_ties, touched,
+                       net_ref, net_names, instance_names, start, library, changed, unchanged):
+    """Patch script on spare cells: no cell is added, moved or removed."""
+
+    def spare_ref(cell):
+        name = bound[cell] if cell in patch.cells else instance_names[cell]
+        return f"[$block findInst {tcl_name(name)}]"
+
+    lines.append("# Spares taken, their inputs off the tie nets")
+    for cell in patch.cells:
+        master, pins = start.cells[bound[cell]]
+        for pin, net in sorted(pins.items()):
+            if net and not library.is_output(master, pin):
+                lines.append(f"[{spare_ref(cell)} findITerm {pin}] disconnect")
+    lines += ["", "# Nets"]
+    for net in sorted(patch.nets):
+        lines.append(f"odb::dbNet_create $block {tcl_name(database_name(net))}")
+    lines += ["", "# Start pins moved to new nets"]
+    for (cell, pin), key in sorted(patch.rewire.items()):
+        lines.append(f"[{spare_ref(cell)} findITerm {pin}] disconnect")
+        lines.append(f"[{spare_ref(cell)} findITerm {pin}] connect {net_ref(key)}")
+    lines += ["", "# Pins of the spares taken"]
+    for cell, (_, pins) in patch.cells.items():
+        for pin, key in sorted(pins.items()):
+            lines.append(f"[{spare_ref(cell)} findITerm {pin}] connect {net_ref(key)}")
+    lines += ["", "# Replaced logic: its own nets removed, its inputs tied low"]
+    for net in dead_nets:
+        lines.append(f"odb::dbNet_destroy {net_ref(('old', net))}")
+    for cell in removed + diodes:
+        for pin in sorted(start.cells[cell][1]):
+            lines.append(f"[{spare_ref(cell)} findITerm {pin}] disconnect")
+    for (cell, pin), net in sorted(dead_ties.items()):
+        lines.append(f"[{spare_ref(cell)} findITerm {pin}] connect {net_ref(('old', net))}")
+    lines += ["", "# Lists for the layout script"]
+    lines.append("set eco_cells {" + " ".join(tcl_name(bound[c]) for c in patch.cells) + "}")
+    lines.append("set eco_nets {" + " ".join(tcl_name(net_names[n]) for n in sorted(touched)) + "}")
+    lines.append("set eco_registers {" + " ".join(tcl_name(instance_names[start.registers[r]])
+                                                for r in changed if r not in unchanged) + "}")
+    lines.append("set eco_disconnected {" + " ".join(tcl_name(instance_names[c]) for c in removed + diodes) + "}")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -798,12 +950,24 @@ def main():
     parser.add_argument("--prefix", required=True, help="start of new instance and net names")
     parser.add_argument("--tcl", required=True, help="patch script to write")
     parser.add_argument("--scan-exclude", default=SCAN_EXCLUDE)
+    parser.add_argument("--spares", help="spare cells of the start database: the patch then binds "
+                        "every new cell to a free spare and changes metal alone")
+    parser.add_argument("--region", help="registers of the changed region, for the spare count")
+    parser.add_argument("--reach", type=float, help="distance from them within which spares count, um")
     args = parser.parse_args()
+    if args.spares and not (args.region and args.reach):
+        fail("--spares needs --region and --reach")
 
     library = Library(args.liberty, args.lef)
     signatures = Signatures(library)
     new = Design(Netlist(args.netlist), library, signatures)
     start = Design(Netlist(args.start), library, signatures)
+    spares = read_spares(args.spares) if args.spares else {}
+    if spares:
+        missing = sorted(set(spares) - set(start.cells))
+        if missing:
+            fail(f"{len(missing)} spare cells are not in the start netlist, such as {missing[0]}")
+        start.registers = {r: c for r, c in start.registers.items() if c not in spares}
     dbu, places, instance_names, net_names = read_places(args.places)
     leaves = read_leaves(args.leaves)
     patterns = [line.split("#", 1)[0].strip() for line in Path(args.registers).read_text().splitlines()]
@@ -854,6 +1018,7 @@ def main():
     changed = sorted((listed | readers) - set(added))
 
     patch = Patch(args.prefix, library, signatures, new, start, places)
+    patch.spare_mode = bool(spares)
 
     # New registers, with their outputs first, since cones may read them
     new_cells = {}
@@ -1001,6 +1166,76 @@ def main():
 
 
     # --------------------------------------------------------------------------
+    # Spare cells
+    # --------------------------------------------------------------------------
+
+    if spares:
+        if added:
+            fail(f"{len(added)} new registers: a change on spare cells adds none")
+        free = {}
+        for cell, entry in spares.items():
+            master, pins = start.cells[cell]
+            if master in library.functions and not any(
+                    net for pin, net in pins.items() if library.is_output(master, pin)):
+                free[cell] = entry
+        estimate = dict(place)
+        bound, place = bind_spares(patch, place, free, places)
+
+        # Spares within reach of the region's registers, against the need
+        region = re.compile(args.region)
+        anchors = [places[c] for r, c in start.registers.items() if region.search(r)]
+        if not anchors:
+            fail(f"no register matches {args.region}")
+        need = defaultdict(int)
+        for cell, (master, _) in patch.cells.items():
+            need[master] += 1
+        near = defaultdict(int)
+        for cell, (master, point, _) in free.items():
+            if min(distance(point, a) for a in anchors) <= args.reach:
+                near[master] += 1
+        spare_rows = [(m, need[m], near[m]) for m in sorted(need)]
+        for master, count, found in spare_rows:
+            if found < 2 * count:
+                print(f"eco_patch: {master}: {found} free spares within {args.reach:g} um of the region, "
+                      f"{count} needed: fewer than twice over")
+
+        # Inputs of the spares taken leave their tie nets.
+        for cell, spare in bound.items():
+            master, pins = start.cells[spare]
+            for pin, net in pins.items():
+                if net and not library.is_output(master, pin):
+                    patch.lost[net] += 1
+
+        # Tie nets and their free slots
+        tie_nets = {}
+        for net, (cell, _) in start.driver.items():
+            if cell and start.master(cell) in (TIE_CELLS[0][0], TIE_CELLS[1][0]):
+                tie_nets[net] = (int(start.master(cell) == TIE_CELLS[1][0]), places[cell])
+
+        def tie_for(value, point):
+            ranked = [(distance(where, point), net) for net, (level, where) in tie_nets.items()
+                      if level == value and patch.loads(net) < MAX_FANOUT]
+            if not ranked:
+                fail(f"no tie net with a free slot for value {value}")
+            net = min(ranked)[1]
+            patch.extra[net] += 1
+            return ("old", net)
+
+        for cell, (master, pins) in patch.cells.items():
+            for pin, key in pins.items():
+                if key[0] == "tienet":
+                    pins[pin] = tie_for(key[1], place[cell])
+
+        # Replaced logic keeps its place, its inputs tied low.
+        dead_ties = {}
+        dead = set(dead_nets)
+        for cell in removed:
+            master, pins = start.cells[cell]
+            for pin, net in pins.items():
+                if not library.is_output(master, pin):
+                    dead_ties[(cell, pin)] = tie_for(0, places[cell])[1]
+
+    # --------------------------------------------------------------------------
     # Script
     # --------------------------------------------------------------------------
 
@@ -1026,6 +1261,29 @@ def main():
 
     lines = [f"# Generated by flow/eco_patch.py from {args.netlist} and {args.start}", "",
              "set block [ord::get_db_block]", "set db [ord::get_db]", ""]
+    if spares:
+        write_spare_script(lines, patch, bound, removed, diodes, dead_nets, dead_ties, touched,
+                           net_ref, net_names, instance_names, start, library, changed, unchanged)
+        Path(args.tcl).write_text("\n".join(lines) + "\n")
+        print(f"eco_patch: start {len(start.cells)} cells, new netlist {len(new.cells)} cells")
+        print(f"eco_patch: {len(changed)} changed registers, {len(unchanged)} of them with an unchanged cone")
+        print(f"{'register':44s} {'cells':>6s} {'reused':>7s}")
+        for register in changed:
+            print(f"{register:44s} {patch.cone[register]:6d} {patch.reused[register]:7d}")
+        print(f"{'spare type':20s} {'needed':>6s} {'in reach':>8s}")
+        for master, count, found in spare_rows:
+            print(f"{master:20s} {count:6d} {found:8d}")
+        print(f"{'new cell':14s} {'spare':28s} {'from estimate, um':>17s}")
+        for cell, spare in bound.items():
+            print(f"{cell:14s} {spare:28s} {distance(estimate[cell], spares[spare][1]):17.1f}")
+        print(f"eco_patch: {fanout_buffers} buffers on new nets over {MAX_FANOUT} loads")
+        print(f"eco_patch: spares used {len(bound)}, cells disconnected {len(removed)}, "
+              f"antenna diodes disconnected {len(diodes)}, nets touched {len(touched)}, "
+              f"nets removed {len(dead_nets)}")
+        short = [m for m, count, found in spare_rows if found < 2 * count]
+        if short:
+            fail(f"{len(short)} spare types are not found twice over within {args.reach:g} um of the region")
+        return
     lines.append("# Cells")
     for cell, (master, _) in patch.cells.items():
         lines.append(f"odb::dbInst_create $block [$db findMaster {master}] {tcl_name(database_name(cell))}")
