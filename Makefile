@@ -3,6 +3,7 @@
 # ==============================================================================
 
 .PHONY: all synth outline floorplan place cts route final layout floorplan-picture handoff handoff-a handoff-b handoff-c \
+        handoff-d handoff-e \
         clean-flow FORCE
 all: place
 
@@ -50,7 +51,7 @@ AREA      = $(SYNTH_DIR)/area.txt
 synth: $(AREA)
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) constraints/darbuka_func.sdc $(SYNTH_TOOL_FILES),KEEP_REGISTERS)
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) constraints/darbuka_func.sdc $(SYNTH_TOOL_FILES),KEEP_REGISTERS SPARE_CELLS)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(call synthesize,$(RTL_LIST),constraints/darbuka_func.sdc,$@,$(SYNTH_DIR)/synth.log)
@@ -210,10 +211,15 @@ SIGNOFF_SPEF_slow = slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ  = typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast = fast_1p32V_m40C.spef
 
-# Sign-off output folder of each revision, for make spef-compare-REVISION
+# Sign-off output folder of each revision, for make spef-compare-REVISION and
+# model-check-REVISION
 SIGNOFF_OUT_a ?= build/signoff/darbuka
 SIGNOFF_OUT_b ?= build/signoff/darbuka_b
 SIGNOFF_OUT_c ?= build/signoff/darbuka_c
+SIGNOFF_OUT_d ?= build/signoff/darbuka_d
+SIGNOFF_OUT_e ?= build/signoff/darbuka_e
+
+MODEL_CHECK_DIR = build/model_check
 
 define newline
 
@@ -247,16 +253,26 @@ spef-compare-$(1): $$(HANDOFF_DIR)/$(1)/done
 	@status=0; $$(foreach corner,slow typ fast,python3 checks/spef_compare.py --plain-unit \
 	    $$(HANDOFF_DIR)/$(1)/darbuka_$$(corner).spef $$(SIGNOFF_OUT_$(1))/parasitics/$$(SIGNOFF_SPEF_$$(corner)) || status=1;) \
 	    exit $$$$status
+
+# The mode func models of the slow and fast corners, each read as one cell
+# with the block's constraints, against sign-off's slack at the same ports.
+model-check-$(1): $$(HANDOFF_DIR)/$(1)/done
+	@test -d $$(SIGNOFF_OUT_$(1)) || { echo "sign-off output $$(SIGNOFF_OUT_$(1)) of revision $(1) not found"; exit 1; }
+	python3 checks/model_readback.py $$(HANDOFF_DIR)/$(1) $$(SIGNOFF_OUT_$(1)) --output $$(MODEL_CHECK_DIR)/$(1) \
+	    --cell-library slow=$$(word 1,$$(MODEL_LIBS_slow)) --cell-library fast=$$(word 1,$$(MODEL_LIBS_fast))
 endef
 
-# Revision A from the layout, B and C from their ECOs
+# Revision A from the layout, B to E from their ECO stages
 $(eval $(call handoff_revision,a,$(FINAL_DIR),$(FINAL)))
 $(eval $(call handoff_revision,b,build/eco/b/final,build/eco/b/final/done))
 $(eval $(call handoff_revision,c,build/eco/c/final,build/eco/c/final/done))
+$(eval $(call handoff_revision,d,build/eco/d/final,build/eco/d/final/done))
+$(eval $(call handoff_revision,e,build/eco/e/final,build/eco/e/final/done))
 
-.PHONY: spef-compare-a spef-compare-b spef-compare-c
+.PHONY: spef-compare-a spef-compare-b spef-compare-c spef-compare-d spef-compare-e \
+        model-check-a model-check-b model-check-c model-check-d model-check-e
 
-handoff: handoff-a handoff-b handoff-c
+handoff: handoff-a handoff-b handoff-c handoff-d handoff-e
 
 # ------------------------------------------------------------------------------
 # Cleaning

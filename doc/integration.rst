@@ -86,6 +86,89 @@ clk and pclk crossings and of the two resets' synchronizers lie inside the
 block and are closed there. No crossing reaches a port, so the chip times
 each port against its own clock only.
 
+1.1 Model Read-Back
+-------------------
+
+``make model-check-a`` (and ``-b`` to ``-e``) reads the mode func models of the
+slow and fast corners back, each in an ``sta`` session of its own, as the
+one cell of a top. The top takes the constraints of mode func with their
+driving cells and loads. Its worst setup slack at the slow corner and worst
+hold slack at the fast corner at each interface's ports are compared with
+sign-off's timing of the same layout, read from the sign-off output that
+``SIGNOFF_OUT_a`` names. The interfaces are the coefficient stream
+(``s_coef_*``), the parameter stream (``s_param_*``), the solution stream
+(``m_sol_*``), APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,
+``prdata``, ``pready``, ``pslverr``), scan (``scan_*``) and the resets
+(``rst_n``, ``presetn``).
+
+The port budgets count from the clock arrival at a reference register
+inside the block, which a model cannot carry, and the hand-off views give
+no such arrival by corner. Each port delay of the top is therefore moved by the arrival at
+sign-off's reference register of the same corner, the late one for setup and
+the early one for hold, so that the chip's registers are clocked with the
+block's. Sign-off records the midway arrival, and the early and late ones
+follow from the 5% derates. Note that the models' delay arcs are nominal and
+take the chip's derates, while their setup and hold arcs already hold the
+block's derated paths, so the top keeps the constraints' derates.
+
+The check passes where the model's slack minus sign-off's lies from -50 to
++10 ps at setup and from -10 to +10 ps at hold. A model that reads more
+slack than sign-off could hide a miss at the chip, so only 10 ps is allowed
+that way, about three times the largest such difference measured. On a long
+port net the model, characterized from an ideal edge at its pin, reads the
+wire slower than the flat timing, which costs APB 40 ps of setup slack at
+``psel`` (0.19 pF). A missing model, report, port arc or interface figure
+fails the check.
+
+The model read-back of run r19 (development), on revision A's layout with
+the slack check of ``signoff run signoff/darbuka.toml --only slack``, gave
+the figures below (ns). Setup is at the slow corner and hold at the fast
+corner.
+
+.. table:: Model read-back, run r19 (development), revision A
+
+   ===========  ===========  ==========  ==========  ==========  =========  ==========
+   interface    model setup  flat setup  difference  model hold  flat hold  difference
+   ===========  ===========  ==========  ==========  ==========  =========  ==========
+   coefficient  +0.4465      +0.4445     +0.0020     +0.0814     +0.0827    -0.0013
+   parameter    +0.5819      +0.5803     +0.0016     +0.2318     +0.2284    +0.0034
+   solution     +2.1953      +2.1978     -0.0025     +0.1612     +0.1603    +0.0009
+   APB          +7.8365      +7.8762     -0.0397     +0.1451     +0.1440    +0.0011
+   scan         +0.7918      +0.7919     -0.0001     +0.0978     +0.0972    +0.0006
+   resets       +4.4551      +3.7818     +0.6733     n/a         n/a        n/a
+   ===========  ===========  ==========  ==========  ==========  =========  ==========
+
+The resets are shown but not judged, and the check says so in a note line.
+The constraints bound the wire from ``rst_n`` and ``presetn`` to the
+synchronizers by ``set_max_delay -ignore_clock_latency``, while the models'
+reset arcs count from the clock pin and so take off the clock arrival at the
+synchronizer. Read through a model, the bound shows 0.67 ns more slack than
+at sign-off at the pclk synchronizer ``u_apb.u_core_reset_sync``, whose early
+clock arrival is 0.70 ns, and 1.91 ns more at the clk synchronizer
+``u_reset_clk``. The chip therefore must not take the reset wire's timing from
+the models. It takes the bound from the hand-off constraints of mode func,
+which hold the same ``set_max_delay`` lines. The resets have no hold figure,
+since their hold is a false path.
+
+Sign-off keeps only the worst path of each endpoint, so an input port shows
+in its figures only where such a path starts at it, and the check compares
+interfaces rather than ports. Port by port, where sign-off's path is the
+port's own, the models read up to 34 ps more hold slack at the fast corner
+on the long input nets of ``scan_in`` and ``paddr``, the same wire effect as
+at ``psel``. None of these ports sets its interface's worst hold, so the
+check does not see them.
+
+The check was seen to fail on a changed model, a copy of the slow model
+whose setup arc of ``s_coef_tvalid`` had every value multiplied by 1.5:
+
+.. code-block:: text
+
+   python3 checks/model_readback.py build/model_check/changed build/signoff/slack_a \
+       --output build/model_check/changed/check \
+       --cell-library slow=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+       --cell-library fast=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+   FAIL  setup slow coefficient: model +0.2386, flat +0.4445, difference -0.2059 ns outside -0.050 to +0.010
+
 2. Placement at the Chip
 ========================
 
