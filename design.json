@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=active",
       "+test=coef",
+      "+test=coef_start",
       "+test=streams +seed=5",
       "+test=registers +seed=2",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +seed=7",

@@ -84,6 +84,44 @@ four cycles (8 lanes). Beats of the axis being solved, from its start to its
 output beat, are held off with s_coef_tready low. With COEF_EN clear,
 s_coef_tready is low. Clearing COEF_EN within a set pauses it.
 
+An axis is solved only if its coefficient valid flag is set as it starts. Its
+start is counted from edge T, the clk edge at which m_sol_tvalid rises with
+the beat of the axis before it. For axis 0, T is the fourth clk edge after
+the edge that takes the last beat of the frame, when no solve is running and
+RUN is set. A set for axis n is used from this start if its last beat is
+taken at edge T - 1 or earlier. A set whose first beat is taken at T + 1 or
+earlier and whose last beat comes later leaves axis n skipped. From edge
+T + 1 until the edge at which m_sol_tvalid rises with the beat of axis n,
+s_coef_tready is low whenever the next beat would belong to axis n. With
+COEF_AXIS at n, a first beat is therefore taken at T + 1 at the latest, and
+one offered later waits for the beat of axis n. It can be taken from T + 2 on
+only if the COEF_AXIS register changes to n at the edge before, while
+s_coef_tready is still high for a set of another axis.
+
+The table gives the outcome by the edge at which the first beat of a set for
+axis n is taken. No solve reads words of two sets.
+
+.. table:: First beat of a set at the start of its axis
+
+   =========================  =============================  ===========================================================
+   first beat taken at        axis n                         new set
+   =========================  =============================  ===========================================================
+   T + 1 or earlier           skipped, with a SKIPPED beat   later beats held off until m_sol_tvalid rises with the
+                                                             SKIPPED beat, next solve of axis n from a cold start
+   T + 2, COEF_AXIS updated   solved with the set before it  first beat kept out of the banks and later beats held off
+   to n at T + 1              (the result of that set)       until m_sol_tvalid rises with the beat of axis n. COEF_VALID
+                                                             of axis n reads clear from the first beat until the set is
+                                                             whole, SOL_VALID until STORE_L of axis n ends
+   T + 3, COEF_AXIS updated   as for T + 2                   as for T + 2
+   to n at T + 2
+   =========================  =============================  ===========================================================
+
+STORE_L of axis n sets its solution valid flag when it ends, also after a
+first beat taken during the solve has cleared it. In the last two rows the
+next solve of axis n therefore starts warm from the solution of the set
+before. A first beat that waits for s_coef_tready is taken after the beat of
+axis n and clears the flag, so that the next solve starts cold.
+
 3. Parameter Stream
 ===================
 
@@ -204,6 +242,8 @@ table states.
    APB write to BETA, RHO, TOL or EARLY_EXIT in a solve  used from the first axis start after the register is updated
    APB write clearing RUN in a solve                     the solve finishes; no solve starts after the register is updated
    COEF_AXIS written as a set's first beat is taken      the set takes the value from before the write
+   first beat of a set as its axis starts                skipped or solved with the set before, by the edge of the
+                                                         first beat (section 2)
    error and ERROR write of 1 to the same bit together   the bit stays set
    AXIS_FLAGS set and write of 1 to the same bit         the bit stays set (revision B on)
    parameter frame during a solve                        accepted once axis 3 has finished PRED or been skipped;
