@@ -277,3 +277,43 @@ $(ECO_MEASURED_GUARDS): private ECO_HOLD_GUARD  = 0.001
 
 # Revision E starts from the final database of revision D and its spares.
 $(ECO_DIR)/e/start/inputs.stamp: $(ECO_DIR)/d/final/done
+
+# ------------------------------------------------------------------------------
+# Spare plan
+# ------------------------------------------------------------------------------
+
+# Each change mapped onto the spare types as a plain ECO, for the count of the
+# cells that it needs: ECO 2 against revision A and ECO 1 against revision B,
+# as revisions B and C make them. Only their patch scripts are built.
+ECO_PATCHES_flagspares      ?= $(ECO_PATCHES_b)
+ECO_REGISTERS_flagspares    ?= $(ECO_REGISTERS_b)
+ECO_START_flagspares        ?= $(ECO_START_b)
+ECO_START_SDC_flagspares    ?= $(ECO_START_SDC_b)
+ECO_SYNTH_FLAGS_flagspares   = SPARE_CELLS='$(SPARE_CELLS)'
+
+ECO_PATCHES_roundspares     ?= $(ECO_PATCHES_c)
+ECO_REGISTERS_roundspares   ?= $(ECO_REGISTERS_c)
+ECO_START_roundspares       ?= $(ECO_START_c)
+ECO_START_SDC_roundspares   ?= $(ECO_START_SDC_c)
+ECO_SYNTH_FLAGS_roundspares  = SPARE_CELLS='$(SPARE_CELLS)'
+
+$(eval $(call eco_revision,flagspares))
+$(eval $(call eco_revision,roundspares))
+$(ECO_DIR)/flagspares/start/inputs.stamp: $(if $(filter $(FINAL_DIR)/%,$(ECO_START_flagspares)),$(FINAL))
+$(ECO_DIR)/roundspares/start/inputs.stamp: $(ECO_DIR)/b/final/done
+
+# Registers of the register file, around which its spare count is taken
+REGS_REGISTERS = ^u_regs\.[a-z_]+_q(\[[0-9]+\])?\$$_[A-Z0-9_]+_$$
+
+# Every type that a change needs is found at least twice over within the
+# reach of its region in revision D (specification, section 11.4).
+.PHONY: spare-reach
+spare-reach: $(ECO_DIR)/flagspares/patch/patch.tcl $(ECO_DIR)/roundspares/patch/patch.tcl $(ECO_DIR)/d/final/done
+	@status=0; \
+	python3 checks/spare_reach.py --patch $(ECO_DIR)/roundspares/patch/patch.tcl --spares $(ECO_DIR)/d/final/spares.txt \
+	    --places $(ECO_DIR)/roundspares/start/places.txt --region '$(NARROWING_REGISTERS)' --reach 40 \
+	    --label "narrowing stage" || status=1; \
+	python3 checks/spare_reach.py --patch $(ECO_DIR)/flagspares/patch/patch.tcl --spares $(ECO_DIR)/d/final/spares.txt \
+	    --places $(ECO_DIR)/roundspares/start/places.txt --region '$(REGS_REGISTERS)' --reach 80 \
+	    --label "register file" || status=1; \
+	exit $$status
