@@ -117,22 +117,36 @@ test: model-test bench bench-event early targets targets-final narrowing clock-t
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off of each revision, then the project's own checks of the
-# same layout: revision A, then B on A's database, C on B's, D on B's and E
-# on D's. An ECO revision's own timing reading is compared with sign-off's.
-# Runs outside continuous integration.
-signoff: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory targets-final narrowing clock-tree route-check equiv-layout scan-shift xcheck
-	$(MAKE) --no-print-directory eco-b eco-b-design
-	signoff run signoff/darbuka_b.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-b-checks eco-b-equiv eco-b-scan eco-b-readings
-	$(MAKE) --no-print-directory eco-c eco-c-design
-	signoff run signoff/darbuka_c.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-c-checks eco-c-equiv eco-c-scan eco-c-readings
-	$(MAKE) --no-print-directory eco-d eco-d-design
-	signoff run signoff/darbuka_d.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-d-checks eco-d-equiv eco-d-scan eco-d-readings
-	$(MAKE) --no-print-directory eco-e eco-e-design
-	signoff run signoff/darbuka_e.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-e-checks eco-e-equiv eco-e-scan eco-e-readings
+# The whole sign-off of each revision, followed by the ECO's readings against
+# it: revision A, then B on A's database, C on B's, D on B's and E on D's. The
+# runs go one at a time, since one takes up to 22 GB. Under make -j2 the
+# layouts of the later revisions and the project's own checks of each layout
+# are made beside the running sign-off. Runs outside continuous integration.
+SIGNOFF_CORES ?= 9
+signoff_run    = signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+.PHONY: $(foreach revision,a b c d e,signoff-run-$(revision) signoff-checks-$(revision))
+
+signoff: $(foreach revision,a b c d e,signoff-run-$(revision) signoff-checks-$(revision))
+
+signoff-run-a: $(FINAL)
+	$(call signoff_run,$(SIGNOFF_CONFIG))
+
+signoff-checks-a: targets-final narrowing clock-tree route-check equiv-layout scan-shift xcheck
+
+# $(1) revision, $(2) the revision signed off before it
+define signoff_revision
+signoff-run-$(1): build/eco/$(1)/final/done build/eco/$(1)/design.json | signoff-run-$(2)
+	$$(call signoff_run,signoff/darbuka_$(1).toml)
+	@mkdir -p build/eco/$(1)/checks
+	python3 flow/eco_readings.py build/eco/$(1)/final/readings.tsv build/signoff/darbuka_$(1) \
+	    > build/eco/$(1)/checks/readings.txt
+	cat build/eco/$(1)/checks/readings.txt
+
+signoff-checks-$(1): eco-$(1)-checks eco-$(1)-equiv eco-$(1)-scan
+endef
+
+$(eval $(call signoff_revision,b,a))
+$(eval $(call signoff_revision,c,b))
+$(eval $(call signoff_revision,d,c))
+$(eval $(call signoff_revision,e,d))

@@ -28,36 +28,6 @@ committed; B's and C's rows there were renewed in run r17.
 Revision A's final DEF is byte for byte that of r16, and revisions B and C
 are byte for byte those of the third trial of r17. The sign-off of A took
 44 minutes, B's 53 and C's 52; the whole first command took 177 minutes.
-.. ===========================================================================
-.. r18_release.rst - release 1.1: make signoff from a clean checkout
-.. ===========================================================================
-
-=================
-r18 Release 1.1
-=================
-
-Run r18 is the release run of commit d6934be. A clean clone of that commit,
-with ``build/`` a link to an empty cache folder and the lock check
-applicable, ran
-
-.. code-block:: text
-
-   make signoff SIGNOFF_FLAGS=--release
-   make handoff
-   make -k -j6 spef-compare-a spef-compare-b spef-compare-c \
-       kit-timing-a kit-timing-b kit-timing-c
-
-The first command rebuilt revision A from the RTL, ran the whole sign-off of
-``signoff/darbuka.toml`` with the release bars and the project's own checks
-of A's layout, then made revision B by its ECO script on A's final database,
-signed it off with ``signoff/darbuka_b.toml``, checked it and compared the
-ECO's readings with sign-off's, and did the same for revision C on B's final
-database. The record check compared each run with ``runs/signoff.csv`` as
-committed; B's and C's rows there were renewed in run r17.
-
-Revision A's final DEF is byte for byte that of r16, and revisions B and C
-are byte for byte those of the third trial of r17. The sign-off of A took
-44 minutes, B's 53 and C's @C_MIN@; the whole first command took @TOTAL@.
 
 Sign-off
 --------
