@@ -208,3 +208,55 @@ answers of release 1.1 are below.
          simulator: the bench's cycle counter raced the stream                  process of its own.                                             sign-off bench and mutants
          source on the clk edge.
    ====  ===========================================================  ========  ==============================================================  ============================================
+
+A review of release 1.1 read its revisions, bench, hand-off views and
+documents. Its findings and the answers of release 1.2 are below.
+
+.. table:: Findings of the release 1.1 review
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   H1    The coefficient loader's write hold-off was never            serious   The interface document states the outcome by the edge of a      bench run ``coef_start``, seen to fail
+         exercised: with it tied low all seven bench runs passed,               set's first and last beat against the start of its axis. A      with the hold-off tied low in both
+         since no run took a set's first beat as the sequencer                  bench run places those beats from T - 1 to T + 3 on axes 0      simulators; ``make bench``,
+         samples that axis's valid flag. Source and checker shared              and 2. Sources, sink and APB master have generators of their    ``bench-event``, ``eco-b-bench`` and
+         one random generator.                                                  own.                                                            ``eco-c-bench`` in ``make test``
+   H2    The README had 389 lines and three tables of about 40 rows.  minor     The README opens with the design, the picture and one table     README; integration notes, section 6
+                                                                                of targets with a column for each revision. The detail of
+                                                                                each revision moved to the integration notes.
+   H3    Continuous integration with 15 checks was not timed after    minor     ``.ci/run`` was timed from a clean clone with an empty home     run r19 (CI time)
+         release 1.1.                                                           folder. Revisions D and E add no bench: their RTL is B's and
+                                                                                C's, whose benches run.
+   H4    No timing model was read back.                               minor     ``make model-check-R`` reads the mode func models of the slow   integration notes, section 1.1; seen to
+                                                                                and fast corners as one cell with the block's constraints and   fail on a changed model
+                                                                                compares each interface with sign-off's flat slack. The resets
+                                                                                are shown and not judged.
+   H5    The ECO guard stayed at 0.045 ns though the readings agreed  minor     Revisions D and E take guards of 3 ps for setup and 1 ps for    specification, section 11.3;
+         with sign-off's within 3 ps.                                           hold, from the agreement measured in run r18.                   ``make eco-d-readings``, ``eco-e-readings``
+   ====  ===========================================================  ========  ==============================================================  ============================================
+
+Revisions D and E were built in trials before their release run. The spare
+plan changed after each trial that failed a rule, as the table below shows.
+The mapping of revision E met its targets at the first trial and did not
+change.
+
+.. table:: Changes of the spare plan after a failed trial
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   S1    First trial of D: 2,024 spare cells (1.3% of the block), a   minor     Standard islands on a 430 um grid, free sites taken only        run r19, trials 2 and 3
+         spare flop placed up to hundreds of um from its island,                within 48 um of the island's centre, spare flops only on
+         and one on a leaf behind a clock gate.                                 leaves of the core clock ahead of any clock gate.
+   S2    First trial of D: at the narrowing stage six types were      serious   Narrowing islands carry more OAI, AOI and NAND4 gates, and      patch step of revision E (twice-over
+         found fewer than twice over within reach of ECO 1's                    the reach is set at 40 um from the stage's registers, from      count), ``make spare-reach``
+         mapped need (AOI, OAI, NAND4, OR4, NAND2B, NOR2).                      the slack that ECO 1's 19-level path may spend on wire.
+   S3    Second trial of D: removing A's eight clock buffers without  serious   The buffers stay in revision D (specification, section          run r19, trial 3, sign-off of D
+         sinks made the launch clocks of two banks' address                     11.4).
+         registers earlier: hold at those SRAM pins fell to +0.0811
+         ns against A's +0.0826.
+   S4    Second trial of D: at the register file four types were      minor     Register file islands carry more NOR2, AND2 and NAND3 gates     ``make spare-reach``
+         found fewer than twice over within 80 um of ECO 2's mapped             and one OR4 in four.
+         need (NOR2, AND2, NAND3, OR4).
+   ====  ===========================================================  ========  ==============================================================  ============================================

@@ -618,17 +618,27 @@ next stepping's firmware in any case, while ECO 1 (rounding of the narrowing)
 waits for the customer's approval. ECO 2 is therefore applied first, on the
 frozen database, and ECO 1 on ECO 2's routed database, so that either answer
 has a signed-off revision: revision C if the rounding is approved, revision B
-if it is not. The table lists the revisions.
+if it is not.
+
+The approval has no date. If it comes after the chip's base layers are
+committed, the rounding can only follow as a change of metal and via layers,
+and a block without spare cells would need new base masks. Revision D is
+therefore revision B with islands of spare cells (section 11.4), and revision
+E is ECO 1 made on D's spare cells in metal and via layers alone (section
+11.5). D and E share their base layers, so the chip can commit D's base
+layers and still take either function. The table lists the revisions.
 
 .. table:: Revisions
 
-   ========  ========================================  ====================  ==========================
-   revision  contents                                  start database        sign-off configuration
-   ========  ========================================  ====================  ==========================
-   A         netlist freeze                            built by make         ``signoff/darbuka.toml``
-   B         A with ECO 2, AXIS_FLAGS                  A's final database    ``signoff/darbuka_b.toml``
-   C         B with ECO 1, round-half-even narrowing   B's final database    ``signoff/darbuka_c.toml``
-   ========  ========================================  ====================  ==========================
+   ========  ==========================================  ====================  ==========================
+   revision  contents                                    start database        sign-off configuration
+   ========  ==========================================  ====================  ==========================
+   A         netlist freeze                              built by make         ``signoff/darbuka.toml``
+   B         A with ECO 2, AXIS_FLAGS                    A's final database    ``signoff/darbuka_b.toml``
+   C         B with ECO 1, round-half-even narrowing     B's final database    ``signoff/darbuka_c.toml``
+   D         B with spare cells (base layers change)     B's final database    ``signoff/darbuka_d.toml``
+   E         D with ECO 1 on spare cells (metal only)    D's final database    ``signoff/darbuka_e.toml``
+   ========  ==========================================  ====================  ==========================
 
 The frozen RTL, constraints and scripts stay as they are, so that make
 rebuilds revision A. Each ECO keeps its RTL and test changes as patches in
@@ -648,7 +658,9 @@ Sign-off compares the final layout of each revision with its start database.
 Its frozen check fails on any change to the kept items and to any wire, via or
 fill on the grid-only layers, apart from the cells that the revision's
 configuration lists with a reason (new flops and the cells that the ECO
-removed). The Metal1 rails, the Metal5 straps and fill and the Via1 to Via4
+removed, and in revision D the spare cells). Revision E also keeps the base
+layers: the same cells in the same places, fill included, against revision
+D. The Metal1 rails, the Metal5 straps and fill and the Via1 to Via4
 cuts of the grid share their layers with signal wiring that an ECO reroutes,
 so no sign-off item covers them. The project's own comparison of the VDD and
 VSS special wiring with the start database stands in for them. It fails on
@@ -666,16 +678,18 @@ section, net or line that it cannot read. The table lists the frozen items.
    pins, pin order                     pin shapes, edge and order                      sign-off, frozen ``pins``,
                                                                                        ``pin_order``
    outline                             die and core                                    sign-off, frozen ``outline``
+   base layers (revision E)            every cell and fill cell, master and place      sign-off, frozen ``base_layers``
    TopMetal1, TopVia1                  every wire, via and fill (stripes, supply       sign-off, frozen ``layers``
                                        pins, Metal5 to TopMetal1 vias)
-   Metal1 rails, Metal5 straps and     every special wire and via of VDD and VSS       ``make eco-b-grid``,
-   fill, Via1 to Via4                                                                  ``eco-c-grid``
+   Metal1 rails, Metal5 straps and     every special wire and via of VDD and VSS       ``make eco-b-grid`` to
+   fill, Via1 to Via4                                                                  ``eco-e-grid``
    ==================================  ==============================================  ================================
 
 The netlist and the logic are not kept, because a functional ECO changes
 both. Instead, each revision's layout netlist is proved equal to its patched
 RTL, by the sign-off equivalence checks and with scan held off by
-``make eco-b-equiv`` and ``eco-c-equiv``.
+``make eco-b-equiv`` to ``eco-e-equiv``. Revision D is proved equal to
+revision B's RTL and revision E to revision C's.
 
 11.3 ECO Timing
 ---------------
@@ -704,10 +718,16 @@ the table below.
 
 Revision A's figures are the worst of mode func in release run r16, so that
 an ECO that meets its targets leaves each revision at least revision A's func
-figures in both modes. The
+figures in both modes. For revisions B and C the
 guard is the largest amount by which the ECO read one of its ten worst paths
 better than sign-off read the same layout in the first trial of revision B
-(run r17), rounded up to 5 ps.
+(run r17), rounded up to 5 ps. Since each round is extracted as sign-off
+extracts the final layout, the ECO's readings of revisions B and C in release
+run r18 agreed with sign-off's within 2.8 ps for setup and 0.2 ps for hold.
+Revisions D and E therefore take guards of 0.003 ns for setup and 0.001 ns
+for hold, and their setup target at the slow corner is 0.279 ns and their hold
+target at the fast corner 0.084 ns. Revision E cannot add a cell, so a path
+short of its target fails its run instead of being mended.
 
 A path short of its target is mended in this order. A start net on the path
 that carries new loads as well is split by a buffer placed at its driver,
@@ -717,3 +737,155 @@ driver without one gets a buffer beside it. A hold miss gets a delay cell
 ahead of its end pin. Start cells are never changed or moved. The ECO mends
 once on global routes and up to three times after detailed routing, and it
 stops with an error if any new or touched path is left with negative slack.
+
+11.4 Spare Cells
+----------------
+
+Spare cells let a change of function follow after the base layers of the
+chip are committed: a gate that is already placed, powered and tied off can
+be given a function by a change of metal and via layers alone. Revision D
+places islands of spare cells in the free sites of revision B's routed
+database. The script (``flow/spares.tcl``) finds the free sites as the runs of
+fill cells in each row, takes the fill off the sites that it uses and moves
+no start cell. The cell types are those that ECO 1 and ECO 2 used, with
+inverters, NAND, NOR, AOI, OAI, XOR and XNOR gates, two-input multiplexers, an
+eight-drive buffer for a long wire, and scan flops with reset.
+
+Three kinds of island are placed. Standard islands stand on a square grid of
+430 um over the core, where a free site lies within 48 um of the grid point.
+Dense islands stand at the two regions where the known changes lie: the
+narrowing stage of ``u_vrf`` (registers ``collect_q``, ``bcast_q`` and
+``src_q``) and the register file ``u_regs`` with the APB read path. They take
+the points of a finer grid (40 um at the narrowing stage, 80 um at the
+register file) that lie within 20 um and 40 um of one of the region's
+registers. An island's cells take the free sites nearest its centre, within
+24 um in each direction. The table gives the contents of one island. A count
+a/b puts a cells into every b-th island of the kind.
+
+.. table:: Island contents (cells per island)
+
+   ================  ========  =========  =============
+   cell type         standard  narrowing  register file
+   ================  ========  =========  =============
+   sdfrbpq_1         1                    1
+   buf_8             1
+   buf_4             1                    1/2
+   buf_2             1         2          1/3
+   inv_1, inv_2      1, 1      1/4, -     2, 1/4
+   nand2_1, nand2_2  1, 1      2, -       2, 1/4
+   nor2_1, nor2_2    1, 1      1/3, -     3, 1/4
+   nand2b_1          -         1/2        1/2
+   nor2b_1, nor2b_2  -         2, 1/4     1, 1/4
+   nand3_1           1         1/2        1
+   nand3b_1          -         1/4        1/3
+   nand4_1           -         1          1/2
+   nor3_1            -         1/2        1/2
+   nor4_2            -         -          1/4
+   and2_1, and2_2    -, 1      1/4, -     2, 1/4
+   and3_2            -         1/4        1/4
+   and4_2            -         -          1/4
+   or4_1             -         1/3        1/4
+   a21oi_1, a21oi_2  1, -      1/2, -     1, 1/4
+   o21ai_1           1         5          1
+   a22oi_1           1         4          5
+   a221oi_1          -         1/4        1
+   xor2_1            1         2
+   xnor2_1           1         1/2
+   mux2_1            1
+   ================  ========  =========  =============
+
+Every spare input is tied low, and a spare flop's reset high so that the flop
+shifts, through tie cells that the island shares, each driving at most eight
+inputs. Spare outputs are left open. A spare flop joins a leaf of the core
+clock ahead of any clock gate, within 80 um, that keeps at most six sinks,
+serves no register of ``u_regs`` (whose free slots are kept for a change that
+adds flops) and whose sinks' paths keep at least 0.5 ns of setup and 0.15 ns
+of hold slack, so that the added load does not move a critical path. It is
+spliced into the scan chain ahead of the nearest scan flop on the same leaf,
+and takes that flop's scan enable or the nearest one with a free slot. A flop
+with no such leaf is left out. The scan shift simulation takes the chain
+lengths from the layout, so it covers the spare flops.
+
+The dense islands are sized from the two changes mapped onto the spare types
+as plain ECOs (``make spare-reach``): ECO 1 needs 88 gates at the narrowing
+stage and ECO 2 108 at the register file. Each type must be found at least twice over within a distance that a
+wire's delay at the slow corner allows. At the slow corner the spares drive
+with 4.5 to 9.4 kohm (the slope of their Liberty delay tables) into 0.173 fF
+of wire per um, so each um of added wire costs 0.8 to 1.6 ps. Revision C's
+longest rounding path has 19 levels and 0.978 ns of sign-off slack. To keep
+revision A's setup margin of +0.276 ns with room for the ECO's guard, each
+level may take about 36 ps of added wire, or 40 um at 0.9 ps per um. The
+reach at the narrowing stage is therefore 40 um from one of its registers.
+ECO 2's deepest new path has about six levels and kept +0.45 ns in revision
+B, so each level may take about 75 ps, and the reach at the register file is
+80 um. The table below gives the count of each needed type within reach, in
+revision D as built.
+
+.. table:: Spare cells within reach of each change, revision D
+
+   ==========  ===========  ============  ===========  ============
+   cell type   ECO 1 needs  within 40 um  ECO 2 needs  within 80 um
+   ==========  ===========  ============  ===========  ============
+   a21oi_1     -            -             5            14
+   a221oi_1    -            -             5            14
+   a22oi_1     18           48            26           91
+   and2_1      -            -             8            27
+   and3_2      -            -             1            5
+   and4_2      -            -             1            3
+   buf_2       7            24            4            18
+   inv_1       -            -             8            29
+   inv_2       -            -             1            4
+   nand2_1     7            24            11           38
+   nand2b_1    2            6             1            13
+   nand3_1     2            6             5            16
+   nand3b_1    1            3             1            4
+   nand4_1     3            12            3            13
+   nor2_1      2            4             13           41
+   nor2b_1     7            24            5            26
+   nor3_1      1            6             1            12
+   o21ai_1     25           60            4            44
+   or4_1       2            4             1            4
+   sdfrbpq_1   -            -             4            8
+   xnor2_1     1            6             -            -
+   xor2_1      10           24            -            -
+   total       88                         108
+   ==========  ===========  ============  ===========  ============
+
+In run r19 revision D held 1,430 spare cells of 15,030 um2 in 51 islands (26
+standard, 12 at the narrowing stage and 13 at the register file), 0.91% of
+the block's 156,744 cells. 379 of them are tie cells and 24 are scan flops,
+since 15 spare flops found no leaf that the rules allow.
+
+The tree builder left eight clock buffers that drive no sink in revision A.
+They stay in revision D. Each loads its parent as the tree was balanced, and
+a trial that removed them (run r19, second trial of revision D) made the
+launch clocks of the address registers of lanes 2 and 5's banks earlier: hold
+at those SRAM address pins fell from revision A's +0.0826 ns to +0.0811 ns at
+the fast corner, which takes margin from revision A.
+
+11.5 Metal-Only ECO
+-------------------
+
+Revision E makes ECO 1 on revision D's spare cells. The patched sources of
+revision C are synthesized with the frozen settings onto the spare types
+alone, and the fan-in cones of the changed registers are taken from that
+netlist as for revisions B and C. Each new gate is then bound to a free spare
+of its type, in two steps. In the order in which the cones are built, from
+the registers towards the changed register, each gate takes the nearest free
+spare to the mean place of its drivers and loads, counting gates already
+bound at their spares. Then, for each type, two gates swap their spares, or a
+gate moves to a free spare, wherever that shortens the sum of the distances
+from the gate to the other pins of its nets, until no swap gains 0.1 um.
+
+The inputs of the spares taken leave their tie nets. The logic that the
+change replaces is disconnected: its own nets are removed and every input is
+tied low to the nearest tie net with a free slot. A pin of the new logic that
+is constant takes such a tie net too. The nets that the change touches are
+routed again (``flow/eco_metal.tcl``), and every other wire stays. No cell is
+added, moved, resized or removed, and no fill changes, so the script fails on
+any such change, on a routing or antenna violation, and on a new or touched
+path short of its target, since no cell can be added to mend it.
+
+The patch step counts, for each type, the free spares within the 40 um reach
+of the narrowing stage's registers and fails where fewer than twice the
+needed number are found.
