@@ -33,6 +33,8 @@ that the figure was not kept. The records beside this file explain the runs that
    r16  release 1.0         46fef66  +0.326    0         +0.062     0         0    2.471      r16_release.rst
    r17  ECO B, C, trials    d6934be  +0.326    0         +0.062     0         0    n/a        r17_eco_margin.rst
    r18  release 1.1         d6934be  +0.326    0         +0.062     0         0    2.471      r18_release.rst
+   r19  D, sign-off         a699af0  +0.340    0         +0.062     0         0    n/a        r19_spares.rst
+   r19  E, sign-off         a699af0  +0.340    0         +0.062     0         0    n/a        r19_spares.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -51,4 +53,8 @@ release run, ``make signoff`` with the release bars from a clean checkout,
 of revisions A, B and C (``r16_release.rst``). Run r17 redid revisions B and
 C with the ECO timed on sign-off's parasitics, in three trials of which the
 third ran the scripts of d6934be (``r17_eco_margin.rst``), and r18 is the
-release run of release 1.1 (``r18_release.rst``).
+release run of release 1.1 (``r18_release.rst``). Run r19 built revisions D
+(spare cells on B) and E (ECO 1 on D's spares, metal only) in three and two
+trials, signed off the last of each with ``--record`` and timed continuous
+integration (``r19_spares.rst``); its WNS and hold are the flow's own report
+of each ECO database.
