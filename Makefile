@@ -2,7 +2,7 @@
 # Makefile - darbuka build
 # ==============================================================================
 
-.PHONY: all synth outline floorplan place cts route final layout floorplan-picture handoff handoff-a handoff-b handoff-c \
+.PHONY: all synth outline floorplan place cts route final layout floorplan-picture spare-picture handoff handoff-a handoff-b handoff-c \
         handoff-d handoff-e \
         clean-flow FORCE
 all: place
@@ -184,6 +184,11 @@ $(FINAL): $(FINAL_DIR)/inputs.stamp
 floorplan-picture: $(FINAL)
 	$(PYTHON_EXE) flow/floorplan_picture.py $(FINAL_DIR)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --output doc/images/floorplan.png
+
+# Revision D with its spare cells drawn above the units
+spare-picture: build/eco/d/final/done
+	$(PYTHON_EXE) flow/floorplan_picture.py build/eco/d/final/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --spares spare_ --output doc/images/spares.png
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -31,6 +31,7 @@ UNITS = [
     ("u_solution", "u_solution",       "#f2c500"),
 ]
 OTHER = ("other", "other", "#9a9a9a")
+SPARE = ("spare", "spare cells", "#000000")
 UNIT_NAMES = {name for name, _, _ in UNITS}
 
 LANE_SHADE = 0.72
@@ -261,6 +262,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="draw the cells whose names start with PREFIX in black, above the rest")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
@@ -297,6 +300,8 @@ def main():
     entries = [("lane", UNITS[0][1]), ("lane", UNITS[1][1])]
     entries += [(name, legend) for name, legend, _ in UNITS[2:]]
     entries.append(("other", OTHER[1]))
+    if args.spares:
+        entries.append(("spare", SPARE[1]))
     per_row = -(-len(entries) // LEGEND_ROWS)
     row_pitch = 1.5 * text_size
     legend_height = (LEGEND_ROWS + 0.5) * row_pitch
@@ -324,11 +329,13 @@ def main():
     for name, _, colour in UNITS[2:]:
         add_layer(name, colour_value(colour), colour_value(colour))
     add_layer("macro", colour_value(MACRO_FILL), colour_value(MACRO_COLOUR))
+    add_layer("spare", colour_value(SPARE[2]), colour_value(SPARE[2]))
     add_layer("die", 0, colour_value(DIE_COLOUR), 1, 2)
     add_layer("text", colour_value(TEXT_COLOUR), colour_value(TEXT_COLOUR))
 
     # Cells
     placed = {}
+    spare_count = 0
     for name, cell, x, y, orient in components:
         kind = cells[name]
         if kind == "filler":
@@ -336,6 +343,9 @@ def main():
         box = cell_box(x, y, *macros[cell]["size"], orient)
         if kind == "macro":
             placed[name] = box
+        elif args.spares and name.startswith(args.spares):
+            top.shapes(layers["spare"]).insert(box)
+            spare_count += 1
         else:
             top.shapes(layers[unit.get(name, "other")]).insert(box)
 
@@ -393,7 +403,11 @@ def main():
     if not output.is_file() or output.stat().st_size == 0:
         fail(f"{output} was not written")
 
+    if args.spares and spare_count == 0:
+        fail(f"no cell of {args.def_file} starts with {args.spares}")
     summary = ", ".join(f"{name} {counts[name]}" for name, _, _ in UNITS + [OTHER])
+    if args.spares:
+        summary += f", spare {spare_count}"
     print(f"floorplan_picture: {output} {args.width}x{height} px, {macro_count} macros, "
           f"cells {summary}")
 
