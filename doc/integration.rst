@@ -9,17 +9,40 @@ Darbuka-MPC Integration
 1. Views
 ========
 
-The block has three revisions. Revision A is the frozen netlist, revision B
-adds the per-axis flags of ECO 2 to it, and revision C adds the rounding of
-ECO 1 to revision B. ECO 2 went first because the next stepping's firmware
-needs it in any case, while the rounding waits for the customer's approval.
-The chip takes revision C if the rounding is approved and revision B if it
-is not. Revision A serves only as the start of both.
+The block has five revisions. Revision A is the frozen netlist, revision B
+adds the sticky per-axis flags of ECO 2 to it, and revision C adds the
+round-half-even narrowing of ECO 1 to revision B. ECO 2 went first because
+the next stepping's firmware needs it in any case, while the rounding waits
+for the customer's approval. Revision D is revision B with islands of spare
+cells, and revision E makes ECO 1 on D's spare cells in metal and via layers
+alone (specification, sections 11.4 and 11.5). Revision A serves only as the
+start of the others.
 
-``make handoff`` writes the views below into ``build/handoff/a``, ``b`` and
-``c`` from the final database of each revision. Each is rebuilt when that
-database or the scripts change. The abstract LEF and the pin order are the
-same in all three revisions, since no ECO moves a pin or a macro.
+Revisions D and E have the same base layers: every cell and fill cell of E
+stands where it stands in D, and E differs from D only in metal and via
+layers. Revisions B and C differ in their base layers from each other and
+from D. The table gives what the chip takes in each case.
+
+.. table:: Revision taken by the chip
+
+   ========================================  ============================================
+   case                                      chip takes
+   ========================================  ============================================
+   rounding approved before the base layers  revision C (or E on D's base layers)
+   are committed
+   rounding refused before the base layers   revision B (or D)
+   are committed
+   base layers committed before the answer   D's base layers, then D's metal if the
+                                             rounding is refused and E's if approved
+   ========================================  ============================================
+
+``make handoff`` writes the views below into ``build/handoff/a`` to ``e``
+from the final database of each revision. Each is rebuilt when that database
+or the scripts change. No revision moves a pin or a macro, so the pin order
+is the same in all five. The abstract LEF of A, B and C is the same, and so
+is that of D and E. D's differs from B's only in the antenna metal areas of
+``s_param_tdata[11]`` and ``s_param_tdata[14]`` (at most 0.19 um2 more on
+Metal2), whose port nets the router rewired beside a spare island (run r19).
 
 Release 1.1 is commit d6934be: its release run r18, ``make signoff`` with
 the sign-off command's release bars from a clean checkout, signed off all
@@ -64,8 +87,8 @@ The models and constraints are timed with the Liberty files that sign-off
 uses: the platform's copy of the standard cell library, revision 0.1.3, and
 the same SRAM views as sign-off at each corner. The kit's own standard cell
 library, revision 0.1.4, gives lower margins. ``make kit-timing-a`` (and
-``-b``, ``-c``) times the same layout with 0.1.4, and the README's targets
-tables give each revision's worst setup and hold under both revisions.
+``-b``, ``-c``) times the same layout with 0.1.4, and the targets tables of
+section 6 give each revision's worst setup and hold under both revisions.
 
 Each SPEF goes with the timing models and Liberty corner of the same name, for
 example ``darbuka_func_slow.lib`` and ``darbuka_shift_slow.lib`` with
@@ -219,3 +242,415 @@ rst_n resets the clk domain and presetn the pclk domain. Each is asserted
 asynchronously and released through the block's own synchronizer. The minimum
 lengths and what each reset alone does are given in the specification,
 section 8.3.
+
+6. Revisions
+============
+
+The netlist was frozen at commit 9b1fd7c as revision A. From then on the
+frozen RTL, constraints and flow scripts stay as they are, and each ECO is a
+script on a routed database (specification, section 11.1). Section 1 gives
+the revisions and their order. Every figure in this section comes from the
+release run r18 of release 1.1 at commit d6934be unless its row names another
+run.
+
+6.1 Release 1.1
+---------------
+
+Release 1.1 changed the ECO scripts, the hand-off, the bench and the
+documents, not revision A, whose final DEF is that of r16 byte for byte. The
+changes are listed below.
+
+- The ECO times every round at the slow and fast corners on each RC corner's
+  own parasitics, extracted as sign-off extracts them, with both revisions of
+  the cell library. New and touched paths are mended to revision A's worst
+  func slack plus a measured guard, and start nets that carry new loads on a
+  short path are split by a buffer at their driver. Release 1.0's ECO read
+  B's worst path 0.4 ns better than sign-off, and B and C kept only +0.03 ns
+  (*r17 ECO Timing on Sign-off's Parasitics*).
+- Sign-off's frozen check of B and C covers the grid-only layers, and the
+  project's own check compares the supply wiring on the shared layers.
+- The hand-off SPEF files hold each corner's values under a plain unit, the
+  models cover mode shift as well, and models and constraints read the same
+  cell library as sign-off (0.1.3).
+- The bench's cycle counter no longer races the stream source, so the bench
+  passes in the event-driven simulator too (``make bench-event``, in CI).
+
+The findings behind these changes are rows G1 to G6 of the design review
+(*Darbuka-MPC Design Review*). The table below sums up each revision of
+release 1.1.
+
+.. table:: Revisions, release 1.1 (run r18, commit d6934be)
+
+   ========================  ========================  ========================  ========================
+   figure                    A (freeze)                B (ECO 2)                 C (ECO 1)
+   ========================  ========================  ========================  ========================
+   sign-off, release bars    PASS, 30 passed           PASS, 31 passed           PASS, 31 passed
+   start database            built by ``make``         A's final database        B's final database
+   synthesized cells         134,718 (18,506           135,701 (18,510           134,964 (18,510
+                             flops)                    flops)                    flops)
+   cells added / removed /   n/a                       112 / 48 / 0              91 / 64 / 0
+   moved (goal: added and
+   moved at most 400)
+   func setup / hold (ns)    slow +0.276 / +0.132      slow +0.276 / +0.132      slow +0.276 / +0.132
+                             typ +1.382 / +0.107       typ +1.381 / +0.107       typ +1.382 / +0.107
+                             fast +1.916 / +0.083      fast +1.916 / +0.083      fast +1.916 / +0.0825
+   shift setup / hold (ns)   slow +0.714 / +0.132      slow +0.453 / +0.132      slow +0.457 / +0.132
+                             typ +3.039 / +0.107       typ +2.910 / +0.107       typ +2.912 / +0.107
+                             fast +4.289 / +0.083      fast +4.224 / +0.083      fast +4.225 / +0.0825
+   margin taken from A:      none (reference)          none: +0.276 / +0.453     setup none: +0.276 /
+   worst setup, slow,                                  (1.0: +0.032 / +0.032)    +0.457; hold 0.08 ps
+   func / shift, against                                                         (+0.0825 against
+   A's func +0.276 ns                                                            +0.0826)
+   worst new or touched      n/a                       +0.4534 / +0.4533         +1.0791 / +1.0791
+   path, setup slow (ECO /                             (within 3 ps on ten)      (within 0.1 ps on ten)
+   sign-off reading)
+   cell library 0.1.4:       func +0.047 / +0.044      func +0.047 / +0.044      func +0.047 / +0.045
+   setup slow / hold fast,   shift +0.634 / +0.044     shift +0.395 / +0.044     shift +0.398 / +0.045
+   func and shift (ns)       (kit-timing, r18)         (kit-timing, r18)         (kit-timing, r18)
+   static IR drop            0.10% VDD, 0.13% VSS      0.10% VDD, 0.13% VSS      0.10% VDD, 0.13% VSS
+   equivalence with its RTL  EQUIVALENT                EQUIVALENT                EQUIVALENT
+   narrowing stage slack     4.823 ns                  4.824 ns                  0.978 ns
+   hand-off views            ``build/handoff/a``       ``build/handoff/b``       ``build/handoff/c``
+   ========================  ========================  ========================  ========================
+
+6.2 Closed and Open
+-------------------
+
+At release 1.1 the three revisions are signed off and released, and each
+final netlist is proved equal to its RTL with scan held off. Each layout
+passes the project's own checks (targets 17 of 17, clock tree 20 of 20, route
+check, scan shift through 20 chains of 18,494 flops in A and 18,498 in B and
+C, the four-state reset check of its RTL, and for B and C the supply wiring
+against the start database). The pin order and LEF abstract are the same for
+all three. Revisions B and C keep revision A's worst func setup slack at the
+slow corner in both modes, and the ECO's reading of its ten worst paths
+agrees with sign-off's within 3 ps. ``signoff/pending`` is empty.
+
+The open items and known weaknesses below are not sign-off items.
+
+- Revision C's worst hold at the fast corner is +0.0825 ns against revision
+  A's +0.0826 ns, 0.08 ps less. The path, from ``s_coef_tdata[32]`` to
+  ``u_coef.queue_data_q[0][32]``, is not touched by either ECO: the port's
+  input delay counts from the clock arrival of a reference register near the
+  tree's mean, and that arrival moved by 0.2 ps between the layouts
+  (*r17 ECO Timing on Sign-off's Parasitics*).
+- The ECO's guard stays at the 0.045 ns measured in its first trial, though
+  its readings now agree with sign-off's within 3 ps; it costs margin only.
+- Timing uses the platform's copy of the standard cell library (0.1.3), as
+  the flow, sign-off and the hand-off models do. With the kit's 0.1.4, whose
+  input pin capacitances have a range, every revision falls to +0.047 ns
+  setup (revision A's lane paths) and +0.044 to +0.045 ns hold (the
+  coefficient port); the ECOs' own paths keep +0.39 ns and more.
+- The DRC deck ran without the kit's extra rules and density rules, as
+  sign-off does above 10,000 cells, at a release too.
+- Eight clock buffers in revision A drive no sink; the project's clock tree
+  and narrowing checks use the flow's nominal parasitics, sign-off its own
+  per-corner extraction.
+- The bench leaves the coefficient loader's hold-off untested: with it tied
+  off in a copy of the RTL all seven runs still pass, because no run takes a
+  first beat in the cycle in which the sequencer samples that axis's flag.
+  The stream source and checker also share one random generator, so the
+  streams run draws a different pattern in each simulator
+  (*Darbuka-MPC Testbench*, section 5).
+- No timing model was read back into a chip-level session.
+
+6.3 Targets and Results
+-----------------------
+
+The three tables give the specification's targets against each revision's
+measured results, with the report or check that gave each figure. Revision
+A, rebuilt from the RTL, gave the results below.
+
+.. table:: Targets and results, revision A (run r18, commit d6934be)
+
+   =========================  ======================  =======================  =============================
+   target                     specification           measured                 source
+   =========================  ======================  =======================  =============================
+   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r18
+   hold at slow and fast      slack >= 0              +0.083 ns (fast)         sign-off r18
+   modes and corners timed    func, shift; slow,      all passed               sign-off r18
+                              typical, fast
+   uncertainty                setup 190 ps, hold      in both modes' SDC,      sign-off r18 (sdc)
+                              50 ps, 5% OCV           judged by sign-off
+   scan shift                 25 MHz                  +0.714 ns setup,         sign-off r18, mode shift
+                                                      +0.083 ns hold
+   coefficient stream ports   3.1 ns in               +0.444 setup, +0.083     sign-off r18, func
+                                                      hold (ns)
+   parameter stream ports     2.5 ns in               +0.580 setup, +0.228     sign-off r18, func
+                                                      hold (ns)
+   solution stream ports      2.5 ns out              +2.198 setup, +0.160     sign-off r18, func
+                                                      hold (ns)
+   APB ports                  9 ns in and out         +7.876 setup, +0.144     sign-off r18, func
+                                                      hold (ns)
+   outline                    about 1.6:1, frozen     6.564 mm2, 1.593:1       sign-off r18 (goal)
+   starting utilization       56%                     55.9%                    ``make targets-final``, r18
+   pin edges and order        streams north in        kept, APB, clocks,       ``make targets-final``, r18
+                              order, the rest west    resets, scan west
+   layers                     signals Metal1 to       signals Metal2 to        sign-off r18 (routing);
+                              Metal5; grid Metal5     Metal5; grid Metal1,     ``flow/pdn.tcl``
+                              and TopMetal1; none     Metal5, TopMetal1;
+                              on TopMetal2            none on TopMetal2
+   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r18 bench
+   inner iteration            <= 77 cycles            41 cycles                sign-off r18 bench
+   standard cells             about 105,000 planned,  134,718                  sign-off r18 size
+                              at most 210,000
+   narrowing stage slack      >= 2.0 ns at freeze     4.823 ns                 ``make narrowing``, r18
+   free area, ECO regions     >= 30%                  56.3% narrowing stage,   ``make targets-final``, r18
+                                                      45.3% u_regs
+   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make clock-tree``, r18
+   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make clock-tree``, r18
+   router DRC                 0                       0                        sign-off r18 routing
+   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r18
+   DRC, LVS (kit decks)       clean                   both passed              sign-off r18
+   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r18
+   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-a``, r18
+                                                      +0.044 hold fast (ns)
+   =========================  ======================  =======================  =============================
+
+Revision B, made by ECO 2 on revision A's final database, gave the results
+below.
+
+.. table:: Targets and results, revision B (run r18, commit d6934be)
+
+   =========================  ======================  =======================  =============================
+   target                     specification           measured                 source
+   =========================  ======================  =======================  =============================
+   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r18
+   hold at slow and fast      slack >= 0              +0.083 ns (fast)         sign-off r18
+   modes and corners timed    func, shift; slow,      all passed               sign-off r18
+                              typical, fast
+   scan shift                 25 MHz                  +0.453 ns setup,         sign-off r18, mode shift
+                                                      +0.083 ns hold
+   coefficient stream ports   3.1 ns in               +0.444 setup, +0.083     sign-off r18, func
+                                                      hold (ns)
+   parameter stream ports     2.5 ns in               +0.578 setup, +0.231     sign-off r18, func
+                                                      hold (ns)
+   solution stream ports      2.5 ns out              +2.198 setup, +0.160     sign-off r18, func
+                                                      hold (ns)
+   APB ports                  9 ns in and out         +7.931 setup, +0.144     sign-off r18, func
+                                                      hold (ns)
+   ECO cells                  added and moved at      112 added, 0 moved,      sign-off r18 (frozen, goals)
+                              most 400                48 removed
+   frozen placement, macros,  unchanged               unchanged, new flops     sign-off r18 (frozen, with
+   pins, grid, clock tree                             on free leaf slots       grid layers); ``make
+                                                                               eco-b-grid``, r18
+   pin order                  unchanged               unchanged                sign-off r18 (frozen)
+   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r18 bench
+   inner iteration            <= 77 cycles            41 cycles                sign-off r18 bench
+   standard cells             at most 210,000         135,701                  sign-off r18 size
+   narrowing stage slack      >= 2.0 ns               4.824 ns                 ``make eco-b-checks``, r18
+   free area, ECO regions     >= 30%                  56.3% narrowing stage,   ``make eco-b-checks``, r18
+                                                      44.6% u_regs
+   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make eco-b-checks``, r18
+   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make eco-b-checks``, r18
+   router DRC                 0                       0                        sign-off r18 routing
+   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r18
+   DRC, LVS (kit decks)       clean                   both passed              sign-off r18
+   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r18
+   equivalence                netlist equal to RTL    EQUIVALENT               ``make eco-b-equiv``, r18
+   margin taken from A        none: at least A's      none: func +0.276,       sign-off r18
+   (worst setup, slow)        +0.276 ns in both       shift +0.453 ns
+                              modes
+   ECO reading against        a few tens of ps        -2.8 to +0.1 ps setup,   ``make eco-b-readings``, r18
+   sign-off, ten worst                                -0.1 to +0.1 ps hold
+   new or touched paths
+   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-b``, r18
+                                                      +0.044 hold fast (ns)
+   =========================  ======================  =======================  =============================
+
+Revision C, made by ECO 1 on revision B's final database, gave the results
+below.
+
+.. table:: Targets and results, revision C (run r18, commit d6934be)
+
+   =========================  ======================  =======================  =============================
+   target                     specification           measured                 source
+   =========================  ======================  =======================  =============================
+   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r18
+   hold at slow and fast      slack >= 0              +0.0825 ns (fast)        sign-off r18
+   modes and corners timed    func, shift; slow,      all passed               sign-off r18
+                              typical, fast
+   scan shift                 25 MHz                  +0.457 ns setup,         sign-off r18, mode shift
+                                                      +0.0825 ns hold
+   coefficient stream ports   3.1 ns in               +0.444 setup, +0.082     sign-off r18, func
+                                                      hold (ns)
+   parameter stream ports     2.5 ns in               +0.577 setup, +0.230     sign-off r18, func
+                                                      hold (ns)
+   solution stream ports      2.5 ns out              +2.198 setup, +0.161     sign-off r18, func
+                                                      hold (ns)
+   APB ports                  9 ns in and out         +7.931 setup, +0.144     sign-off r18, func
+                                                      hold (ns)
+   ECO cells                  added and moved at      91 added, 0 moved,       sign-off r18 (frozen, goals)
+                              most 400                64 removed
+   frozen placement, macros,  unchanged               unchanged, no new flop   sign-off r18 (frozen, with
+   pins, grid, clock tree                                                      grid layers); ``make
+                                                                               eco-c-grid``, r18
+   pin order                  unchanged               unchanged                sign-off r18 (frozen)
+   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r18 bench
+   inner iteration            41 cycles, as before    41 cycles                sign-off r18 bench
+   standard cells             at most 210,000         134,964                  sign-off r18 size
+   narrowing stage slack      >= 0 with the rounding  0.978 ns (4.824 ns       ``make eco-c-checks``, r18
+                                                      before)
+   free area, ECO regions     >= 30%                  55.2% narrowing stage,   ``make eco-c-checks``, r18
+                                                      44.6% u_regs
+   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make eco-c-checks``, r18
+   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make eco-c-checks``, r18
+   router DRC                 0                       0                        sign-off r18 routing
+   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r18
+   DRC, LVS (kit decks)       clean                   both passed              sign-off r18
+   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r18
+   equivalence                netlist equal to RTL    EQUIVALENT               ``make eco-c-equiv``, r18
+   margin taken from A        none: at least A's      setup none: func         sign-off r18
+   (worst setup, slow)        +0.276 ns in both       +0.276, shift +0.457;
+                              modes                   hold 0.08 ps (+0.0825
+                                                      against +0.0826 ns)
+   ECO reading against        a few tens of ps        -0.1 to +0.1 ps setup,   ``make eco-c-readings``, r18
+   sign-off, ten worst                                -0.2 to 0 ps hold
+   new or touched paths
+   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-c``, r18
+                                                      +0.045 hold fast (ns)
+   =========================  ======================  =======================  =============================
+
+Port slack is the worst setup slack at the slow corner and hold slack at the
+fast corner of the paths from or to each interface's ports, taken from the
+sign-off timing reports' worst path of each endpoint. The IR drop is the
+block's own share, fed over all its TopMetal1 supply pins; the chip's drop
+down to those pins comes on top of it. The DRC deck ran without the kit's
+extra rules and without density, as sign-off does above 10,000 cells. The
+block is one level, so no timing across a hierarchy applies. The flow repeats
+exactly at a fixed thread count: r12 gave the figures of r08 to r10, the
+clean rebuilds of r16 and r18 gave revision A's final DEF of r12 byte for
+byte, and r18 gave revisions B and C of r17's third trial byte for byte. The
+0.1.4 rows are analyses of the same layouts by ``make kit-timing-R``, not
+sign-off items.
+
+6.4 Release 1.2: Revisions D and E
+-----------------------------------
+
+Release 1.2 adds revision D, revision B with 1,430 spare cells in 51
+islands, and revision E, ECO 1 made on D's spare cells in metal and via
+layers alone (specification, sections 11.4 and 11.5). It also answers the
+findings H1 to H5 of the design review: a bench run of a coefficient set that
+starts as its axis starts, a short README, the time of continuous
+integration, a read-back of the timing models (section 1.1) and guards of
+the ECO set from the measured agreement. The figures below come from the
+development run r19 (*r19 Spare Cells and the Metal-Only ECO*), whose
+sign-offs ran without the release bars. The release run is open.
+
+.. table:: Revisions D and E (run r19, development)
+
+   =======================================  ===========================  ===========================
+   figure                                   D (spare cells)              E (ECO 1, metal only)
+   =======================================  ===========================  ===========================
+   sign-off (no release bars)               PASS, 30 passed              PASS, 30 passed
+   start database                           B's final database           D's final database
+   frozen against the start                 ports, clock tree,           ports, clock tree, base
+                                            placement, pins, pin order,  layers, pins, pin order,
+                                            outline, TopMetal1, TopVia1  outline, TopMetal1, TopVia1
+   cells added / moved / removed / resized  1,430 / 0 / 0 / 0            0 / 0 / 0 / 0
+   nets rerouted (sign-off)                 798                          282 (217 by the script)
+   synthesized cells                        135,701 (B's netlist)        139,319 (on spare types)
+   func setup / hold, slow                  +0.275801 / +0.131885        +0.275802 / +0.131885
+   func setup / hold, fast                  +1.915469 / +0.082581        +1.915455 / +0.082581
+   shift setup / hold, slow                 +0.450430 / +0.131878        +0.451094 / +0.131878
+   shift setup / hold, fast                 +4.223134 / +0.082604        +4.223282 / +0.082604
+   0.1.4 setup slow / hold fast, func;      +0.0465 / +0.0445,           +0.0465 / +0.0444,
+   shift                                    +0.3918 / +0.0445            +0.3924 / +0.0444
+   narrowing stage, setup slow              4.823 (own check)            +0.4689 (sign-off), 0.371
+                                                                         (own check)
+   ECO reading against sign-off, ten worst  setup: other paths (below),  -0.3 to 0 ps setup,
+                                            hold -0.0 to +0.1 ps         -0.2 to +0.1 ps hold
+   equivalence with RTL                     EQUIVALENT to B's            EQUIVALENT to C's
+   own checks                               targets 17/17, clock tree    targets 17/17, clock tree
+                                            20/20, route, scan shift     20/20, route, scan shift
+                                            20/20, reset X, supply       20/20, reset X, supply
+                                            wiring 0 differ against B    wiring 0 differ against D
+   model read-back                          passed                       passed
+   =======================================  ===========================  ===========================
+
+Against revision A (+0.275812 ns setup and +0.082581 ns hold, as sign-off
+recorded them for A in ``runs/signoff.csv`` and read them again in r19) D and E keep the hold margin exactly and read the setup
+margin 0.011 ps lower, on A's own lane path from ``in_row_q`` to
+``s5_value_q`` of lane 6. They equal A's +0.276 ns at the precision of the
+specification's figures, and the difference is listed in the README.
+
+Revision E used 88 spare cells: 25 ``o21ai_1``, 18 ``a22oi_1``, 10
+``xor2_1``, 7 each of ``nor2b_1``, ``nand2_1`` and ``buf_2``, 3 ``nand4_1``,
+2 each of ``or4_1``, ``nor2_1``, ``nand3_1`` and ``nand2b_1``, and one each of
+``xnor2_1``, ``nor3_1`` and ``nand3b_1``. It disconnected the 56 cells of
+the truncating logic and tied their inputs low. Its worst new path, to
+``u_vrf.bcast_q[17]``, reads +0.4686 ns in the ECO and +0.4689 ns at
+sign-off, against revision C's +0.978 ns: the spares stand further from
+each other than cells that placement puts beside their neighbours.
+
+The ECO of revision D times the paths through the nets that it touched,
+among them the scan links of the spare flops. For the ten worst setup
+endpoints its paths start at other registers than sign-off's worst path
+into the same endpoint, so the readings differ by 0.23 ns without measuring
+disagreement. The endpoints keep +0.60 ns or more at sign-off.
+
+7. Make Targets
+===============
+
+The Makefile has the targets below. In a target's name R stands for a
+revision, ``b`` or ``c`` for the ECO targets and ``a``, ``b`` or ``c`` for
+the others.
+
+.. table:: Make targets
+
+   =====================  ==============================================================================
+   target                 result
+   =====================  ==============================================================================
+   ``synth``              netlist and area report in ``build/flow/synth``
+   ``outline``            the frozen outline written again from the synthesis (RTL freeze only)
+   ``floorplan``          floorplan with macros, pins, regions, grid and scan flops
+   ``place``              placed design, DEF, timing report and picture
+   ``layout``             clock tree, routing, fill, GDS and final DEF in ``build/flow/final``
+   ``floorplan-picture``  ``doc/images/floorplan.png`` from the final DEF
+   ``model-test``         tests of the reference model
+   ``bench``              ``signoff run --only lock,design,bench,coverage,mutants``
+   ``early``              ``signoff run --early`` on the placed DEF: constraints, exceptions
+   ``targets``            floorplan and scan target check of the placed DEF
+   ``targets-final``      the same check of the final DEF, with clock-leaf slots and free area
+   ``narrowing``          routed slack of the narrowing stage, at least 2.0 ns
+   ``clock-tree``         clock skew, insertion delay and SRAM clock lead, routed, slow corner
+   ``route-check``        every signal net routed, no marker in the router's violation report
+   ``layout-check``       sign-off subset on the final layout: macros, grid, slack
+   ``equiv-layout``       routed netlist proved equal to the RTL, scan held off
+   ``scan-shift``         shift simulation through every chain of the final netlist
+   ``xcheck``             four-state reset simulation of the control outputs
+   ``bench-event``        the bench's runs in the four-state event-driven simulator
+   ``eco-R``              revision R: B on A's final database, C on B's, D (spare cells) on
+                          B's and E (metal only) on D's, in ``build/eco/b`` to ``e``
+   ``eco-R-bench``        ``signoff run --only lock,design,bench`` on revision R's configuration
+   ``eco-R-checks``       targets, narrowing stage, clock tree, route and reset checks of R,
+                          and ``eco-R-grid``
+   ``eco-R-grid``         VDD and VSS special wiring of R compared shape by shape with its
+                          start DEF
+   ``eco-R-readings``     the ECO's ten worst path readings of R against sign-off's
+   ``eco-R-equiv``        revision R's final netlist proved equal to its RTL, scan held off
+   ``eco-R-scan``         shift simulation through every chain of revision R's netlist
+   ``test``               the test command: the checks above from ``model-test`` to
+                          ``bench-event``, and ``eco-b-bench`` and ``eco-c-bench``
+   ``signoff``            the whole sign-off of revisions A to E, one run at a time, each
+                          followed by the ECO's readings, and the project's own checks of
+                          each layout, which ``make -j2`` makes beside the runs;
+                          ``SIGNOFF_FLAGS=--release`` applies the release bars
+   ``handoff``            for A to E: GDS, LEF, netlist, SPEF of each corner, SDC by mode,
+                          timing models of each mode and corner and pin order in
+                          ``build/handoff/a`` to ``e``
+   ``spare-reach``        each spare type that ECO 1 and ECO 2 need, against revision D's
+                          spares of that type within reach of the change's region
+   ``spef-compare-R``     R's hand-off SPEF files against sign-off's extraction, net by net
+   ``model-check-R``      R's mode func models of the slow and fast corners, each read as one
+                          cell, against sign-off's slack at each interface's ports
+   ``kit-timing-R``       R's final layout timed with cell library 0.1.4 and 0.1.3, both
+                          modes, slow and fast corners
+   =====================  ==============================================================================
+
+With ``make -j4 test``, the test command, the checks run side by side, and
+the layout flow runs one stage at a time. From a clean clone with an empty
+home folder it passed 14 of 14 checks in 19 minutes (run r13, commit
+ee1c874), on a machine shared with other runs. Release 1.1 adds
+``bench-event``, whose seven runs took 19 to 27 s together in a run of their
+own. The whole command with 15 checks was not timed again for this release.
