@@ -533,16 +533,18 @@ layers alone (specification, sections 11.4 and 11.5). It also answers the
 findings H1 to H5 of the design review: a bench run of a coefficient set that
 starts as its axis starts, a short README, the time of continuous
 integration, a read-back of the timing models (section 1.1) and guards of
-the ECO set from the measured agreement. The figures below come from the
-development run r19 (*r19 Spare Cells and the Metal-Only ECO*), whose
-sign-offs ran without the release bars. The release run is open.
+the ECO set from the measured agreement. Release 1.2 is commit 19406e8, and
+its release run r20 signed off all five revisions with the release bars
+(*r20 Release 1.2*). The figures below come from the development run r19
+(*r19 Spare Cells and the Metal-Only ECO*); r20 built the same final DEFs
+and read the same slack.
 
 .. table:: Revisions D and E (run r19, development)
 
    =======================================  ===========================  ===========================
    figure                                   D (spare cells)              E (ECO 1, metal only)
    =======================================  ===========================  ===========================
-   sign-off (no release bars)               PASS, 30 passed              PASS, 30 passed
+   sign-off (r19; r20 with release bars)    PASS, 30; PASS, 31           PASS, 30; PASS, 31
    start database                           B's final database           D's final database
    frozen against the start                 ports, clock tree,           ports, clock tree, base
                                             placement, pins, pin order,  layers, pins, pin order,

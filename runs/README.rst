@@ -35,6 +35,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r18  release 1.1         d6934be  +0.326    0         +0.062     0         0    2.471      r18_release.rst
    r19  D, sign-off         a699af0  +0.340    0         +0.062     0         0    n/a        r19_spares.rst
    r19  E, sign-off         a699af0  +0.340    0         +0.062     0         0    n/a        r19_spares.rst
+   r20  release 1.2         19406e8  +0.326    0         +0.062     0         0    2.471      r20_release.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -57,4 +58,6 @@ release run of release 1.1 (``r18_release.rst``). Run r19 built revisions D
 (spare cells on B) and E (ECO 1 on D's spares, metal only) in three and two
 trials, signed off the last of each with ``--record`` and timed continuous
 integration (``r19_spares.rst``); its WNS and hold are the flow's own report
-of each ECO database.
+of each ECO database. Run r20 is
+the release run of release 1.2, ``make -j2 signoff`` with the release bars
+from a clean checkout, of revisions A to E (``r20_release.rst``).
