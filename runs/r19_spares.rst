@@ -120,6 +120,10 @@ the event-driven simulator. Revisions D and E add no bench to continuous
 integration: their RTL is revision B's and C's, whose benches
 (``eco-b-bench``, ``eco-c-bench``) run there.
 
+After release 1.2 was stated, ``.ci/run`` ran again the same way from a
+clean clone of commit 2e31a74 on an otherwise idle machine: 15 of 15 checks
+passed in 596 s.
+
 Not run
 -------
 
