@@ -324,7 +324,7 @@ C, the four-state reset check of its RTL, and for B and C the supply wiring
 against the start database). The pin order and LEF abstract are the same for
 all three. Revisions B and C keep revision A's worst func setup slack at the
 slow corner in both modes, and the ECO's reading of its ten worst paths
-agrees with sign-off's within 3 ps. ``signoff/pending`` is empty.
+agrees with sign-off's within 3 ps. ``tb/pending`` is empty.
 
 The open items and known weaknesses below are not sign-off items.
 
