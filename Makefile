@@ -26,6 +26,7 @@ LAYOUT_LEFS  = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g
 KEEP_REGISTERS ?= g_lane*.u_lane.u_update.g_result*.result_q* u_vrf.collect_q*
 
 include tools/flow.mk
+include tools/timing.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 .PHONY: eco-b eco-c eco-b-equiv eco-c-equiv eco-b-scan eco-c-scan eco-b-design eco-c-design \
-        eco-b-checks eco-c-checks eco-b-bench eco-c-bench eco-b-readings eco-c-readings
+        eco-b-checks eco-c-checks eco-b-bench eco-c-bench eco-b-readings eco-c-readings \
+        eco-b-paths eco-c-paths eco-d-paths eco-e-paths
 
 ECO_DIR      = build/eco
 ECO_THREADS ?= 6
@@ -238,6 +239,17 @@ eco-$(1)-readings: $$(ECO_$(1))/final/done
 	    > $$(ECO_$(1))/checks/readings.txt
 	cat $$(ECO_$(1))/checks/readings.txt
 
+# Sign-off's worst path into each endpoint of the ECO's readings, timed as
+# the ECO times, against sign-off path for path
+eco-$(1)-paths: $$(ECO_$(1))/final/done
+	@mkdir -p $$(ECO_$(1))/paths
+	python3 flow/eco_readings.py $$(ECO_$(1))/final/readings.tsv build/signoff/darbuka_$(1) \
+	    --write-paths $$(ECO_$(1))/paths/paths.tsv
+	$$(call eco_paths,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/final/darbuka.sdc,$$(ECO_$(1))/paths)
+	python3 flow/eco_readings.py $$(ECO_$(1))/final/readings.tsv build/signoff/darbuka_$(1) \
+	    --timed $$(ECO_$(1))/paths/timed.tsv --setup-guard $$(ECO_SETUP_GUARD) --hold-guard $$(ECO_HOLD_GUARD) \
+	    > $$(ECO_$(1))/paths/paths.txt; status=$$$$?; cat $$(ECO_$(1))/paths/paths.txt; exit $$$$status
+
 # The revision's bench, from its own sign-off configuration
 eco-$(1)-bench: $$(ECO_$(1))/design.json
 	signoff run signoff/darbuka_$(1).toml --only lock,design,bench --out build/signoff/bench_$(1)
@@ -271,7 +283,7 @@ $(ECO_DIR)/d/start/inputs.stamp: $(ECO_DIR)/b/final/done
 # between the ECO's readings of its ten worst new or touched paths and
 # sign-off's: within 2.8 ps for setup and 0.2 ps for hold
 ECO_MEASURED_GUARDS = $(ECO_DIR)/d/final/inputs.stamp $(ECO_DIR)/d/final/done \
-                      $(ECO_DIR)/e/final/inputs.stamp $(ECO_DIR)/e/final/done
+                      $(ECO_DIR)/e/final/inputs.stamp $(ECO_DIR)/e/final/done eco-d-paths eco-e-paths
 $(ECO_MEASURED_GUARDS): private ECO_SETUP_GUARD = 0.003
 $(ECO_MEASURED_GUARDS): private ECO_HOLD_GUARD  = 0.001
 
