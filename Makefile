@@ -122,7 +122,7 @@ CTS_FILES = flow/route.mk flow/reset_tree.tcl flow/post_cts.tcl
 cts: $(CTS)
 
 $(BUILD_DIR)/cts/inputs.stamp: $(PLACE) FORCE
-	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES))
+	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD)
 
 $(CTS): $(BUILD_DIR)/cts/inputs.stamp
 	$(LAYOUT_FLOW) do-cts
@@ -291,3 +291,4 @@ include checks/checks.mk
 include checks/verify.mk
 include eco/eco.mk
 include checks/kit_timing.mk
+include flow/revision_f.mk

@@ -12,10 +12,10 @@ set block [ord::get_db_block]
 # register little of the period, while the address and data into an SRAM have
 # nanoseconds to spare. Each SRAM clock pin therefore gets a buffer of its own,
 # fed from the lowest tree net with a free slot that brings the pin at least
-# 0.4 ns ahead of the bank's earliest read register. The plan asks for 0.3 ns,
-# and the rest covers routing. The buffer stands beside the driver of that net,
-# so that the long wire to the bank loads only the buffer: hung on the tree
-# net itself, the wire slowed every register below it by up to 0.35 ns.
+# SRAM_CLOCK_LEAD ahead of the bank's earliest read register. The buffer stands
+# beside the driver of that net, so that the long wire to the bank loads only
+# the buffer: hung on the tree net itself, the wire slowed every register
+# below it by up to 0.35 ns.
 set ::clock_tree_built 1
 read_sdc $::env(DARBUKA_SDC)
 set_propagated_clock [all_clocks]
@@ -52,7 +52,7 @@ proc clock_arrival {name pin} {
     return [get_property [get_pins "$name/$pin"] arrival_max_rise]
 }
 
-set sram_lead   0.40
+set sram_lead   $::env(SRAM_CLOCK_LEAD)
 set sram_levels 6
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set srams {}

@@ -27,6 +27,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Each SRAM clock pin is brought this far ahead of its bank's read registers
+# (post_cts.tcl). The plan asks for 0.3 ns at 6.25 ns, and the rest covers
+# routing.
+export SRAM_CLOCK_LEAD = 0.40
+
 # Hold into the SRAMs needs the margin.
 export HOLD_SLACK_MARGIN = 0.1
 

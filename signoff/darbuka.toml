@@ -2,7 +2,7 @@
 # darbuka.toml - sign-off configuration of revision A, netlist freeze
 # ===========================================================================
 
-include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml"]
+include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml", "signoff/darbuka_modes.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # darbuka_b.toml - sign-off configuration of revision B, ECO 2 on the frozen database
 # ===========================================================================
 
-include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml"]
+include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml", "signoff/darbuka_modes.toml"]
 design  = "build/eco/b/design.json"
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # darbuka_c.toml - sign-off configuration of revision C, ECO 1 on revision B
 # ===========================================================================
 
-include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml"]
+include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml", "signoff/darbuka_modes.toml"]
 design  = "build/eco/c/design.json"
 
 # ---------------------------------------------------------------------------

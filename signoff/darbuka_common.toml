@@ -5,17 +5,6 @@
 patience = 3
 
 # ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/darbuka_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/darbuka_shift.sdc"]
-
-# ---------------------------------------------------------------------------
 # Ports that the specification's limits leave open
 # ---------------------------------------------------------------------------
 # Scan in functional mode: held by scan_en, timed against the chain's clock

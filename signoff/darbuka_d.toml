@@ -2,7 +2,7 @@
 # darbuka_d.toml - sign-off configuration of revision D, spare cells on B
 # ===========================================================================
 
-include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml"]
+include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml", "signoff/darbuka_modes.toml"]
 design  = "build/eco/d/design.json"
 
 # ---------------------------------------------------------------------------

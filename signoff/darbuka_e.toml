@@ -2,7 +2,7 @@
 # darbuka_e.toml - sign-off configuration of revision E, ECO 1 in metal on D
 # ===========================================================================
 
-include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml"]
+include = ["signoff/darbuka.limits.toml", "signoff/darbuka_common.toml", "signoff/darbuka_modes.toml"]
 design  = "build/eco/e/design.json"
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,116 @@
+# ==============================================================================
+# revision_f.mk - revision F, the 180 MHz speed grade
+# ==============================================================================
+
+.PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff
+
+F_DIR     = build/f
+F_SRC     = $(F_DIR)/src
+F_THREADS ?= 8
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Revision F is revision C's sources, the frozen ones with both ECO patches,
+# with F's RTL patch on top, and F's functional constraints and flow files
+# from flow/f laid over them.
+F_PATCHES     = $(ECO_PATCHES_c) rtl/f/rtl.patch
+F_FLOW        = $(sort $(wildcard flow/f/*))
+F_FUNC_SDC    = constraints/darbuka_f_func.sdc
+F_OVERLAY     = $(F_FLOW) $(F_FUNC_SDC)
+
+# The clock period of the bench comes from F's own constraints.
+F_PERIOD = $(shell awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 }' $(F_FUNC_SDC))
+
+$(F_SRC)/inputs.stamp: FORCE
+	$(call stamp,$(ECO_SOURCES) $(F_PATCHES) $(F_OVERLAY),F_PERIOD)
+
+$(F_SRC)/done: $(F_SRC)/inputs.stamp
+	@test -n "$(F_PERIOD)" || { echo "no clk period in $(F_FUNC_SDC)"; exit 1; }
+	cd $(F_SRC) && rm -rf rtl tb model tests constraints design.json Makefile tools flow checks signoff eco
+	tar -c $(ECO_SOURCES) | tar -x -C $(F_SRC)
+	for file in $(F_PATCHES); do \
+	    patch -d $(F_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; done
+	$(if $(F_FLOW),cp $(F_FLOW) $(F_SRC)/flow/)
+	cp $(F_FUNC_SDC) $(F_SRC)/constraints/darbuka_func.sdc
+	python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); clock = design["clocks"][0]; \
+	    assert clock["port"] == "clk", clock; \
+	    clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
+	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(F_SRC)/design.json $(F_PERIOD)
+	touch $@
+
+f-src: $(F_SRC)/done
+
+# ------------------------------------------------------------------------------
+# Synthesis, outline and layout
+# ------------------------------------------------------------------------------
+
+# The SRAM read takes most of the 5.55 ns period, so each bank clock leads its
+# read registers by at least F_BANK_CLOCK_LEAD with its slew at the macro
+# within F_BANK_CLOCK_SLEW (specification, section 12). The tree aims
+# 0.1 ns further ahead to cover routing.
+F_BANK_CLOCK_LEAD = 0.55
+F_BANK_CLOCK_SLEW = 0.20
+F_SRAM_CLOCK_LEAD = 0.65
+
+# Each stage runs in the copy by its own make, as revision A's do.
+F_MAKE = $(MAKE) -C $(F_SRC) --no-print-directory THREADS=$(F_THREADS) VERIFY_THREADS=$(F_THREADS) \
+    SRAM_CLOCK_LEAD=$(F_SRAM_CLOCK_LEAD) BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW)
+
+f-synth: $(F_SRC)/done
+	$(F_MAKE) synth
+	cat $(F_SRC)/build/flow/synth/area.txt
+
+# The outline of revision F keeps the block's north edge, so its core keeps
+# the block's width and takes the height that 56% utilization needs. Only
+# F's RTL freeze may write it.
+f-outline: f-synth
+	@mkdir -p flow/f
+	python3 flow/floorplan.py $(F_SRC)/build/flow/synth/area.txt --keep-width flow/outline.mk \
+	    --output flow/f/outline.mk
+
+f-place: $(F_SRC)/done
+	$(F_MAKE) place
+
+f-layout: $(F_SRC)/done
+	$(F_MAKE) layout
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+# The design file of the copy for sign-off, which reads from the project's
+# root. Case data and the specification stay the project's own.
+$(F_DIR)/design.json: $(F_SRC)/done
+	python3 -c 'import json, sys; \
+	    root = sys.argv[1]; design = json.load(open(root + "design.json")); \
+	    design["files"] = [root + name for name in design["files"]]; \
+	    design["bench"]["files"] = [root + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(F_SRC)/ $@
+
+f-design: $(F_DIR)/design.json
+
+f-bench: $(F_DIR)/design.json
+	signoff run signoff/darbuka_f.toml --only lock,design,bench --out build/signoff/bench_f
+
+f-bench-event: $(F_SRC)/done
+	$(F_MAKE) bench-event
+
+# ------------------------------------------------------------------------------
+# Checks of the layout
+# ------------------------------------------------------------------------------
+
+f-equiv: $(F_SRC)/done
+	$(F_MAKE) equiv-layout
+
+f-scan: $(F_SRC)/done
+	$(F_MAKE) scan-shift
+
+f-checks: $(F_SRC)/done
+	$(F_MAKE) targets-final clock-tree route-check xcheck
+
+f-signoff: $(F_DIR)/design.json
+	$(F_MAKE) layout
+	$(call signoff_run,signoff/darbuka_f.toml)
