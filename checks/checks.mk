@@ -10,6 +10,8 @@ PLACED_DEF     = $(LAYOUT_RESULTS)/3_place.def
 CHECK_DIR      = build/checks
 
 FINAL_DEF      = build/flow/final/darbuka.def
+# More options of the floorplan target script, such as a reference layout
+TARGETS_FLAGS ?=
 LEAVES         = build/flow/final/clock_leaves.txt
 
 .PHONY: test model-test bench early targets targets-final narrowing clock-tree route-check layout-check signoff \
@@ -35,7 +37,7 @@ early: $(PLACE)
 targets: $(PLACE)
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/floorplan_targets.py $(PLACED_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --config flow/config.mk --area $(AREA) | tee $(CHECK_DIR)/targets.txt
+	    --config flow/config.mk --area $(AREA) $(TARGETS_FLAGS) | tee $(CHECK_DIR)/targets.txt
 	@grep -q '^targets: .* 0 failed$$' $(CHECK_DIR)/targets.txt
 
 # The final stage writes the DEF that the later checks read.
@@ -44,7 +46,7 @@ $(FINAL_DEF): $(FINAL) ;
 targets-final: $(FINAL)
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/floorplan_targets.py $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --config flow/config.mk --area $(AREA) --leaves $(LEAVES) | tee $(CHECK_DIR)/targets_final.txt
+	    --config flow/config.mk --area $(AREA) --leaves $(LEAVES) $(TARGETS_FLAGS) | tee $(CHECK_DIR)/targets_final.txt
 	@grep -q '^targets: .* 0 failed$$' $(CHECK_DIR)/targets_final.txt
 
 # The narrowing stage keeps 2.0 ns of routed slow-corner slack for rounding.

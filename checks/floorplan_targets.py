@@ -163,6 +163,33 @@ def check_pins(layout, report, banks, lef):
 
 
 # ---------------------------------------------------------------------------
+# North edge against a reference layout
+# ---------------------------------------------------------------------------
+def check_north_edge(layout, report, reference_file):
+    reference = Def(reference_file)
+    width = layout.die[2] - layout.die[0]
+    reference_width = reference.die[2] - reference.die[0]
+    top = layout.die[3]
+    reference_top = reference.die[3]
+    north = [pin for pin, record in reference.pins.items()
+             if record["at"] is not None and abs(record["at"][1] - reference_top) <= EDGE_UM]
+    if not north:
+        raise ValueError(f"{reference_file}: no pin on the north edge")
+    moved = []
+    for pin in north:
+        record = layout.pins.get(pin)
+        if record is None or record["at"] is None:
+            moved.append(f"{pin} missing")
+            continue
+        if (abs(record["at"][0] - reference.pins[pin]["at"][0]) > 0.005 or abs(record["at"][1] - top) > EDGE_UM
+                or record["layer"] != reference.pins[pin]["layer"]):
+            moved.append(f"{pin} at {record['at'][0]:.3f} on {record['layer']}")
+    report.item("north edge", not moved and abs(width - reference_width) < 0.005,
+                f"die width {width:.2f} um against {reference_width:.2f}, {len(north)} north pins, "
+                f"{len(moved)} moved" + (f": {'; '.join(moved[:3])}" if moved else ""))
+
+
+# ---------------------------------------------------------------------------
 # Flow settings
 # ---------------------------------------------------------------------------
 def check_settings(config, report):
@@ -353,6 +380,8 @@ def main():
     parser.add_argument("--area")
     parser.add_argument("--lanes", type=int, default=16)
     parser.add_argument("--leaves")
+    parser.add_argument("--north-reference", metavar="DEF",
+                        help="layout whose die width and north pins this one must keep")
     arguments = parser.parse_args()
 
     layout = Def(arguments.def_file)
@@ -367,6 +396,8 @@ def main():
     check_outline(layout, report, arguments.area)
     banks = check_macros(layout, lef, report, core)
     check_pins(layout, report, banks, lef)
+    if arguments.north_reference:
+        check_north_edge(layout, report, arguments.north_reference)
     check_settings(arguments.config, report)
     check_scan(layout, lef, report)
     check_collection(layout, report, arguments.lanes, 32 // arguments.lanes)

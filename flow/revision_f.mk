@@ -2,7 +2,8 @@
 # revision_f.mk - revision F, the 180 MHz speed grade
 # ==============================================================================
 
-.PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff
+.PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff \
+        f-write-slot f-early f-targets
 
 F_DIR     = build/f
 F_SRC     = $(F_DIR)/src
@@ -108,9 +109,44 @@ f-equiv: $(F_SRC)/done
 f-scan: $(F_SRC)/done
 	$(F_MAKE) scan-shift
 
-f-checks: $(F_SRC)/done
-	$(F_MAKE) targets-final clock-tree route-check xcheck
+# Floorplan targets at F's outline with the block's north edge, the clock
+# tree with F's bank clock lead, routing and the reset check
+F_TARGETS_FLAGS = --north-reference $(abspath $(FINAL_DEF))
+
+f-early: $(F_SRC)/done $(F_DIR)/design.json
+	$(F_MAKE) place
+	signoff run signoff/darbuka_f.toml --early $(F_SRC)/$(PLACED_DEF) --out build/signoff/early_f
+
+f-targets: $(F_SRC)/done $(FINAL)
+	$(F_MAKE) targets TARGETS_FLAGS='$(F_TARGETS_FLAGS)'
+
+f-checks: $(F_SRC)/done $(FINAL)
+	$(F_MAKE) targets-final clock-tree route-check xcheck TARGETS_FLAGS='$(F_TARGETS_FLAGS)'
 
 f-signoff: $(F_DIR)/design.json
 	$(F_MAKE) layout
 	$(call signoff_run,signoff/darbuka_f.toml)
+
+# ------------------------------------------------------------------------------
+# Write slot
+# ------------------------------------------------------------------------------
+
+# A register between the sequencer's write slot and a bank must be matched by
+# an earlier slot. The lane's assertion that a bank write never meets a read
+# must fire in bench run coef on a copy whose loader delays every bank write
+# by one cycle.
+F_FAULT_DIR   = $(F_DIR)/late_bank_write
+F_FAULT_RUN   = cases=tests/cases/round,test=coef
+F_FAULT_PATCH = tests/faults/late_bank_write.patch
+
+f-write-slot: $(F_SRC)/done $(F_FAULT_PATCH)
+	rm -rf $(F_FAULT_DIR)
+	mkdir -p $(F_FAULT_DIR)
+	tar -c -C $(F_SRC) --exclude=./build --exclude=./done --exclude=./inputs.stamp . | tar -x -C $(F_FAULT_DIR)
+	patch -d $(F_FAULT_DIR) -p1 -s --no-backup-if-mismatch < $(F_FAULT_PATCH)
+	-$(MAKE) -C $(F_FAULT_DIR) --no-print-directory bench-event BENCH_RUNS='$(F_FAULT_RUN)' VERIFY_THREADS=4
+	@grep -qx 'bench-event: 0 passed, 1 failed' $(F_FAULT_DIR)/build/verify/bench_event/runs.txt \
+	    || { echo "f-write-slot: the delayed write passed bench run coef"; exit 1; }
+	@grep -m 1 'a_read_write_apart' $(F_FAULT_DIR)/build/verify/bench_event/*.log \
+	    || { echo "f-write-slot: the lane's write slot assertion did not fire"; exit 1; }
+	@echo "f-write-slot: passed, the lane's assertion fired on the delayed write"
