@@ -291,4 +291,5 @@ include checks/checks.mk
 include checks/verify.mk
 include eco/eco.mk
 include checks/kit_timing.mk
+include flow/speed_paths.mk
 include flow/revision_f.mk

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff \
-        f-write-slot f-early f-targets
+        f-write-slot f-early f-targets f-spare-picture
 
 F_DIR     = build/f
 F_SRC     = $(F_DIR)/src
@@ -75,8 +75,42 @@ f-outline: f-synth
 f-place: $(F_SRC)/done
 	$(F_MAKE) place
 
+# F's layout ends with the spare islands of the specification's section 11.4
+# on its routed database, placed by the ECO script as in revision D. The
+# spares' touched paths are held to zero slack plus D's measured guards.
 f-layout: $(F_SRC)/done
-	$(F_MAKE) layout
+	$(F_MAKE) layout spare-layout ECO_SETUP_TARGET=0.0 ECO_HOLD_TARGET=0.0 ECO_SETUP_GUARD=0.003 ECO_HOLD_GUARD=0.001
+
+# ------------------------------------------------------------------------------
+# Spare islands, in the copy
+# ------------------------------------------------------------------------------
+
+# Run by the copy's own make on its final database
+SPARE_DIR     = build/spares
+SPARE_RESULTS = $(SPARE_DIR)/layout/results/ihp-sg13g2/darbuka/spares
+SPARE_FILES   = flow/spares.tcl $(ECO_LAYOUT_FILES)
+
+.PHONY: spare-layout
+
+spare-layout: $(SPARE_DIR)/final/done
+
+$(SPARE_DIR)/inputs.stamp: $(FINAL) FORCE
+	$(call stamp,$(FINAL_DIR)/darbuka.odb $(SPARE_FILES),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD)
+
+$(SPARE_DIR)/final/done: $(SPARE_DIR)/inputs.stamp
+	rm -rf $(SPARE_DIR)/layout $(SPARE_DIR)/final
+	mkdir -p $(SPARE_RESULTS) $(SPARE_DIR)/final
+	$(call eco_layout,$(FINAL_DIR)/darbuka.odb,$(LAYOUT_RESULTS)/6_final.sdc,flow/spares.tcl,spares,$(SPARE_RESULTS)/6_1_fill.odb,$(SPARE_DIR)/layout)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+	$(call eco_finish,$(SPARE_DIR)/layout,spares,$(NETLIST))
+	for kind in odb def gds v spef; do cp $(SPARE_RESULTS)/6_final.$$kind $(SPARE_DIR)/final/darbuka.$$kind || exit 1; done
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_DIR)/final/darbuka.sdc
+	cp $(SPARE_DIR)/layout/reports/ihp-sg13g2/darbuka/spares/6_corners.rpt $(SPARE_DIR)/final/corners.txt
+	cp $(SPARE_DIR)/layout/changes.txt $(SPARE_DIR)/layout/spares.txt $(SPARE_DIR)/layout/eco.txt $(SPARE_DIR)/final/
+	$(call clock_leaves,$(SPARE_DIR)/final/darbuka.odb,$(SPARE_DIR)/final/clock_leaves.txt,$(LEAF_SINKS))
+	tail -8 $(SPARE_DIR)/final/eco.txt
+	cat $(SPARE_DIR)/final/corners.txt
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Function
