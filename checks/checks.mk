@@ -112,8 +112,8 @@ eco-b-grid eco-c-grid eco-d-grid eco-e-grid: eco-%-grid:
 # ------------------------------------------------------------------------------
 
 test: model-test bench bench-event early targets targets-final narrowing clock-tree route-check layout-check equiv-layout \
-      scan-shift xcheck eco-b-bench eco-c-bench
-	@echo "test: 15 passed, 0 failed"
+      scan-shift xcheck eco-b-bench eco-c-bench f-bench f-bench-event f-write-slot f-early f-checks f-equiv f-scan
+	@echo "test: 22 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -152,3 +152,16 @@ $(eval $(call signoff_revision,b,a))
 $(eval $(call signoff_revision,c,b))
 $(eval $(call signoff_revision,d,c))
 $(eval $(call signoff_revision,e,d))
+
+# ------------------------------------------------------------------------------
+# Instance counts
+# ------------------------------------------------------------------------------
+
+# Placed instances of each final layout by class beside its synthesized
+# count in the sign-off record: function cells (with the clock tree, repair
+# and ECO cells), spare gates and flops, spare tie cells, other tie cells,
+# physical cells and macros
+.PHONY: instance-counts
+instance-counts:
+	python3 checks/instance_counts.py darbuka=$(FINAL_DEF) $(foreach revision,b c d e,darbuka_$(revision)=build/eco/$(revision)/final/darbuka.def) \
+	    darbuka_f=$(F_FINAL)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) --record runs/signoff.csv

@@ -14,7 +14,8 @@ set limits {
     pclk {insertion 1.20 skew 0.15}
 }
 # Bank clock lead from the specification: 0.30 ns at 160 MHz, or the speed
-# grade's own figure in BANK_CLOCK_LEAD
+# grade's own figure in BANK_CLOCK_LEAD, which holds up to the clock slew at
+# the macro in BANK_CLOCK_SLEW
 set bank_lead 0.30
 if {[info exists ::env(BANK_CLOCK_LEAD)]} { set bank_lead $::env(BANK_CLOCK_LEAD) }
 

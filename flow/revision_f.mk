@@ -50,10 +50,10 @@ f-src: $(F_SRC)/done
 
 # The SRAM read takes most of the 5.55 ns period, so each bank clock leads its
 # read registers by at least F_BANK_CLOCK_LEAD with its slew at the macro
-# within F_BANK_CLOCK_SLEW (specification, section 12). The tree aims
-# 0.1 ns further ahead to cover routing.
-F_BANK_CLOCK_LEAD = 0.55
-F_BANK_CLOCK_SLEW = 0.20
+# within F_BANK_CLOCK_SLEW (specification, section 12.6). The tree aims a
+# little further ahead to cover routing.
+F_BANK_CLOCK_LEAD = 0.60
+F_BANK_CLOCK_SLEW = 0.35
 F_SRAM_CLOCK_LEAD = 0.65
 
 # Each stage runs in the copy by its own make, as revision A's do.
@@ -78,8 +78,13 @@ f-place: $(F_SRC)/done
 # F's layout ends with the spare islands of the specification's section 11.4
 # on its routed database, placed by the ECO script as in revision D. The
 # spares' touched paths are held to zero slack plus D's measured guards.
-f-layout: $(F_SRC)/done
+F_LAYOUT = $(F_DIR)/layout.done
+
+$(F_LAYOUT): $(F_SRC)/done FORCE
 	$(F_MAKE) layout spare-layout ECO_SETUP_TARGET=0.0 ECO_HOLD_TARGET=0.0 ECO_SETUP_GUARD=0.003 ECO_HOLD_GUARD=0.001
+	touch $@
+
+f-layout: $(F_LAYOUT)
 
 # ------------------------------------------------------------------------------
 # Spare islands, in the copy
@@ -117,13 +122,15 @@ $(SPARE_DIR)/final/done: $(SPARE_DIR)/inputs.stamp
 # ------------------------------------------------------------------------------
 
 # The design file of the copy for sign-off, which reads from the project's
-# root. Case data and the specification stay the project's own.
+# root. Case data and the specification stay the project's own, and the
+# flow's constraints are F's.
 $(F_DIR)/design.json: $(F_SRC)/done
 	python3 -c 'import json, sys; \
 	    root = sys.argv[1]; design = json.load(open(root + "design.json")); \
 	    design["files"] = [root + name for name in design["files"]]; \
 	    design["bench"]["files"] = [root + name for name in design["bench"]["files"]]; \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(F_SRC)/ $@
+	    design["flow"]["sdc"] = [sys.argv[3]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(F_SRC)/ $@ $(F_FUNC_SDC)
 
 f-design: $(F_DIR)/design.json
 
@@ -137,29 +144,50 @@ f-bench-event: $(F_SRC)/done
 # Checks of the layout
 # ------------------------------------------------------------------------------
 
-f-equiv: $(F_SRC)/done
-	$(F_MAKE) equiv-layout
+# F's final layout is the one with its spare islands.
+F_FINAL      = $(F_SRC)/$(SPARE_DIR)/final
+F_CHECK_DIR  = $(F_DIR)/checks
+F_LAYOUT_DEF = LAYOUT_DEF=$(abspath $(F_FINAL)/darbuka.def)
 
-f-scan: $(F_SRC)/done
-	$(F_MAKE) scan-shift
+f-equiv: $(F_LAYOUT)
+	$(F_MAKE) equiv-layout $(F_LAYOUT_DEF)
+
+# After f-equiv, whose make writes the same layout netlist in the copy
+f-scan: $(F_LAYOUT) | f-equiv
+	$(F_MAKE) scan-shift $(F_LAYOUT_DEF)
 
 # Floorplan targets at F's outline with the block's north edge, the clock
 # tree with F's bank clock lead, routing and the reset check
 F_TARGETS_FLAGS = --north-reference $(abspath $(FINAL_DEF))
 
-f-early: $(F_SRC)/done $(F_DIR)/design.json
-	$(F_MAKE) place
+f-early: $(F_LAYOUT) $(F_DIR)/design.json
 	signoff run signoff/darbuka_f.toml --early $(F_SRC)/$(PLACED_DEF) --out build/signoff/early_f
 
-f-targets: $(F_SRC)/done $(FINAL)
+f-targets: $(F_LAYOUT) $(FINAL)
 	$(F_MAKE) targets TARGETS_FLAGS='$(F_TARGETS_FLAGS)'
 
-f-checks: $(F_SRC)/done $(FINAL)
-	$(F_MAKE) targets-final clock-tree route-check xcheck TARGETS_FLAGS='$(F_TARGETS_FLAGS)'
+f-checks: $(F_LAYOUT) $(FINAL)
+	@mkdir -p $(F_CHECK_DIR)
+	python3 checks/floorplan_targets.py $(F_FINAL)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --config $(F_SRC)/flow/config.mk --area $(F_SRC)/$(AREA) --leaves $(F_FINAL)/clock_leaves.txt \
+	    $(F_TARGETS_FLAGS) | tee $(F_CHECK_DIR)/targets.txt
+	@grep -q '^targets: .* 0 failed$$' $(F_CHECK_DIR)/targets.txt
+	BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW) \
+	    $(call clock_tree,$(F_FINAL)/darbuka.odb,$(F_FINAL)/darbuka.sdc,$(F_FINAL)/darbuka.spef,$(F_CHECK_DIR)/clock_tree.txt)
+	@cat $(F_CHECK_DIR)/clock_tree.txt
+	@grep -q '^clock tree: [0-9]* passed, 0 failed$$' $(F_CHECK_DIR)/clock_tree.txt
+	$(call route_check,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(SPARE_DIR)/layout/final_drc.rpt,$(F_CHECK_DIR)/route.txt)
+	@cat $(F_CHECK_DIR)/route.txt
+	@grep -q '^route check: passed$$' $(F_CHECK_DIR)/route.txt
+	$(F_MAKE) xcheck
 
-f-signoff: $(F_DIR)/design.json
-	$(F_MAKE) layout
+f-signoff: $(F_LAYOUT) $(F_DIR)/design.json
 	$(call signoff_run,signoff/darbuka_f.toml)
+
+# Spare cells drawn over F's units
+f-spare-picture: $(F_LAYOUT)
+	$(PYTHON_EXE) flow/floorplan_picture.py $(F_FINAL)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --spares spare_ --output doc/images/revision_f.png
 
 # ------------------------------------------------------------------------------
 # Write slot
