@@ -260,3 +260,43 @@ change.
          found fewer than twice over within 80 um of ECO 2's mapped             and one OR4 in four.
          need (NOR2, AND2, NAND3, OR4).
    ====  ===========================================================  ========  ==============================================================  ============================================
+
+6. Review of the Speed Grade
+============================
+
+The plan for revision F (specification, section 12), with its limits, was
+reviewed against the block's specification, interface, runs and bench runs,
+for faults in ordinary operation, at limits and mode changes, and against the
+budgets. Its arithmetic was found right. The table gives the five faults and
+their fixes.
+
+.. table:: Findings of the speed-grade review
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   SG-1  Axis 2's first beat one edge after its solve starts. A       serious   F adds no register at a port. The loaders form each next        bench runs coef_start, coef and streams on
+         register under each s_coef pin clears the valid flag one               state for both values of the handshake, and TVALID and TLAST    F's RTL (``make f-bench``, Verilator, and
+         edge later, after the sequencer sampled it, so axis 2 is               select between them (section 12.4).                             ``make f-bench-event``, four states)
+         solved on the old set where SKIPPED is due; frame intake
+         moves by one edge as well.
+   SG-2  Loop stages added at stages 2 and 5 leave stage 5 to 6 at    serious   The cuts come from a table of every endpoint of revision C's    run r21 (the table); F's routed slack of
+         about -0.27 ns at 5.55 ns with the loop already at 13                  routed layout under +0.15 ns at 5.55 ns. One stage splits       stage 5 to stage 6 at sign-off
+         cycles, and C's rounding path at about +0.28 ns.                       stage 5, the bound differences move into it, and the operand
+                                                                                copies take the lane's fanout (section 12.2).
+   SG-3  A set loaded for another axis during a solve, with one more  serious   No register is added between the write slot and a bank. One     bench run coef on F; ``make f-write-slot``
+         register on the write path: the write lands on a read, the             that is added must be matched by an earlier slot, and the       (the assertion fires on a write delayed by
+         lane drops it, and the valid flag is still set.                        lane's assertion holds that a write never meets a read.         one cycle)
+   SG-4  F's first synthesis in the frozen outline: A's cells and     serious   F takes its own outline at its RTL freeze, 56% of its own       ``make f-checks``: utilization and north
+         macros fill 55.9% of the core, and the added scan flops and            cells and macros, with the block's north edge and pins,         edge against A's final DEF; the die area
+         upsizing put F near 58% before spare cells.                            growing south, under 7 mm2 (section 12.7).                      goal of F's limits
+   SG-5  The rounding is refused after F's base layers are            minor     F carries C's function. A truncating F is a later job with      the plan's statement; no test in this job
+         committed: F's locked bench expects rounded results, so a              revision B's bench and cases, made on F's spare cells.
+         truncating F fails every solve and has no RTL to prove
+         against.
+   ====  ===========================================================  ========  ==============================================================  ============================================
+
+The review also noted, as no fault, that the bank clock lead at 5.55 ns
+holds only with a low clock slew at the macro, so F's clock tree check takes
+its own lead and slew, and that the scan ports in mode func and the bounds
+between pclk and clk are derived again for 5.55 ns.

@@ -249,9 +249,9 @@ section 8.3.
 The netlist was frozen at commit 9b1fd7c as revision A. From then on the
 frozen RTL, constraints and flow scripts stay as they are, and each ECO is a
 script on a routed database (specification, section 11.1). Section 1 gives
-the revisions and their order. Every figure in this section comes from the
-release run r18 of release 1.1 at commit d6934be unless its row names another
-run.
+the revisions and their order. Every figure of sections 6.3 and 6.4 comes
+from the release run r20 of release 1.2 at commit 19406e8 unless its row
+names another run, and section 6.1 keeps release 1.1's run r18.
 
 6.1 Release 1.1
 ---------------
@@ -358,156 +358,158 @@ The open items and known weaknesses below are not sign-off items.
 -----------------------
 
 The three tables give the specification's targets against each revision's
-measured results, with the report or check that gave each figure. Revision
-A, rebuilt from the RTL, gave the results below.
+measured results in the release run r20, with the report or check that gave
+each figure. The final databases of r18 were lost with its machine, and r20
+rebuilt and signed off A, B and C again, with the figures that r18 recorded.
+Revision A, rebuilt from the RTL, gave the results below.
 
-.. table:: Targets and results, revision A (run r18, commit d6934be)
+.. table:: Targets and results, revision A (run r20, commit 19406e8)
 
    =========================  ======================  =======================  =============================
    target                     specification           measured                 source
    =========================  ======================  =======================  =============================
-   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r18
-   hold at slow and fast      slack >= 0              +0.083 ns (fast)         sign-off r18
-   modes and corners timed    func, shift; slow,      all passed               sign-off r18
+   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r20
+   hold at slow and fast      slack >= 0              +0.083 ns (fast)         sign-off r20
+   modes and corners timed    func, shift; slow,      all passed               sign-off r20
                               typical, fast
-   uncertainty                setup 190 ps, hold      in both modes' SDC,      sign-off r18 (sdc)
+   uncertainty                setup 190 ps, hold      in both modes' SDC,      sign-off r20 (sdc)
                               50 ps, 5% OCV           judged by sign-off
-   scan shift                 25 MHz                  +0.714 ns setup,         sign-off r18, mode shift
+   scan shift                 25 MHz                  +0.714 ns setup,         sign-off r20, mode shift
                                                       +0.083 ns hold
-   coefficient stream ports   3.1 ns in               +0.444 setup, +0.083     sign-off r18, func
+   coefficient stream ports   3.1 ns in               +0.444 setup, +0.083     sign-off r20, func
                                                       hold (ns)
-   parameter stream ports     2.5 ns in               +0.580 setup, +0.228     sign-off r18, func
+   parameter stream ports     2.5 ns in               +0.580 setup, +0.228     sign-off r20, func
                                                       hold (ns)
-   solution stream ports      2.5 ns out              +2.198 setup, +0.160     sign-off r18, func
+   solution stream ports      2.5 ns out              +2.198 setup, +0.160     sign-off r20, func
                                                       hold (ns)
-   APB ports                  9 ns in and out         +7.876 setup, +0.144     sign-off r18, func
+   APB ports                  9 ns in and out         +7.876 setup, +0.144     sign-off r20, func
                                                       hold (ns)
-   outline                    about 1.6:1, frozen     6.564 mm2, 1.593:1       sign-off r18 (goal)
-   starting utilization       56%                     55.9%                    ``make targets-final``, r18
-   pin edges and order        streams north in        kept, APB, clocks,       ``make targets-final``, r18
+   outline                    about 1.6:1, frozen     6.564 mm2, 1.593:1       sign-off r20 (goal)
+   starting utilization       56%                     55.9%                    ``make targets-final``, r20
+   pin edges and order        streams north in        kept, APB, clocks,       ``make targets-final``, r20
                               order, the rest west    resets, scan west
-   layers                     signals Metal1 to       signals Metal2 to        sign-off r18 (routing);
+   layers                     signals Metal1 to       signals Metal2 to        sign-off r20 (routing);
                               Metal5; grid Metal5     Metal5; grid Metal1,     ``flow/pdn.tcl``
                               and TopMetal1; none     Metal5, TopMetal1;
                               on TopMetal2            none on TopMetal2
-   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r18 bench
-   inner iteration            <= 77 cycles            41 cycles                sign-off r18 bench
-   standard cells             about 105,000 planned,  134,718                  sign-off r18 size
+   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r20 bench
+   inner iteration            <= 77 cycles            41 cycles                sign-off r20 bench
+   standard cells             about 105,000 planned,  134,718                  sign-off r20 size
                               at most 210,000
-   narrowing stage slack      >= 2.0 ns at freeze     4.823 ns                 ``make narrowing``, r18
-   free area, ECO regions     >= 30%                  56.3% narrowing stage,   ``make targets-final``, r18
+   narrowing stage slack      >= 2.0 ns at freeze     4.823 ns                 ``make narrowing``, r20
+   free area, ECO regions     >= 30%                  56.3% narrowing stage,   ``make targets-final``, r20
                                                       45.3% u_regs
-   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make clock-tree``, r18
-   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make clock-tree``, r18
-   router DRC                 0                       0                        sign-off r18 routing
-   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r18
-   DRC, LVS (kit decks)       clean                   both passed              sign-off r18
-   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r18
-   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-a``, r18
+   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make clock-tree``, r20
+   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make clock-tree``, r20
+   router DRC                 0                       0                        sign-off r20 routing
+   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r20
+   DRC, LVS (kit decks)       clean                   both passed              sign-off r20
+   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r20
+   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-a``, r20
                                                       +0.044 hold fast (ns)
    =========================  ======================  =======================  =============================
 
 Revision B, made by ECO 2 on revision A's final database, gave the results
 below.
 
-.. table:: Targets and results, revision B (run r18, commit d6934be)
+.. table:: Targets and results, revision B (run r20, commit 19406e8)
 
    =========================  ======================  =======================  =============================
    target                     specification           measured                 source
    =========================  ======================  =======================  =============================
-   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r18
-   hold at slow and fast      slack >= 0              +0.083 ns (fast)         sign-off r18
-   modes and corners timed    func, shift; slow,      all passed               sign-off r18
+   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r20
+   hold at slow and fast      slack >= 0              +0.083 ns (fast)         sign-off r20
+   modes and corners timed    func, shift; slow,      all passed               sign-off r20
                               typical, fast
-   scan shift                 25 MHz                  +0.453 ns setup,         sign-off r18, mode shift
+   scan shift                 25 MHz                  +0.453 ns setup,         sign-off r20, mode shift
                                                       +0.083 ns hold
-   coefficient stream ports   3.1 ns in               +0.444 setup, +0.083     sign-off r18, func
+   coefficient stream ports   3.1 ns in               +0.444 setup, +0.083     sign-off r20, func
                                                       hold (ns)
-   parameter stream ports     2.5 ns in               +0.578 setup, +0.231     sign-off r18, func
+   parameter stream ports     2.5 ns in               +0.578 setup, +0.231     sign-off r20, func
                                                       hold (ns)
-   solution stream ports      2.5 ns out              +2.198 setup, +0.160     sign-off r18, func
+   solution stream ports      2.5 ns out              +2.198 setup, +0.160     sign-off r20, func
                                                       hold (ns)
-   APB ports                  9 ns in and out         +7.931 setup, +0.144     sign-off r18, func
+   APB ports                  9 ns in and out         +7.931 setup, +0.144     sign-off r20, func
                                                       hold (ns)
-   ECO cells                  added and moved at      112 added, 0 moved,      sign-off r18 (frozen, goals)
+   ECO cells                  added and moved at      112 added, 0 moved,      sign-off r20 (frozen, goals)
                               most 400                48 removed
-   frozen placement, macros,  unchanged               unchanged, new flops     sign-off r18 (frozen, with
+   frozen placement, macros,  unchanged               unchanged, new flops     sign-off r20 (frozen, with
    pins, grid, clock tree                             on free leaf slots       grid layers); ``make
-                                                                               eco-b-grid``, r18
-   pin order                  unchanged               unchanged                sign-off r18 (frozen)
-   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r18 bench
-   inner iteration            <= 77 cycles            41 cycles                sign-off r18 bench
-   standard cells             at most 210,000         135,701                  sign-off r18 size
-   narrowing stage slack      >= 2.0 ns               4.824 ns                 ``make eco-b-checks``, r18
-   free area, ECO regions     >= 30%                  56.3% narrowing stage,   ``make eco-b-checks``, r18
+                                                                               eco-b-grid``, r20
+   pin order                  unchanged               unchanged                sign-off r20 (frozen)
+   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r20 bench
+   inner iteration            <= 77 cycles            41 cycles                sign-off r20 bench
+   standard cells             at most 210,000         135,701                  sign-off r20 size
+   narrowing stage slack      >= 2.0 ns               4.824 ns                 ``make eco-b-checks``, r20
+   free area, ECO regions     >= 30%                  56.3% narrowing stage,   ``make eco-b-checks``, r20
                                                       44.6% u_regs
-   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make eco-b-checks``, r18
-   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make eco-b-checks``, r18
-   router DRC                 0                       0                        sign-off r18 routing
-   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r18
-   DRC, LVS (kit decks)       clean                   both passed              sign-off r18
-   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r18
-   equivalence                netlist equal to RTL    EQUIVALENT               ``make eco-b-equiv``, r18
-   margin taken from A        none: at least A's      none: func +0.276,       sign-off r18
+   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make eco-b-checks``, r20
+   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make eco-b-checks``, r20
+   router DRC                 0                       0                        sign-off r20 routing
+   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r20
+   DRC, LVS (kit decks)       clean                   both passed              sign-off r20
+   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r20
+   equivalence                netlist equal to RTL    EQUIVALENT               ``make eco-b-equiv``, r20
+   margin taken from A        none: at least A's      none: func +0.276,       sign-off r20
    (worst setup, slow)        +0.276 ns in both       shift +0.453 ns
                               modes
-   ECO reading against        a few tens of ps        -2.8 to +0.1 ps setup,   ``make eco-b-readings``, r18
+   ECO reading against        a few tens of ps        -2.8 to +0.1 ps setup,   ``make eco-b-readings``, r20
    sign-off, ten worst                                -0.1 to +0.1 ps hold
    new or touched paths
-   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-b``, r18
+   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-b``, r20
                                                       +0.044 hold fast (ns)
    =========================  ======================  =======================  =============================
 
 Revision C, made by ECO 1 on revision B's final database, gave the results
 below.
 
-.. table:: Targets and results, revision C (run r18, commit d6934be)
+.. table:: Targets and results, revision C (run r20, commit 19406e8)
 
    =========================  ======================  =======================  =============================
    target                     specification           measured                 source
    =========================  ======================  =======================  =============================
-   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r18
-   hold at slow and fast      slack >= 0              +0.0825 ns (fast)        sign-off r18
-   modes and corners timed    func, shift; slow,      all passed               sign-off r18
+   core clock, setup at slow  6.25 ns, slack >= 0     +0.276 ns                sign-off r20
+   hold at slow and fast      slack >= 0              +0.0825 ns (fast)        sign-off r20
+   modes and corners timed    func, shift; slow,      all passed               sign-off r20
                               typical, fast
-   scan shift                 25 MHz                  +0.457 ns setup,         sign-off r18, mode shift
+   scan shift                 25 MHz                  +0.457 ns setup,         sign-off r20, mode shift
                                                       +0.0825 ns hold
-   coefficient stream ports   3.1 ns in               +0.444 setup, +0.082     sign-off r18, func
+   coefficient stream ports   3.1 ns in               +0.444 setup, +0.082     sign-off r20, func
                                                       hold (ns)
-   parameter stream ports     2.5 ns in               +0.577 setup, +0.230     sign-off r18, func
+   parameter stream ports     2.5 ns in               +0.577 setup, +0.230     sign-off r20, func
                                                       hold (ns)
-   solution stream ports      2.5 ns out              +2.198 setup, +0.161     sign-off r18, func
+   solution stream ports      2.5 ns out              +2.198 setup, +0.161     sign-off r20, func
                                                       hold (ns)
-   APB ports                  9 ns in and out         +7.931 setup, +0.144     sign-off r18, func
+   APB ports                  9 ns in and out         +7.931 setup, +0.144     sign-off r20, func
                                                       hold (ns)
-   ECO cells                  added and moved at      91 added, 0 moved,       sign-off r18 (frozen, goals)
+   ECO cells                  added and moved at      91 added, 0 moved,       sign-off r20 (frozen, goals)
                               most 400                64 removed
-   frozen placement, macros,  unchanged               unchanged, no new flop   sign-off r18 (frozen, with
+   frozen placement, macros,  unchanged               unchanged, no new flop   sign-off r20 (frozen, with
    pins, grid, clock tree                                                      grid layers); ``make
-                                                                               eco-c-grid``, r18
-   pin order                  unchanged               unchanged                sign-off r18 (frozen)
-   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r18 bench
-   inner iteration            41 cycles, as before    41 cycles                sign-off r18 bench
-   standard cells             at most 210,000         134,964                  sign-off r18 size
-   narrowing stage slack      >= 0 with the rounding  0.978 ns (4.824 ns       ``make eco-c-checks``, r18
+                                                                               eco-c-grid``, r20
+   pin order                  unchanged               unchanged                sign-off r20 (frozen)
+   control period (4 axes)    <= 16,000 cycles        8,786 cycles             sign-off r20 bench
+   inner iteration            41 cycles, as before    41 cycles                sign-off r20 bench
+   standard cells             at most 210,000         134,964                  sign-off r20 size
+   narrowing stage slack      >= 0 with the rounding  0.978 ns (4.824 ns       ``make eco-c-checks``, r20
                                                       before)
-   free area, ECO regions     >= 30%                  55.2% narrowing stage,   ``make eco-c-checks``, r18
+   free area, ECO regions     >= 30%                  55.2% narrowing stage,   ``make eco-c-checks``, r20
                                                       44.6% u_regs
-   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make eco-c-checks``, r18
-   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make eco-c-checks``, r18
-   router DRC                 0                       0                        sign-off r18 routing
-   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r18
-   DRC, LVS (kit decks)       clean                   both passed              sign-off r18
-   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r18
-   equivalence                netlist equal to RTL    EQUIVALENT               ``make eco-c-equiv``, r18
-   margin taken from A        none: at least A's      setup none: func         sign-off r18
+   clk skew, insertion delay  <= 0.35 ns, 2.60 ns     0.289 ns, 2.132 ns       ``make eco-c-checks``, r20
+   SRAM clock lead            >= 0.30 ns              0.417 ns (lowest)        ``make eco-c-checks``, r20
+   router DRC                 0                       0                        sign-off r20 routing
+   static IR drop             <= 3% per rail          0.10% VDD, 0.13% VSS     sign-off r20
+   DRC, LVS (kit decks)       clean                   both passed              sign-off r20
+   coverage, mutants          90%; 26/30 and 14/20    passed                   sign-off r20
+   equivalence                netlist equal to RTL    EQUIVALENT               ``make eco-c-equiv``, r20
+   margin taken from A        none: at least A's      setup none: func         sign-off r20
    (worst setup, slow)        +0.276 ns in both       +0.276, shift +0.457;
                               modes                   hold 0.08 ps (+0.0825
                                                       against +0.0826 ns)
-   ECO reading against        a few tens of ps        -0.1 to +0.1 ps setup,   ``make eco-c-readings``, r18
+   ECO reading against        a few tens of ps        -0.1 to +0.1 ps setup,   ``make eco-c-readings``, r20
    sign-off, ten worst                                -0.2 to 0 ps hold
    new or touched paths
-   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-c``, r18
+   cell library 0.1.4         analysis, no limit      +0.047 setup slow,       ``make kit-timing-c``, r20
                                                       +0.045 hold fast (ns)
    =========================  ======================  =======================  =============================
 
@@ -520,15 +522,15 @@ extra rules and without density, as sign-off does above 10,000 cells. The
 block is one level, so no timing across a hierarchy applies. The flow repeats
 exactly at a fixed thread count: r12 gave the figures of r08 to r10, the
 clean rebuilds of r16 and r18 gave revision A's final DEF of r12 byte for
-byte, and r18 gave revisions B and C of r17's third trial byte for byte. The
+byte, and r20 gave the final DEFs of A to E of r19's builds byte for byte. The
 0.1.4 rows are analyses of the same layouts by ``make kit-timing-R``, not
 sign-off items.
 
 6.4 Release 1.2: Revisions D and E
 -----------------------------------
 
-Release 1.2 adds revision D, revision B with 1,430 spare cells in 51
-islands, and revision E, ECO 1 made on D's spare cells in metal and via
+Release 1.2 adds revision D, revision B with 1,051 spare gates and flops and
+379 spare tie cells in 51 islands, and revision E, ECO 1 made on D's spare cells in metal and via
 layers alone (specification, sections 11.4 and 11.5). It also answers the
 findings H1 to H5 of the design review: a bench run of a coefficient set that
 starts as its axis starts, a short README, the time of continuous
@@ -549,9 +551,15 @@ and read the same slack.
    frozen against the start                 ports, clock tree,           ports, clock tree, base
                                             placement, pins, pin order,  layers, pins, pin order,
                                             outline, TopMetal1, TopVia1  outline, TopMetal1, TopVia1
-   cells added / moved / removed / resized  1,430 / 0 / 0 / 0            0 / 0 / 0 / 0
+   cells added / moved / removed / resized  1,430 (1,051 spare gates      0 / 0 / 0 / 0
+                                            and flops, 379 ties) / 0 /
+                                            0 / 0
    nets rerouted (sign-off)                 798                          282 (217 by the script)
    synthesized cells                        135,701 (B's netlist)        139,319 (on spare types)
+   placed instances, fill left out          158,220: 150,587 function,   158,220, as D (88 spare
+   (``make instance-counts``)               1,051 spare gates and        gates now in use)
+                                            flops, 379 spare ties,
+                                            6,137 other ties, 66 diodes
    func setup / hold, slow                  +0.275801 / +0.131885        +0.275802 / +0.131885
    func setup / hold, fast                  +1.915469 / +0.082581        +1.915455 / +0.082581
    shift setup / hold, slow                 +0.450430 / +0.131878        +0.451094 / +0.131878
@@ -560,8 +568,9 @@ and read the same slack.
    shift                                    +0.3918 / +0.0445            +0.3924 / +0.0444
    narrowing stage, setup slow              4.823 (own check)            +0.4689 (sign-off), 0.371
                                                                          (own check)
-   ECO reading against sign-off, ten worst  setup: other paths (below),  -0.3 to 0 ps setup,
-                                            hold -0.0 to +0.1 ps         -0.2 to +0.1 ps hold
+   ECO reading against sign-off, ten worst  setup -0.9 to -0.8 ps on     -0.3 to 0 ps setup,
+                                            sign-off's paths (r22), hold -0.2 to +0.1 ps hold
+                                            -0.04 to +0.01 ps
    equivalence with RTL                     EQUIVALENT to B's            EQUIVALENT to C's
    own checks                               targets 17/17, clock tree    targets 17/17, clock tree
                                             20/20, route, scan shift     20/20, route, scan shift
@@ -588,8 +597,12 @@ each other than cells that placement puts beside their neighbours.
 The ECO of revision D times the paths through the nets that it touched,
 among them the scan links of the spare flops. For the ten worst setup
 endpoints its paths start at other registers than sign-off's worst path
-into the same endpoint, so the readings differ by 0.23 ns without measuring
-disagreement. The endpoints keep +0.60 ns or more at sign-off.
+into the same endpoint, so ``make eco-d-readings`` shows 0.23 ns between two
+different paths. Run r22 timed sign-off's own path of each of those
+endpoints the way the ECO times (``make eco-d-paths``): the ECO reads them
+0.8 to 0.9 ps below sign-off for setup and within 0.04 ps for hold, inside
+D's guards of 3 ps and 1 ps, so the guards stand and D and E were not built
+again. The endpoints keep +0.60 ns or more at sign-off.
 
 7. Make Targets
 ===============

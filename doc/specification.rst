@@ -725,7 +725,8 @@ better than sign-off read the same layout in the first trial of revision B
 extracts the final layout, the ECO's readings of revisions B and C in release
 run r18 agreed with sign-off's within 2.8 ps for setup and 0.2 ps for hold.
 Revisions D and E therefore take guards of 0.003 ns for setup and 0.001 ns
-for hold, and their setup target at the slow corner is 0.279 ns and their hold
+for hold, and run r22 measured D's own agreement on sign-off's worst path of
+each endpoint of its readings at 0.9 ps setup and 0.04 ps hold, and their setup target at the slow corner is 0.279 ns and their hold
 target at the fast corner 0.084 ns. Revision E cannot add a cell, so a path
 short of its target fails its run instead of being mended.
 
@@ -851,10 +852,11 @@ revision D as built.
    total       88                         108
    ==========  ===========  ============  ===========  ============
 
-In run r19 revision D held 1,430 spare cells of 15,030 um2 in 51 islands (26
-standard, 12 at the narrowing stage and 13 at the register file), 0.91% of
-the block's 156,744 cells. 379 of them are tie cells and 24 are scan flops,
-since 15 spare flops found no leaf that the rules allow.
+In run r19 revision D held 1,051 spare gates and flops and 379 tie cells,
+15,030 um2 in 51 islands (26 standard, 12 at the narrowing stage and 13 at
+the register file). Of the spare gates and flops 24 are scan flops, since 15
+spare flops found no leaf that the rules allow. D places 158,220 instances
+other than fill, against revision B's 156,790.
 
 The tree builder left eight clock buffers that drive no sink in revision A.
 They stay in revision D. Each loads its parent as the tree was balanced, and
@@ -889,3 +891,269 @@ path short of its target, since no cell can be added to mend it.
 The patch step counts, for each type, the free spares within the 40 um reach
 of the narrowing stage's registers and fails where fewer than twice the
 needed number are found.
+
+12. Speed Grade: Revision F
+===========================
+
+Revision F is the block's 180 MHz speed grade for a later stepping. Its core
+clock runs at 5.55 ns (180.2 MHz) at slow_1p08V_125C, and every other target
+is the 160 MHz block's: pclk, mode shift, uncertainty, OCV, port budgets, IR
+drop, layers and the cell ceiling. Its sign-off configuration is
+``signoff/darbuka_f.toml`` with its own limits, and it keeps the level, clock,
+mode and port names of the block.
+
+12.1 Function and Sources
+-------------------------
+
+Revision F carries revision C's function, that is the frozen RTL with ECO 2
+(the per-axis flags) and ECO 1 (round-half-even narrowing) as RTL, synthesized
+and placed whole, at 16 lanes. Its sources are revision C's with the patch
+``rtl/f/rtl.patch`` on top, and its functional constraints are
+``constraints/darbuka_f_func.sdc``. Mode shift keeps the block's constraints.
+``make f-src`` builds the patched copy in ``build/f/src``, and each stage of
+revision F runs there by the block's own flow, so revisions A to E build from
+their frozen sources unchanged.
+
+F keeps every edge that section 8 of this document and the interface
+document state at the ports: stream handshakes, the first and last beat rules
+of a coefficient set, frame intake, output beats, APB and CTRL timing, and the
+resets. It keeps the pin order and the grid plan.
+
+12.2 Cuts
+---------
+
+The cuts were chosen from revision C's routed layout timed at 5.55 ns with
+both cell library revisions (run r21). With 0.1.3, loop stages 2 to 7 fell
+short by 0.16 to 0.42 ns on paths of 25 to 30 cells, almost all cell delay,
+that synthesis and repair had shaped for 6.25 ns. Outside the loop the SRAM
+reads, the stream inputs, the collection and the bound between pclk and clk
+fell short. The deepest paths, update stage 5 with its row selects and stage
+5 to stage 6, take one added loop stage and a restructured stage 6, and the
+lane's operand fanout takes copies of its registers. The other stages were
+left to synthesis and repair at 5.55 ns. The table gives each cut.
+
+.. table:: Cuts of revision F
+
+   =====================  ================================================================  =======================
+   path                   change                                                            flops added
+   =====================  ================================================================  =======================
+   update stage 5         split into 5a (row select, narrowing, linear-term select) and    896 (16 lanes)
+                          5b (sum and saturation), with a copy of the row counter for
+                          each of its three selects
+   stage 5 to stage 6     the differences to the bounds are formed and saturated in 5b,    592
+                          so stage 6 only forms the value's own difference and selects
+   lane stage 2           a copy of the element for each MAC and of the coefficient for    1,088
+                          each partial product
+   update stage 7         one operand register for each partial product (the unused        0
+                          halves are removed)
+   p store read           the word is read a cycle ahead of the element select; the        66
+                          sequencer issues the index a cycle earlier
+   stream inputs          next state formed from registers for a beat taken and for none,  0
+                          selected by TVALID and TLAST
+   SRAM reads             bank clock lead of at least 0.60 ns (section 12.6)                0
+   =====================  ================================================================  =======================
+
+Of the two loop stages that the bound of 13 cycles allows, one is left in
+reserve. Synthesized and repaired at 5.55 ns with these cuts, the loop stages
+of revision F keep +0.057 ns (stage 3) to +0.476 ns (stage 4) at sign-off,
+and stage 5 to stage 6 keeps +0.353 ns (run r23).
+
+12.3 Loop and Period
+--------------------
+
+The table gives the loop stages of revision F at 16 lanes. Stages 0 to 4 and
+6 to 10 are those of section 6.1.
+
+.. table:: Loop stages of revision F at 16 lanes
+
+   =====  ==================================================  ===========
+   stage  operation                                           where
+   =====  ==================================================  ===========
+   0      element 31 in the broadcast register                spine hub
+   1      element in the lane broadcast registers,            lane
+          coefficient in the operand registers
+   2, 3   multiply, two stages                                lane
+   4      accumulate (40 bits)                                lane
+   5a     narrow to 24 bits, select the linear term (row 0)   update unit
+   5b     add and saturate, bound differences (row 0);        update unit
+          row 1 enters stage 5a
+   6      clamp and difference (row 0)                        update unit
+   7, 8   beta or rho multiply, add, lane result register     update unit
+   9      collection into the VRF input register              spine
+   10     rounding, broadcast register (element 0)            VRF
+   =====  ==================================================  ===========
+
+A pass is 32 + 10 = 42 cycles, and the distance from the last coefficient
+read of one pass to the first read of the next is 12 cycles, within the 13
+allowed. The sequencer's assertion holds that distance at exactly 12. The
+stages after the added one keep their place against the next pass's element
+0, so the collection, the residual decision and the row-state writes keep
+their windows of section 6.
+
+.. table:: Control period of revision F
+
+   ===========  ==============  =============  ============  ===========
+   pass cycles  axis overhead   period cycles  period (us)   limit (us)
+   ===========  ==============  =============  ============  ===========
+   42           105             8,990          49.9          52.0
+   ===========  ==============  =============  ============  ===========
+
+The figures are the bench's (bench_iteration_cycles, bench_axis_overhead_cycles
+and bench_period_cycles), from the RTL of revision F. The period is 204 cycles
+longer than the block's 8,786, and 5.0 us shorter at 5.55 ns.
+
+12.4 Stream Inputs
+------------------
+
+The port budgets are absolute, so at 5.55 ns the coefficient and parameter
+inputs keep 0.70 ns less of the cycle than at 160 MHz. No register is added at
+a port, because a register under the pins would move the edges that section 7
+states (a first beat taken one edge later clears its axis's valid flag after
+the sequencer has sampled it). Instead the loaders form each next state from
+their registers alone, once for a beat taken and once for none, and TVALID
+and TLAST only select between the two. The ready flag, the set and frame
+counts, the write queue's slot and the error flags follow this rule, so a
+stream input reaches its first register through an AND gate and a
+multiplexer. Hold at these registers is met by the clock tree's schedule and
+by the layout's hold repair, as in the block. The placer keeps the
+coefficient loader under its pins and the parameter input beside the
+parameter bank and the VRF that it writes. Strips that held the stream
+registers under their pins cost the coefficient queue 0.2 ns of setup and
+were left out (run r23, trial 4).
+
+12.5 Coefficient Write Slot
+---------------------------
+
+The sequencer offers a bank write slot in cycle t when no read is issued in
+t + 1, and the loader's write reaches the bank at the edge that such a read
+would take. Revision F adds no register between the slot and a bank. Any
+register there must be matched by issuing the slot as many cycles earlier,
+because the lane drops a write that meets a read, and the set's valid flag
+would still be set. The lane's assertion ``a_read_write_apart`` holds that a
+bank write never meets a read. ``make f-write-slot`` runs bench run coef on a
+copy whose loader delays every bank write by one cycle
+(``tests/faults/late_bank_write.patch``) and passes only when that assertion
+fires. It fires, while the bench's own checks of run coef pass the delayed
+writes.
+
+12.6 SRAM Read and Bank Clock Lead
+----------------------------------
+
+The SRAM read cannot be pipelined, because each read register sits at its
+A_DOUT pins with no logic between them (section 5). Its clock to A_DOUT at
+the slow corner depends on the clock's slew at the macro and on the A_DOUT
+load. The table gives the macro's figures at the 10 fF that a read register
+and its wire present.
+
+.. table:: Clock to A_DOUT of the coefficient bank, slow_1p08V_125C, 10 fF
+
+   ========================  =======  =======  =======  =======
+   clock slew at macro (ns)  0.03     0.11     0.19     0.35
+   ========================  =======  =======  =======  =======
+   clock to A_DOUT (ns)      5.194    5.217    5.240    5.285
+   ========================  =======  =======  =======  =======
+
+At 5.55 ns, less 0.19 ns of uncertainty and the read register's setup time,
+and with the 5% late derate on the macro's delay, the read cannot finish
+within the cycle of a common clock, so each bank's clock must lead its read
+registers. In revision C's layout timed at 5.55 ns (run r21) the worst lane
+bank reached zero slack at a lead of 0.48 ns with its slew. From 0.11 to
+0.35 ns of clock slew the table adds 0.07 ns of derated delay, and 0.05 ns
+covers the difference between the clock tree's estimate and the routed
+clock. Revision F's clock tree check therefore takes a lead of at least
+0.60 ns with a clock slew of at most 0.35 ns at every coefficient bank
+(0.30 ns at 160 MHz), and the tree builder's SRAM step aims at 0.65 ns.
+The address, write data and enable paths into a bank keep several ns of
+setup slack, which pays for the early clock. At the fast corner clock to
+A_DOUT is at least 1.85 ns, so hold at the read registers holds, and hold
+into the bank pins is checked at the fast corner by sign-off.
+
+12.7 Outline and Budget
+-----------------------
+
+Revision F takes its own outline at its RTL freeze, at 56% of its own
+synthesized cells and macros, as the block did (section 9.1). The north edge
+keeps the block's length and every pin on it, because the abutting drive
+subsystem cannot change, and the west edge keeps its pin order. The outline
+therefore keeps the block's core width of 3,218.40 um and grows to the south
+only. ``make f-outline`` writes ``flow/f/outline.mk`` with
+``flow/floorplan.py --keep-width``, and the flow of revision F reads it as
+it stands.
+
+The die stays under 7 mm2 while the core is at most 2,149.5 um high, which at
+56% holds F's synthesized cells to 2.263 mm2 with the 1.611 mm2 of macros.
+The table gives F's budget against that cap, from its synthesis at the freeze
+(section 12.9).
+
+.. table:: Cell budget of revision F
+
+   ===========================================  =========  ======  ==========
+   synthesis                                    cells      flops   area (mm2)
+   ===========================================  =========  ======  ==========
+   revision C's RTL at 5.55 ns                  136,273    18,510  2.023
+   revision F at its freeze                     140,131    21,152  2.160
+   cap at 56% utilization and 7 mm2                                2.263
+   ===========================================  =========  ======  ==========
+
+The cuts of section 12.2 add 2,642 flops, and the rest of F's 0.137 mm2 is
+their logic and the sizing of synthesis at 5.55 ns. The placed layout adds
+the scan flops' growth, the clock tree and the repair buffers, as the
+block's does.
+
+The spare cells take about 0.015 mm2 of the free 44%, as in revision D, and
+the outline does not count them.
+
+12.8 Spare Cells
+----------------
+
+Revision F goes to masks, so it carries spare cells by the plan of section
+11.4: the same island contents, the 430 um grid of standard islands, the
+denser islands at the narrowing stage and the register file, shared tie
+cells, and spare flops on clock leaves with free slots and in the scan
+chains. The islands are placed on F's routed database by the spare script
+(``flow/spares.tcl``) through the ECO layout step, which moves no cell of
+the routed layout and holds the paths that it touches to zero slack plus the
+guards of revision D. F's final database is the one with its islands.
+
+The table gives F's spare cells, from the layout of its first full pass
+(run r23).
+
+.. table:: Spare cells of revision F
+
+   ================================  ======================================
+   item                              revision F
+   ================================  ======================================
+   islands                           52: 29 standard, 9 at the narrowing
+                                     stage, 14 at the register file
+   spare gates and flops             1,048, of which 12 scan flops
+   tie cells                         382 (339 tie-low, 43 tie-high)
+   area                              14,446 um2
+   ================================  ======================================
+
+Only 12 spare flops found a clock leaf that the rules allow, against 24 in
+revision D, because F's leaves near the islands are fuller.
+
+12.9 RTL Freeze of Revision F
+-----------------------------
+
+The RTL of revision F (``rtl/f/rtl.patch`` on revision C's sources) is
+frozen at the commit that states this section, after its first full pass
+(run r23). Its synthesis at freeze covers 2,159,984 um2 (140,131 cells,
+21,152 flops), and its outline, fixed at 56% of those cells and the
+1,611,227 um2 of macros, is committed as ``flow/f/outline.mk``. The flow of
+revision F reads that file as it stands, so that no later synthesis moves
+it. From freeze on, a change of F's RTL needs a reason from a report, a
+review or a failing test.
+
+.. table:: Outline of revision F
+
+   ====  ==========  ===========  ==========  ======  ===========
+   item  width (um)  height (um)  area (mm2)  aspect  utilization
+   ====  ==========  ===========  ==========  ======  ===========
+   die   3,233.76    2,109.24     6.821       1.533   
+   core  3,218.40    2,094.12     6.740               56.0%
+   ====  ==========  ===========  ==========  ======  ===========
+
+The die is the block's, 79.38 um taller at its south edge, and under the
+7 mm2 that F's limits allow. Its aspect of 1.53:1 is lower than the block's
+1.59:1, because the north edge keeps its length.

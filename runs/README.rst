@@ -36,6 +36,9 @@ that the figure was not kept. The records beside this file explain the runs that
    r19  D, sign-off         a699af0  +0.340    0         +0.062     0         0    n/a        r19_spares.rst
    r19  E, sign-off         a699af0  +0.340    0         +0.062     0         0    n/a        r19_spares.rst
    r20  release 1.2         19406e8  +0.326    0         +0.062     0         0    2.471      r20_release.rst
+   r21  C timed at 5.55 ns  21c65e7  -0.424    n/a       +0.083     n/a       n/a  n/a        r21_speed_paths.rst
+   r22  D readings, paths   ae39117  n/a       n/a       n/a        n/a       n/a  n/a        r22_d_guard.rst
+   r23  F, GDS, sign-off    febdad1  +0.057    0         +0.069     43        0    2.697      r23_f_first_pass.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -60,4 +63,12 @@ trials, signed off the last of each with ``--record`` and timed continuous
 integration (``r19_spares.rst``); its WNS and hold are the flow's own report
 of each ECO database. Run r20 is
 the release run of release 1.2, ``make -j2 signoff`` with the release bars
-from a clean checkout, of revisions A to E (``r20_release.rst``).
+from a clean checkout, of revisions A to E (``r20_release.rst``). Run r21
+timed revision C's layout of r20 at the 5.55 ns clock of the speed grade,
+with sign-off's parasitics; its WNS and hold are sign-off's timer on that
+layout (``r21_speed_paths.rst``). Run r22 timed sign-off's own paths of
+revision D's ECO readings as the ECO times them, on the layout of r20
+(``r22_d_guard.rst``). Run r23 is the first full pass of revision F, the
+180 MHz speed grade, from synthesis to GDS with its spare islands and its
+whole sign-off; its WNS and hold are sign-off's at 5.55 ns
+(``r23_f_first_pass.rst``).

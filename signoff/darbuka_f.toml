@@ -21,5 +21,5 @@ sdc  = ["constraints/darbuka_shift.sdc"]
 # ---------------------------------------------------------------------------
 [files]
 synth = "build/f/src/build/flow/synth/darbuka.v"
-def   = "build/f/src/build/flow/final/darbuka.def"
-gds   = "build/f/src/build/flow/final/darbuka.gds"
+def   = "build/f/src/build/spares/final/darbuka.def"
+gds   = "build/f/src/build/spares/final/darbuka.gds"
