@@ -569,8 +569,8 @@ and read the same slack.
    narrowing stage, setup slow              4.823 (own check)            +0.4689 (sign-off), 0.371
                                                                          (own check)
    ECO reading against sign-off, ten worst  setup -0.9 to -0.8 ps on     -0.3 to 0 ps setup,
-                                            sign-off's paths (r22), hold -0.2 to +0.1 ps hold
-                                            -0.04 to +0.01 ps
+                                            sign-off's paths (r22),      -0.2 to +0.1 ps hold
+                                            hold -0.04 to +0.01 ps
    equivalence with RTL                     EQUIVALENT to B's            EQUIVALENT to C's
    own checks                               targets 17/17, clock tree    targets 17/17, clock tree
                                             20/20, route, scan shift     20/20, route, scan shift
@@ -603,6 +603,50 @@ endpoints the way the ECO times (``make eco-d-paths``): the ECO reads them
 0.8 to 0.9 ps below sign-off for setup and within 0.04 ps for hold, inside
 D's guards of 3 ps and 1 ps, so the guards stand and D and E were not built
 again. The endpoints keep +0.60 ns or more at sign-off.
+
+6.5 Revision F: the 180 MHz Speed Grade
+---------------------------------------
+
+Revision F runs the core clock at 5.55 ns with revision C's function and
+every other target of the block (specification, section 12). Its RTL is
+frozen with its own outline, which keeps the block's north edge and its
+pins and is 79.38 um taller at the south. Its first full pass (run r23)
+reached GDS with spare islands and passed its whole sign-off. Its closure,
+hand-off views and release are later work: no view of F is built, and F is
+not part of a release. The table gives F's figures.
+
+.. table:: Revision F, run r23 (commit febdad1)
+
+   =======================================  ==============================================
+   item                                     revision F
+   =======================================  ==============================================
+   sign-off (``signoff/darbuka_f.toml``)    SIGNOFF PASS, 29 passed
+   func setup / hold, slow                  +0.057195 / +0.150634
+   func setup / hold, typical               +1.062262 / +0.131787
+   func setup / hold, fast                  +1.466707 / +0.068851
+   shift setup / hold, slow                 +1.274759 / +0.150610
+   shift setup / hold, fast                 +4.463143 / +0.068856
+   ports, setup slow / hold fast            coefficient +0.331 / +0.102, parameter
+                                            +0.147 / +0.305, solution +1.712 / +0.096,
+                                            APB +7.341 / +0.149
+   die, core                                3,233.76 x 2,109.24 um (6.821 mm2, 1.533:1),
+                                            3,218.40 x 2,094.12 um, 56.0%
+   synthesized cells                        140,131, of which 21,152 flops, 2.160 mm2
+   placed instances, fill left out          165,432, of which 1,048 spare gates and flops
+                                            and 382 spare ties
+   pass, period                             42 cycles; 8,990 cycles, 49.9 us
+   bank clock lead, clock slew at macros    0.686 to 0.994 ns; at most 0.269 ns
+   clk insertion delay, skew                2.188 ns, 0.245 ns
+   static IR drop, power                    0.15%, 209.9 mW
+   coverage, mutants                        100% lines and branches; 28 of 30, 17 of 20
+   own checks                               targets 18/18, clock tree 36/36, route,
+                                            reset X, scan shift 20/20, EQUIVALENT,
+                                            four-state bench 10/10, write slot
+   =======================================  ==============================================
+
+F's pins are at the block's places on the north edge, and its west pins keep
+their order, but its die is taller, so a chip that takes F in place of the
+block gives it 79.38 um more at the south.
 
 7. Make Targets
 ===============
@@ -661,6 +705,22 @@ the others.
                           cell, against sign-off's slack at each interface's ports
    ``kit-timing-R``       R's final layout timed with cell library 0.1.4 and 0.1.3, both
                           modes, slow and fast corners
+   ``eco-R-paths``        sign-off's worst path of each endpoint of R's readings, timed as
+                          the ECO times it, against sign-off path for path
+   ``instance-counts``    placed instances of each revision by class
+   ``speed-paths``        revision C's layout timed at 5.55 ns, endpoints by loop stage
+   ``f-src``              revision F's patched copy of the sources in ``build/f/src``
+   ``f-synth``            F's synthesis and area report
+   ``f-outline``          F's outline written again from its synthesis (F's RTL freeze only)
+   ``f-layout``           F's layout to GDS with its spare islands
+   ``f-bench``,           F's bench in Verilator through sign-off, and in the four-state
+   ``f-bench-event``      simulator
+   ``f-write-slot``       the lane's write-slot assertion on a copy with a delayed write
+   ``f-early``            ``signoff run --early`` on F's placed DEF
+   ``f-checks``           targets, clock tree, route and reset checks of F's final layout
+   ``f-equiv``,           F's final netlist proved equal to its RTL, and the shift
+   ``f-scan``             simulation through its chains
+   ``f-signoff``          the whole sign-off of F
    =====================  ==============================================================================
 
 With ``make -j4 test``, the test command, the checks run side by side, and

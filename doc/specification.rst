@@ -934,24 +934,26 @@ left to synthesis and repair at 5.55 ns. The table gives each cut.
 
 .. table:: Cuts of revision F
 
-   =====================  ================================================================  =======================
-   path                   change                                                            flops added
-   =====================  ================================================================  =======================
-   update stage 5         split into 5a (row select, narrowing, linear-term select) and    896 (16 lanes)
-                          5b (sum and saturation), with a copy of the row counter for
-                          each of its three selects
-   stage 5 to stage 6     the differences to the bounds are formed and saturated in 5b,    592
-                          so stage 6 only forms the value's own difference and selects
-   lane stage 2           a copy of the element for each MAC and of the coefficient for    1,088
-                          each partial product
-   update stage 7         one operand register for each partial product (the unused        0
-                          halves are removed)
-   p store read           the word is read a cycle ahead of the element select; the        66
-                          sequencer issues the index a cycle earlier
-   stream inputs          next state formed from registers for a beat taken and for none,  0
-                          selected by TVALID and TLAST
-   SRAM reads             bank clock lead of at least 0.60 ns (section 12.6)                0
-   =====================  ================================================================  =======================
+   =====================  ====================================================  ===============
+   path                   change                                                flops added
+   =====================  ====================================================  ===============
+   update stage 5         split into 5a (row select, narrowing, linear-term     896 (16 lanes)
+                          select) and 5b (sum and saturation), with a copy
+                          of the row counter for each of its three selects
+   stage 5 to stage 6     the differences to the bounds are formed and          592
+                          saturated in 5b, so stage 6 only forms the value's
+                          own difference and selects
+   lane stage 2           a copy of the element for each MAC and of the         1,088
+                          coefficient for each partial product
+   update stage 7         one operand register for each partial product (the    0
+                          unused halves are removed)
+   p store read           the word is read a cycle ahead of the element         66
+                          select, and the sequencer issues the index a cycle
+                          earlier
+   stream inputs          next state formed from registers for a beat taken     0
+                          and for none, selected by TVALID and TLAST
+   SRAM reads             bank clock lead of at least 0.60 ns (section 12.6)    0
+   =====================  ====================================================  ===============
 
 Of the two loop stages that the bound of 13 cycles allows, one is left in
 reserve. Synthesized and repaired at 5.55 ns with these cuts, the loop stages
