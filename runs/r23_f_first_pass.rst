@@ -152,6 +152,15 @@ threads):
 - ``signoff run --early`` on the placed DEF: constraints, exceptions and
   SDC passed.
 
+Continuous integration
+----------------------
+
+``make -j4 test`` now runs F's bench in both simulators, the write-slot
+check, F's early sign-off, the checks of F's final layout, equivalence and
+scan shift beside the block's checks. ``.ci/run`` from a clean clone of
+commit a92a12c with an empty home folder passed 22 of 22 checks in 631 s
+(10.5 minutes) on an otherwise idle machine.
+
 Not Run
 -------
 
