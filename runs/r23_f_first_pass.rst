@@ -161,6 +161,11 @@ scan shift beside the block's checks. ``.ci/run`` from a clean clone of
 commit a92a12c with an empty home folder passed 22 of 22 checks in 631 s
 (10.5 minutes) on an otherwise idle machine.
 
+In the same clone ``make eco-c eco-e`` then built revisions B to E on the
+rebuilt A. The final DEFs of A, B, C, D and E equal those of release run r20
+byte for byte, and A's database too, so the changes of this run leave
+revisions A to E as released.
+
 Not Run
 -------
 
