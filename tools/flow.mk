@@ -52,6 +52,12 @@ define clock_leaves
 	    $(LAYPNR) -exit -threads $(THREADS) flow/clock_leaves.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
+# $(1) database, $(2) island list, $(3) spare list written, $(4) report
+define spare_report
+	ODB_FILE=$(1) ISLAND_FILE=$(2) SPARE_FILE=$(3) REPORT_FILE=$(4) \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/spare_report.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
 LAYOUT_TOOL_FILES = tools/flow.mk
 
 # $(1) database, $(2) SDC, $(3) SPEF, $(4) report
