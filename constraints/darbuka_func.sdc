@@ -6,7 +6,13 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk  -period 6.25 [get_ports clk]
+# The core clock's period is set by each revision ahead of this file. The
+# block runs at 160 MHz.
+if {![info exists ::core_period]} {
+    set ::core_period 6.25
+}
+
+create_clock -name clk  -period $::core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 set_clock_uncertainty -setup 0.19 [all_clocks]
@@ -129,7 +135,7 @@ set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[19]}]
 # rst_n and presetn assert asynchronously and reach only reset synchronizers,
 # whose release is timed inside each domain. The wire from the pin is bounded
 # to one clk period so that both domains see assertion within a cycle.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Assertion has no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -140,13 +146,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # APB request and held address, flag and write data: the request passes a two
 # flop synchronizer in clk, and the data are held while it is high, so they
 # must settle within one clk period of the request.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The held data are not sampled at a fixed edge, so no hold relation exists.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # APB acknowledge, held read data and the clk reset state: each passes a two
 # flop synchronizer in pclk, and the read data are held while the acknowledge
 # is high. One clk period keeps the skew well inside a pclk cycle.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The held data are not sampled at a fixed edge, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -6,6 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# The reset and crossing bounds keep the functional period of the core clock,
+# which each revision sets ahead of this file.
+if {![info exists ::core_period]} {
+    set ::core_period 6.25
+}
+
 create_clock -name clk  -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 
@@ -101,7 +107,7 @@ set_output_delay {*}$bus -min 0.0  $apb_out
 # rst_n and presetn assert asynchronously and reach only reset synchronizers,
 # whose release is timed inside each domain. The wire from the pin keeps the
 # functional bound of one clk period.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Assertion has no hold relation to any clock edge.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -112,12 +118,12 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # APB request and held address, flag and write data pass to clk through a two
 # flop synchronizer and held registers. The bound is the functional one, since
 # the wiring does not change with the mode.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The held data are not sampled at a fixed edge, so no hold relation exists.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # APB acknowledge, held read data and the clk reset state pass to pclk through
 # a two flop synchronizer and held registers, bounded as in functional mode.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The held data are not sampled at a fixed edge, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

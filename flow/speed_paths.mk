@@ -23,7 +23,7 @@ speed_paths_libs = $(call KIT_CELL_LIB_$(2),$(word 1,$(SPEED_CORNER_$(1)))) \
                    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(word 2,$(SPEED_CORNER_$(1))).lib)
 
 SPEED_SDC_func  = constraints/darbuka_f_func.sdc
-SPEED_SDC_shift = constraints/darbuka_shift.sdc
+SPEED_SDC_shift = constraints/darbuka_f_shift.sdc
 
 # Revision C's own 6.25 ns constraints, to confirm that the period alone moves
 # every slack
