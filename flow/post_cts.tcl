@@ -53,6 +53,11 @@ proc clock_arrival {name pin} {
 }
 
 set sram_lead   $::env(SRAM_CLOCK_LEAD)
+
+# The parameter bank's macro is 0.11 ns slower to A_DOUT than a coefficient
+# bank's, so a speed grade may give it a lead of its own.
+set param_lead $sram_lead
+if {[info exists ::env(PARAM_SRAM_CLOCK_LEAD)]} { set param_lead $::env(PARAM_SRAM_CLOCK_LEAD) }
 set sram_levels 6
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set srams {}
@@ -63,6 +68,7 @@ set buffered 0
 foreach inst $srams {
     set name [sta_name $inst]
     set prefix [string range $name 0 end-[string length .u_bank.u_macro]]
+    set lead_goal [expr {$prefix eq "u_param" ? $param_lead : $sram_lead}]
     set earliest ""
     foreach cell [get_cells "$prefix.read_q*"] {
         if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
@@ -103,7 +109,7 @@ foreach inst $srams {
             set best_lead $lead
             set best_levels $levels
         }
-        if {$lead >= $sram_lead} break
+        if {$lead >= $lead_goal} break
     }
     if {$best eq "NULL"} { utl::error FLW 981 "$name: no tree net with a free slot above it" }
     $input disconnect
@@ -118,8 +124,8 @@ foreach inst $srams {
         odb::dbInst_destroy $leaf_driver
         odb::dbNet_destroy $leaf
     }
-    if {$best_lead < $sram_lead} {
-        utl::warn FLW 982 [format "%s: best lead %.3f ns, under %.2f" $name $best_lead $sram_lead]
+    if {$best_lead < $lead_goal} {
+        utl::warn FLW 982 [format "%s: best lead %.3f ns, under %.2f" $name $best_lead $lead_goal]
     }
     utl::info FLW 983 [format "%s: clock buffer fed %d levels up from %s, %.3f ns ahead" \
         $name $best_levels [$best getName] $best_lead]
