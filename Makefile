@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: all synth outline floorplan place cts route final layout floorplan-picture spare-picture handoff handoff-a handoff-b handoff-c \
-        handoff-d handoff-e \
+        handoff-d handoff-e handoff-f \
         clean-flow FORCE
 all: place
 
@@ -95,12 +95,15 @@ $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.stamp
 # ------------------------------------------------------------------------------
 
 PLACE      = $(BUILD_DIR)/place/done
-PLACE_FILES = flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl flow/spare_islands.tcl flow/spare_plan.tcl
+
+# Spare islands ahead of the clock tree, for revision F
+SPARE_ISLANDS ?= 0
 
 place: $(PLACE)
 
 $(BUILD_DIR)/place/inputs.stamp: $(FLOORPLAN) FORCE
-	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES))
+	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES),SPARE_ISLANDS)
 
 $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 	$(LAYOUT_FLOW) do-place
@@ -117,12 +120,12 @@ $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 # ------------------------------------------------------------------------------
 
 CTS       = $(BUILD_DIR)/cts/done
-CTS_FILES = flow/route.mk flow/reset_tree.tcl flow/post_cts.tcl
+CTS_FILES = flow/route.mk flow/reset_tree.tcl flow/post_cts.tcl flow/edge_strips.tcl
 
 cts: $(CTS)
 
 $(BUILD_DIR)/cts/inputs.stamp: $(PLACE) FORCE
-	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD)
+	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD PARAM_SRAM_CLOCK_LEAD SETUP_SLACK_MARGIN)
 
 $(CTS): $(BUILD_DIR)/cts/inputs.stamp
 	$(LAYOUT_FLOW) do-cts
@@ -140,7 +143,7 @@ ROUTE = $(BUILD_DIR)/route/done
 route: $(ROUTE)
 
 $(BUILD_DIR)/route/inputs.stamp: $(CTS) FORCE
-	$(call stamp,$(BUILD_DIR)/cts/inputs.stamp)
+	$(call stamp,$(BUILD_DIR)/cts/inputs.stamp,EDGE_STRIP_CAPACITY)
 
 $(ROUTE): $(BUILD_DIR)/route/inputs.stamp
 	$(LAYOUT_FLOW) do-route
@@ -199,9 +202,11 @@ spare-picture: build/eco/d/final/done
 # modes, a timing model of each mode and corner, and the pin order. Each model
 # is written with its own corner's SPEF, the constraints with the slow one.
 HANDOFF_DIR   = build/handoff
-HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl flow/extract_corner.tcl flow/parasitics.tcl \
-                constraints/darbuka_func.sdc constraints/darbuka_shift.sdc
+HANDOFF_FILES = flow/handoff_views.tcl flow/timing_model.tcl flow/extract_corner.tcl flow/parasitics.tcl
 HANDOFF_MODES = func shift
+
+# The block's constraints, one file a mode as NAME_MODE.sdc
+BLOCK_CONSTRAINTS = constraints/darbuka
 
 # Models and constraints are timed with sign-off's Liberty files: the
 # platform's cell library (0.1.3) and the kit's SRAM views. The kit's own cell
@@ -224,6 +229,7 @@ SIGNOFF_OUT_b ?= build/signoff/darbuka_b
 SIGNOFF_OUT_c ?= build/signoff/darbuka_c
 SIGNOFF_OUT_d ?= build/signoff/darbuka_d
 SIGNOFF_OUT_e ?= build/signoff/darbuka_e
+SIGNOFF_OUT_f ?= build/signoff/darbuka_f
 
 MODEL_CHECK_DIR = build/model_check
 
@@ -232,10 +238,11 @@ define newline
 
 endef
 
-# $(1) revision, $(2) folder of its final database, $(3) stage that builds it
+# $(1) revision, $(2) folder of its final database, $(3) stage that builds it,
+# $(4) its constraints as NAME_MODE.sdc
 define handoff_revision
 $$(HANDOFF_DIR)/$(1)/inputs.stamp: $(3) FORCE
-	$$(call stamp,$(2)/darbuka.odb $(2)/darbuka.def $(2)/darbuka.gds $$(HANDOFF_FILES),HANDOFF_MODES MODEL_LIBS_slow MODEL_LIBS_typ MODEL_LIBS_fast)
+	$$(call stamp,$(2)/darbuka.odb $(2)/darbuka.def $(2)/darbuka.gds $$(HANDOFF_FILES) $$(foreach mode,$$(HANDOFF_MODES),$(4)_$$(mode).sdc),HANDOFF_MODES MODEL_LIBS_slow MODEL_LIBS_typ MODEL_LIBS_fast)
 
 $$(HANDOFF_DIR)/$(1)/done: $$(HANDOFF_DIR)/$(1)/inputs.stamp
 	find $$(@D) -mindepth 1 ! -name inputs.stamp -delete
@@ -245,8 +252,8 @@ $$(HANDOFF_DIR)/$(1)/done: $$(HANDOFF_DIR)/$(1)/inputs.stamp
 	    openroad -no_splash -no_init -exit -threads $$(THREADS) flow/extract_corner.tcl > $$(@D)/extract.log 2>&1 \
 	    || { tail -20 $$(@D)/extract.log; exit 1; }
 	$$(call handoff_views,$(2)/darbuka.odb,$$(@D))
-	$$(foreach mode,$$(HANDOFF_MODES),$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_slow.spef,$$(MODEL_LIBS_slow),constraints/darbuka_$$(mode).sdc,$$(@D)/$$(mode).log,SDC_OUT=$$(@D)/darbuka_$$(mode).sdc)$$(newline))
-	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,slow typ fast,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_$$(corner).spef,$$(MODEL_LIBS_$$(corner)),constraints/darbuka_$$(mode).sdc,$$(@D)/$$(mode)_$$(corner).log,DARBUKA_IDEAL_DRIVE=1 MODEL_FILE=$$(@D)/darbuka_$$(mode)_$$(corner).lib)$$(newline)))
+	$$(foreach mode,$$(HANDOFF_MODES),$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_slow.spef,$$(MODEL_LIBS_slow),$(4)_$$(mode).sdc,$$(@D)/$$(mode).log,SDC_OUT=$$(@D)/darbuka_$$(mode).sdc)$$(newline))
+	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,slow typ fast,$$(call timing_model,$(2)/darbuka.odb,$$(@D)/darbuka_$$(corner).spef,$$(MODEL_LIBS_$$(corner)),$(4)_$$(mode).sdc,$$(@D)/$$(mode)_$$(corner).log,DARBUKA_IDEAL_DRIVE=1 MODEL_FILE=$$(@D)/darbuka_$$(mode)_$$(corner).lib)$$(newline)))
 	ls -l $$(@D)
 	touch $$@
 
@@ -261,24 +268,30 @@ spef-compare-$(1): $$(HANDOFF_DIR)/$(1)/done
 	    exit $$$$status
 
 # The mode func models of the slow and fast corners, each read as one cell
-# with the block's constraints, against sign-off's slack at the same ports.
+# with the revision's constraints, against sign-off's slack at the same ports.
+# The read-back takes the block's constraints unless it is given others.
 model-check-$(1): $$(HANDOFF_DIR)/$(1)/done
 	@test -d $$(SIGNOFF_OUT_$(1)) || { echo "sign-off output $$(SIGNOFF_OUT_$(1)) of revision $(1) not found"; exit 1; }
 	python3 checks/model_readback.py $$(HANDOFF_DIR)/$(1) $$(SIGNOFF_OUT_$(1)) --output $$(MODEL_CHECK_DIR)/$(1) \
-	    --cell-library slow=$$(word 1,$$(MODEL_LIBS_slow)) --cell-library fast=$$(word 1,$$(MODEL_LIBS_fast))
+	    --cell-library slow=$$(word 1,$$(MODEL_LIBS_slow)) --cell-library fast=$$(word 1,$$(MODEL_LIBS_fast))$(if $(filter-out $(BLOCK_CONSTRAINTS),$(4)), --sdc $(4)_func.sdc)
 endef
 
 # Revision A from the layout, B to E from their ECO stages
-$(eval $(call handoff_revision,a,$(FINAL_DIR),$(FINAL)))
-$(eval $(call handoff_revision,b,build/eco/b/final,build/eco/b/final/done))
-$(eval $(call handoff_revision,c,build/eco/c/final,build/eco/c/final/done))
-$(eval $(call handoff_revision,d,build/eco/d/final,build/eco/d/final/done))
-$(eval $(call handoff_revision,e,build/eco/e/final,build/eco/e/final/done))
+$(eval $(call handoff_revision,a,$(FINAL_DIR),$(FINAL),$(BLOCK_CONSTRAINTS)))
+$(eval $(call handoff_revision,b,build/eco/b/final,build/eco/b/final/done,$(BLOCK_CONSTRAINTS)))
+$(eval $(call handoff_revision,c,build/eco/c/final,build/eco/c/final/done,$(BLOCK_CONSTRAINTS)))
+$(eval $(call handoff_revision,d,build/eco/d/final,build/eco/d/final/done,$(BLOCK_CONSTRAINTS)))
+$(eval $(call handoff_revision,e,build/eco/e/final,build/eco/e/final/done,$(BLOCK_CONSTRAINTS)))
 
-.PHONY: spef-compare-a spef-compare-b spef-compare-c spef-compare-d spef-compare-e \
-        model-check-a model-check-b model-check-c model-check-d model-check-e
+# Revision F from its layout copy, with constraints of its own. Its make file
+# is read here because the rule names F's layout stage as a prerequisite.
+include flow/revision_f.mk
+$(eval $(call handoff_revision,f,$(F_FINAL),$(F_LAYOUT),constraints/darbuka_f))
 
-handoff: handoff-a handoff-b handoff-c handoff-d handoff-e
+.PHONY: spef-compare-a spef-compare-b spef-compare-c spef-compare-d spef-compare-e spef-compare-f \
+        model-check-a model-check-b model-check-c model-check-d model-check-e model-check-f
+
+handoff: handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f
 
 # ------------------------------------------------------------------------------
 # Cleaning
@@ -292,4 +305,4 @@ include checks/verify.mk
 include eco/eco.mk
 include checks/kit_timing.mk
 include flow/speed_paths.mk
-include flow/revision_f.mk
+include flow/f_spare_reach.mk

@@ -33,7 +33,7 @@ def cell_library_revision(path):
     return found.group(1)
 
 
-def read_report(path, mode, corner, library):
+def read_report(path, mode, corner, library, constraints):
     if not path.is_file():
         raise ReportError(f"{path} is missing")
     run = {"files": {}, "libraries": [], "worst": {}, "rows": {check: [] for check in CHECKS}, "end": False}
@@ -70,7 +70,7 @@ def read_report(path, mode, corner, library):
 
     # The run must have read what its name says.
     corner_name, _ = CORNERS[corner]
-    if not run["files"]["sdc"].endswith(f"darbuka_{mode}.sdc"):
+    if not run["files"]["sdc"].endswith(f"{constraints}_{mode}.sdc"):
         raise ReportError(f"{path} was timed with {run['files']['sdc']}")
     if not run["files"]["spef"].endswith(f"darbuka_{corner}.spef"):
         raise ReportError(f"{path} was timed with {run['files']['spef']}")
@@ -111,11 +111,14 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--output", required=True, type=pathlib.Path)
+    parser.add_argument("--constraints", default="constraints/darbuka", type=pathlib.Path,
+                        help="constraints of each mode as NAME_MODE.sdc, the block's by default")
     args = parser.parse_args()
 
     args.output.unlink(missing_ok=True)
     try:
-        runs = {(mode, corner, library): read_report(args.folder / f"{mode}_{corner}_{library}.txt", mode, corner, library)
+        runs = {(mode, corner, library): read_report(args.folder / f"{mode}_{corner}_{library}.txt", mode, corner, library,
+                                                     args.constraints.name)
                 for mode in MODES for corner in CORNERS for library in LIBRARIES}
     except (ReportError, OSError) as error:
         print(f"kit_timing: {error}", file=sys.stderr)

@@ -14,28 +14,47 @@ class CheckError(Exception):
     pass
 
 
-def needed_cells(path):
-    """Cell types that an ECO patch script creates."""
+def needed_cells(path, masters):
+    """Cell types that an ECO patch script creates, or those of the spares
+    that a patch on spare cells takes."""
+    lines = Path(path).read_text().splitlines()
     found = Counter()
-    for line in Path(path).read_text().splitlines():
+    for line in lines:
         match = re.match(r"odb::dbInst_create \$block \[\$db findMaster (\S+)\] ", line)
         if match:
             found[match.group(1)] += 1
+
+    # A patch on spare cells names the spares that it takes.
+    if any(line.startswith("set eco_disconnected ") for line in lines):
+        if found:
+            raise CheckError(f"{path} creates cells and takes spares")
+        listed = [line for line in lines if line.startswith("set eco_cells {")]
+        if len(listed) != 1 or not listed[0].endswith("}"):
+            raise CheckError(f"{path} has no single list of the spares taken")
+        for name in re.findall(r"\{([^{}]*)\}", listed[0][len("set eco_cells {"):-1]):
+            if name not in masters:
+                raise CheckError(f"{path} takes {name}, which the layout does not hold")
+            found[masters[name]] += 1
+
     if not found:
-        raise CheckError(f"{path} creates no cell")
+        raise CheckError(f"{path} creates no cell and takes no spare")
     return found
 
 
-def register_places(path, pattern):
+def read_layout(path, pattern):
+    """Places of the region's registers and the type of every instance."""
     expression = re.compile(pattern)
     dbu = None
     places = []
+    masters = {}
     for line in Path(path).read_text().splitlines():
         words = line.split("\t")
         if words[0] == "dbu":
             dbu = int(words[1])
         elif words[0] == "I" and len(words) == 8:
-            if expression.search(words[1].replace("\\", "")):
+            name = words[1].replace("\\", "")
+            masters[name] = words[2]
+            if expression.search(name):
                 places.append(((int(words[3]) + int(words[5])) / 2 / dbu, (int(words[4]) + int(words[6])) / 2 / dbu))
         elif words[0] not in ("I", "N"):
             raise CheckError(f"{path}: unparsed line: {line[:80]}")
@@ -43,7 +62,7 @@ def register_places(path, pattern):
         raise CheckError(f"{path} has no dbu line")
     if not places:
         raise CheckError(f"no register of {path} matches {pattern}")
-    return places
+    return places, masters
 
 
 def spares_in_reach(path, anchors, reach):
@@ -73,8 +92,8 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        need = needed_cells(arguments.patch)
-        anchors = register_places(arguments.places, arguments.region)
+        anchors, masters = read_layout(arguments.places, arguments.region)
+        need = needed_cells(arguments.patch, masters)
         near = spares_in_reach(arguments.spares, anchors, arguments.reach)
     except (CheckError, OSError) as error:
         print(f"spare reach {arguments.label}: failed, {error}")

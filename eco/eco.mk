@@ -44,7 +44,7 @@ ECO_LAYOUT_d      = eco_layout
 # sources, synthesized onto the spare types, and every new gate bound to a
 # free spare cell of D.
 SPARE_CELLS = $(sort $(shell awk '/^set [a-z]+_island \{/ { inside = 1; next } /^\}/ { inside = 0 } \
-                  inside && $$1 ~ /^sg13g2_/ { print $$1 }' flow/spares.tcl))
+                  inside && $$1 ~ /^sg13g2_/ { print $$1 }' flow/spare_plan.tcl))
 ECO_PATCHES_e       ?= $(ECO_PATCHES_c)
 ECO_REGISTERS_e     ?= $(ECO_REGISTERS_c)
 ECO_START_e         ?= $(ECO_DIR)/d/final/darbuka.odb
@@ -101,7 +101,7 @@ export ECO_ROUTED_ROUNDS = 3
 ECO_LAYOUT_FILES = flow/eco.tcl flow/extract_corner.tcl flow/parasitics.tcl flow/fastroute.tcl flow/config.mk flow/route.mk tools/flow.mk
 ECO_LAYOUT_FILES_b = $(ECO_LAYOUT_FILES)
 ECO_LAYOUT_FILES_c = $(ECO_LAYOUT_FILES)
-ECO_LAYOUT_FILES_d = $(ECO_LAYOUT_FILES)
+ECO_LAYOUT_FILES_d = flow/spare_plan.tcl $(ECO_LAYOUT_FILES)
 ECO_LAYOUT_FILES_e = flow/eco_metal.tcl $(filter-out flow/eco.tcl,$(ECO_LAYOUT_FILES))
 
 # ------------------------------------------------------------------------------

@@ -14,15 +14,15 @@ F_THREADS ?= 8
 # ------------------------------------------------------------------------------
 
 # Revision F is revision C's sources, the frozen ones with both ECO patches,
-# with F's RTL patch on top, and F's functional constraints and flow files
-# from flow/f laid over them.
+# with F's RTL patch on top and F's flow files from flow/f laid over them.
+# F's constraints set the core clock's period and read the block's.
 F_PATCHES     = $(ECO_PATCHES_c) rtl/f/rtl.patch
 F_FLOW        = $(sort $(wildcard flow/f/*))
 F_FUNC_SDC    = constraints/darbuka_f_func.sdc
-F_OVERLAY     = $(F_FLOW) $(F_FUNC_SDC)
+F_SHIFT_SDC   = constraints/darbuka_f_shift.sdc
+F_OVERLAY     = $(F_FLOW) $(F_FUNC_SDC) $(F_SHIFT_SDC)
 
-# The clock period of the bench comes from F's own constraints.
-F_PERIOD = $(shell awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 }' $(F_FUNC_SDC))
+F_PERIOD = $(shell awk '$$1 == "set" && $$2 == "::core_period" { print $$3 }' $(F_FUNC_SDC))
 
 $(F_SRC)/inputs.stamp: FORCE
 	$(call stamp,$(ECO_SOURCES) $(F_PATCHES) $(F_OVERLAY),F_PERIOD)
@@ -34,7 +34,8 @@ $(F_SRC)/done: $(F_SRC)/inputs.stamp
 	for file in $(F_PATCHES); do \
 	    patch -d $(F_SRC) -p1 -s --no-backup-if-mismatch < $$file || exit 1; done
 	$(if $(F_FLOW),cp $(F_FLOW) $(F_SRC)/flow/)
-	cp $(F_FUNC_SDC) $(F_SRC)/constraints/darbuka_func.sdc
+	for mode in func shift; do \
+	    { echo 'set ::core_period $(F_PERIOD)'; cat constraints/darbuka_$$mode.sdc; } > $(F_SRC)/constraints/darbuka_$$mode.sdc; done
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); clock = design["clocks"][0]; \
 	    assert clock["port"] == "clk", clock; \
@@ -49,16 +50,29 @@ f-src: $(F_SRC)/done
 # ------------------------------------------------------------------------------
 
 # The SRAM read takes most of the 5.55 ns period, so each bank clock leads its
-# read registers by at least F_BANK_CLOCK_LEAD with its slew at the macro
-# within F_BANK_CLOCK_SLEW (specification, section 12.6). The tree aims a
-# little further ahead to cover routing.
-F_BANK_CLOCK_LEAD = 0.60
-F_BANK_CLOCK_SLEW = 0.35
-F_SRAM_CLOCK_LEAD = 0.65
+# read registers by at least its lead with its slew at the macro within
+# F_BANK_CLOCK_SLEW (specification, section 12.6). The parameter bank's macro
+# is 0.11 ns slower than the others. The tree aims 0.05 ns further ahead of
+# each to cover routing.
+F_BANK_CLOCK_LEAD     = 0.60
+F_PARAM_CLOCK_LEAD    = 0.78
+F_SOLUTION_CLOCK_LEAD = 0.60
+F_BANK_CLOCK_SLEW     = 0.35
+F_SRAM_CLOCK_LEAD     = 0.65
+F_PARAM_SRAM_LEAD     = 0.83
 
-# Each stage runs in the copy by its own make, as revision A's do.
+# Repair works every path to 0.10 ns, since sign-off's slack at the slow
+# corner sits within a few ps of the flow's own.
+F_SETUP_MARGIN = 0.10
+
+# Each stage runs in the copy by its own make, as revision A's do. The spare
+# islands go in after global placement and the edge strips keep their whole
+# routing capacity.
+F_CLOCK_LEADS = BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) PARAM_CLOCK_LEAD=$(F_PARAM_CLOCK_LEAD) \
+    SOLUTION_CLOCK_LEAD=$(F_SOLUTION_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW)
 F_MAKE = $(MAKE) -C $(F_SRC) --no-print-directory THREADS=$(F_THREADS) VERIFY_THREADS=$(F_THREADS) \
-    SRAM_CLOCK_LEAD=$(F_SRAM_CLOCK_LEAD) BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW)
+    SRAM_CLOCK_LEAD=$(F_SRAM_CLOCK_LEAD) PARAM_SRAM_CLOCK_LEAD=$(F_PARAM_SRAM_LEAD) \
+    SETUP_SLACK_MARGIN=$(F_SETUP_MARGIN) SPARE_ISLANDS=1 EDGE_STRIP_CAPACITY=1 $(F_CLOCK_LEADS)
 
 f-synth: $(F_SRC)/done
 	$(F_MAKE) synth
@@ -75,47 +89,21 @@ f-outline: f-synth
 f-place: $(F_SRC)/done
 	$(F_MAKE) place
 
-# F's layout ends with the spare islands of the specification's section 11.4
-# on its routed database, placed by the ECO script as in revision D. The
-# spares' touched paths are held to zero slack plus D's measured guards.
-F_LAYOUT = $(F_DIR)/layout.done
+# F's layout holds the spare islands of the specification's section 11.4,
+# placed ahead of the clock tree, so that every spare flop is clocked and in
+# a chain. Their report lists each spare at its final place.
+F_LAYOUT    = $(F_DIR)/layout.done
+F_FINAL     = $(F_SRC)/$(FINAL_DIR)
+F_SPARE_DIR = $(F_DIR)/spares
 
 $(F_LAYOUT): $(F_SRC)/done FORCE
-	$(F_MAKE) layout spare-layout ECO_SETUP_TARGET=0.0 ECO_HOLD_TARGET=0.0 ECO_SETUP_GUARD=0.003 ECO_HOLD_GUARD=0.001
+	$(F_MAKE) layout
+	@mkdir -p $(F_SPARE_DIR)
+	$(call spare_report,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(LAYOUT_REPORTS)/spare_islands.txt,$(F_SPARE_DIR)/spares.txt,$(F_SPARE_DIR)/report.txt)
+	cat $(F_SPARE_DIR)/report.txt
 	touch $@
 
 f-layout: $(F_LAYOUT)
-
-# ------------------------------------------------------------------------------
-# Spare islands, in the copy
-# ------------------------------------------------------------------------------
-
-# Run by the copy's own make on its final database
-SPARE_DIR     = build/spares
-SPARE_RESULTS = $(SPARE_DIR)/layout/results/ihp-sg13g2/darbuka/spares
-SPARE_FILES   = flow/spares.tcl $(ECO_LAYOUT_FILES)
-
-.PHONY: spare-layout
-
-spare-layout: $(SPARE_DIR)/final/done
-
-$(SPARE_DIR)/inputs.stamp: $(FINAL) FORCE
-	$(call stamp,$(FINAL_DIR)/darbuka.odb $(SPARE_FILES),ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_SETUP_GUARD ECO_HOLD_GUARD)
-
-$(SPARE_DIR)/final/done: $(SPARE_DIR)/inputs.stamp
-	rm -rf $(SPARE_DIR)/layout $(SPARE_DIR)/final
-	mkdir -p $(SPARE_RESULTS) $(SPARE_DIR)/final
-	$(call eco_layout,$(FINAL_DIR)/darbuka.odb,$(LAYOUT_RESULTS)/6_final.sdc,flow/spares.tcl,spares,$(SPARE_RESULTS)/6_1_fill.odb,$(SPARE_DIR)/layout)
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_1_fill.sdc
-	$(call eco_finish,$(SPARE_DIR)/layout,spares,$(NETLIST))
-	for kind in odb def gds v spef; do cp $(SPARE_RESULTS)/6_final.$$kind $(SPARE_DIR)/final/darbuka.$$kind || exit 1; done
-	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_DIR)/final/darbuka.sdc
-	cp $(SPARE_DIR)/layout/reports/ihp-sg13g2/darbuka/spares/6_corners.rpt $(SPARE_DIR)/final/corners.txt
-	cp $(SPARE_DIR)/layout/changes.txt $(SPARE_DIR)/layout/spares.txt $(SPARE_DIR)/layout/eco.txt $(SPARE_DIR)/final/
-	$(call clock_leaves,$(SPARE_DIR)/final/darbuka.odb,$(SPARE_DIR)/final/clock_leaves.txt,$(LEAF_SINKS))
-	tail -8 $(SPARE_DIR)/final/eco.txt
-	cat $(SPARE_DIR)/final/corners.txt
-	touch $@
 
 # ------------------------------------------------------------------------------
 # Function
@@ -144,8 +132,6 @@ f-bench-event: $(F_SRC)/done
 # Checks of the layout
 # ------------------------------------------------------------------------------
 
-# F's final layout is the one with its spare islands.
-F_FINAL      = $(F_SRC)/$(SPARE_DIR)/final
 F_CHECK_DIR  = $(F_DIR)/checks
 F_LAYOUT_DEF = LAYOUT_DEF=$(abspath $(F_FINAL)/darbuka.def)
 
@@ -172,11 +158,10 @@ f-checks: $(F_LAYOUT) $(FINAL)
 	    --config $(F_SRC)/flow/config.mk --area $(F_SRC)/$(AREA) --leaves $(F_FINAL)/clock_leaves.txt \
 	    $(F_TARGETS_FLAGS) | tee $(F_CHECK_DIR)/targets.txt
 	@grep -q '^targets: .* 0 failed$$' $(F_CHECK_DIR)/targets.txt
-	BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW) \
-	    $(call clock_tree,$(F_FINAL)/darbuka.odb,$(F_FINAL)/darbuka.sdc,$(F_FINAL)/darbuka.spef,$(F_CHECK_DIR)/clock_tree.txt)
+	$(F_CLOCK_LEADS) $(call clock_tree,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(LAYOUT_RESULTS)/6_final.sdc,$(F_SRC)/$(LAYOUT_RESULTS)/6_final.spef,$(F_CHECK_DIR)/clock_tree.txt)
 	@cat $(F_CHECK_DIR)/clock_tree.txt
 	@grep -q '^clock tree: [0-9]* passed, 0 failed$$' $(F_CHECK_DIR)/clock_tree.txt
-	$(call route_check,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(SPARE_DIR)/layout/final_drc.rpt,$(F_CHECK_DIR)/route.txt)
+	$(call route_check,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(LAYOUT_REPORTS)/5_route_drc.rpt,$(F_CHECK_DIR)/route.txt)
 	@cat $(F_CHECK_DIR)/route.txt
 	@grep -q '^route check: passed$$' $(F_CHECK_DIR)/route.txt
 	$(F_MAKE) xcheck

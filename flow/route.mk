@@ -39,7 +39,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 # ------------------------------------------------------------------------------
 
-# Layers and capacity adjustments come from FASTROUTE_TCL in config.mk.
+# Layers and capacity adjustments come from FASTROUTE_TCL in config.mk. The
+# die edge strips get their whole capacity back ahead of each global route
+# when EDGE_STRIP_CAPACITY is 1.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/edge_strips.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -5,6 +5,13 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Spare islands go in first when SPARE_ISLANDS is 1, so that the chains take
+# their flops. The hook runs inside a procedure, and the islands' script
+# shares its variables between procedures.
+if {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS)} {
+    uplevel #0 [list source [file join [file dirname [file normalize [info script]]] spare_islands.tcl]]
+}
+
 # The port at the root of a clock net, through buffers and clock gates.
 proc clock_root {net} {
     for {set depth 0} {$depth < 32} {incr depth} {

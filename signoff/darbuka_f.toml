@@ -14,12 +14,12 @@ sdc  = ["constraints/darbuka_f_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/darbuka_shift.sdc"]
+sdc  = ["constraints/darbuka_f_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Built files
 # ---------------------------------------------------------------------------
 [files]
 synth = "build/f/src/build/flow/synth/darbuka.v"
-def   = "build/f/src/build/spares/final/darbuka.def"
-gds   = "build/f/src/build/spares/final/darbuka.gds"
+def   = "build/f/src/build/flow/final/darbuka.def"
+gds   = "build/f/src/build/flow/final/darbuka.gds"

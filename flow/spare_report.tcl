@@ -1,0 +1,155 @@
+# ==============================================================================
+# spare_report.tcl - spare cells of a final layout
+# ==============================================================================
+
+read_db $::env(ODB_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Planned cells
+# ------------------------------------------------------------------------------
+
+# The island list written when the islands went in: island, centre, cell and
+# type. Every cell must still stand, with its type.
+set stream [open $::env(ISLAND_FILE)]
+set header [gets $stream]
+if {$header ne [join {island x_um y_um cell master} \t]} { utl::error FLW 850 "$::env(ISLAND_FILE) is not an island list" }
+set planned {}
+while {[gets $stream line] >= 0} {
+    if {[llength [split $line \t]] != 5} { utl::error FLW 851 "unparsed line: $line" }
+    lassign [split $line \t] island x y cell master
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { utl::error FLW 852 "spare $cell of island $island is gone" }
+    if {[[$inst getMaster] getName] ne $master} { utl::error FLW 853 "spare $cell is [[$inst getMaster] getName], planned $master" }
+    lappend planned [list $island $cell]
+}
+close $stream
+if {![llength $planned]} { utl::error FLW 854 "$::env(ISLAND_FILE) lists no cell" }
+
+# ------------------------------------------------------------------------------
+# Clock and scan of the spare flops
+# ------------------------------------------------------------------------------
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Hold repair puts buffers and delay cells on shift paths, so a chain is
+# followed through them.
+proc passes_through {inst} {
+    regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]
+}
+
+proc scan_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set source [driver $net]
+        if {$source eq "NULL"} { return "" }
+        set inst [$source getInst]
+        if {[[$source getMTerm] getName] eq "Q"} { return flop }
+        if {[string match scan_in_buffer_* [$inst getName]]} { return port }
+        if {![passes_through $inst]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc scan_sink {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return flop }
+            if {[string match scan_out_buffer_* [$inst getName]]} { return port }
+            if {[passes_through $inst]} { set next [[$inst findITerm X] getNet] }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# A flop is clocked when its clock net is a tree net, and in a chain when a
+# flop or a scan input buffer drives its scan input and its output reaches
+# another flop's scan input or a scan output buffer. Every other input of a
+# spare must be tied.
+set flops 0
+set clocked 0
+set chained 0
+set tie_cells [dict create]
+set failed {}
+foreach entry $planned {
+    set inst [$block findInst [lindex $entry 1]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+        set net [$iterm getNet]
+        set source "NULL"
+        if {$net ne "NULL"} { set source [driver $net] }
+        if {$source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+            lappend failed "[$inst getName]/[[$iterm getMTerm] getName]: not tied"
+        } else {
+            dict set tie_cells [[$source getInst] getName] [[$source getInst] getMaster]
+        }
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    incr flops
+    set net [$clock getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [driver $net] ne "NULL"} {
+        incr clocked
+    } else {
+        lappend failed "[$inst getName]: not on the clock tree"
+    }
+    if {[scan_source [[$inst findITerm SCD] getNet]] ne "" && [scan_sink [[$inst findITerm Q] getNet]] ne ""} {
+        incr chained
+    } else {
+        lappend failed "[$inst getName]: not in a scan chain"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set counts [dict create]
+set area 0
+set stream [open $::env(SPARE_FILE) w]
+puts $stream [join {island x_um y_um cell master} \t]
+proc spare_line {island inst} {
+    set box [$inst getBBox]
+    join [list $island [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]] \
+        [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]] [$inst getName] [[$inst getMaster] getName]] \t
+}
+foreach entry $planned {
+    lassign $entry island cell
+    set inst [$block findInst $cell]
+    set master [$inst getMaster]
+    dict incr counts [$master getName]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    puts $stream [spare_line $island $inst]
+}
+set ties [dict size $tie_cells]
+dict for {name master} $tie_cells {
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    set island tie
+    regexp {^spare_(.*)_tie[0-9]+$} $name -> island
+    puts $stream [spare_line $island [$block findInst $name]]
+}
+close $stream
+
+set report [open $::env(REPORT_FILE) w]
+puts $report "# Generated by flow/spare_report.tcl from $::env(ODB_FILE)"
+puts $report [format "islands      %d" [llength [lsort -unique [lmap entry $planned { lindex $entry 0 }]]]]
+puts $report [format "gates, flops %d" [llength $planned]]
+puts $report [format "tie cells    %d" $ties]
+puts $report [format "area         %.0f um2" [expr {$area / double($dbu * $dbu)}]]
+puts $report [format "flops        %d, clocked %d, in chains %d" $flops $clocked $chained]
+dict for {master count} $counts { puts $report [format "  %-18s %4d" $master $count] }
+foreach line $failed { puts $report "FAIL  $line" }
+puts $report "spare report: [expr {[llength $failed] ? "failed" : "passed"}]"
+close $report
+if {[llength $failed]} { utl::error FLW 855 "[llength $failed] spares untied, off the tree or off the chains" }
