@@ -132,12 +132,12 @@ foreach entry $planned {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     puts $stream [spare_line $island $inst]
 }
+# Ties that placement repair split off keep a name of its own and are
+# counted, but only the islands' own ties are listed.
 set ties [dict size $tie_cells]
 dict for {name master} $tie_cells {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    set island tie
-    regexp {^spare_(.*)_tie[0-9]+$} $name -> island
-    puts $stream [spare_line $island [$block findInst $name]]
+    if {[regexp {^spare_(.*)_tie[0-9]+$} $name -> island]} { puts $stream [spare_line $island [$block findInst $name]] }
 }
 close $stream
 
