@@ -306,3 +306,4 @@ include eco/eco.mk
 include checks/kit_timing.mk
 include flow/speed_paths.mk
 include flow/f_spare_reach.mk
+include flow/f_extra_bench.mk

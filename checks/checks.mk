@@ -112,8 +112,9 @@ eco-b-grid eco-c-grid eco-d-grid eco-e-grid: eco-%-grid:
 # ------------------------------------------------------------------------------
 
 test: model-test bench bench-event early targets targets-final narrowing clock-tree route-check layout-check equiv-layout \
-      scan-shift xcheck eco-b-bench eco-c-bench f-bench f-bench-event f-write-slot f-early f-checks f-equiv f-scan
-	@echo "test: 22 passed, 0 failed"
+      scan-shift xcheck eco-b-bench eco-c-bench f-bench f-bench-event f-write-slot f-early f-checks f-equiv f-scan \
+      f-extra-bench f-extra-mutants
+	@echo "test: 24 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off

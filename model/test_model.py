@@ -9,6 +9,7 @@ import pytest
 
 import darbuka_model as dm
 import gen_cases
+import gen_f_extra_cases
 
 ROWS      = dm.ROWS
 ONE       = 1 << 12
@@ -472,6 +473,7 @@ def test_fixed_point_tracks_float(seed):
 def test_cases_match_generator(tmp_path):
     gen_cases.generate(tmp_path)
     gen_cases.generate(tmp_path / "round", dm.ROUND_HALF_EVEN)
+    gen_f_extra_cases.generate(tmp_path / "f_extra")
     names = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
     committed = sorted(p.relative_to(CASES_DIR) for p in CASES_DIR.rglob("*.hex"))
     assert names and names == committed

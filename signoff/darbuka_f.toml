@@ -23,3 +23,11 @@ sdc  = ["constraints/darbuka_f_shift.sdc"]
 synth = "build/f/src/build/flow/synth/darbuka.v"
 def   = "build/f/src/build/flow/final/darbuka.def"
 gds   = "build/f/src/build/flow/final/darbuka.gds"
+
+# ---------------------------------------------------------------------------
+# Extra bench: row bounds and coefficient set edges
+# ---------------------------------------------------------------------------
+[[extra_bench]]
+top      = "darbuka_f_extra_tb"
+files    = ["tb/darbuka_f_extra_tb.sv"]
+plusargs = ["+test=bounds", "+test=sets"]
