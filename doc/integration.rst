@@ -607,46 +607,98 @@ again. The endpoints keep +0.60 ns or more at sign-off.
 6.5 Revision F: the 180 MHz Speed Grade
 ---------------------------------------
 
-Revision F runs the core clock at 5.55 ns with revision C's function and
-every other target of the block (specification, section 12). Its RTL is
-frozen with its own outline, which keeps the block's north edge and its
-pins and is 79.38 um taller at the south. Its first full pass (run r23)
-reached GDS with spare islands and passed its whole sign-off. Its closure,
-hand-off views and release are later work: no view of F is built, and F is
-not part of a release. The table gives F's figures.
+Revision F runs the core clock at 5.55 ns (180.2 MHz) with revision C's
+function, the per-axis flags and the round-half-even narrowing, and every
+other target of the block (specification, section 12). It is built by
+``make f-layout`` and signed off by ``signoff/darbuka_f.toml``. ``make
+handoff-f`` writes its views in ``build/handoff/f`` with the same files as
+for A to E (section 1), its constraints read from ``darbuka_f_func.sdc`` and
+``darbuka_f_shift.sdc``. F is signed off but not released: the release run
+with the release bars has not been run on it.
 
-.. table:: Revision F, run r23 (commit febdad1)
+A chip that takes F in place of the block must allow for the items below.
 
-   =======================================  ==============================================
-   item                                     revision F
-   =======================================  ==============================================
-   sign-off (``signoff/darbuka_f.toml``)    SIGNOFF PASS, 29 passed
-   func setup / hold, slow                  +0.057195 / +0.150634
-   func setup / hold, typical               +1.062262 / +0.131787
-   func setup / hold, fast                  +1.466707 / +0.068851
-   shift setup / hold, slow                 +1.274759 / +0.150610
-   shift setup / hold, fast                 +4.463143 / +0.068856
-   ports, setup slow / hold fast            coefficient +0.331 / +0.102, parameter
-                                            +0.147 / +0.305, solution +1.712 / +0.096,
-                                            APB +7.341 / +0.149
-   die, core                                3,233.76 x 2,109.24 um (6.821 mm2, 1.533:1),
-                                            3,218.40 x 2,094.12 um, 56.0%
-   synthesized cells                        140,131, of which 21,152 flops, 2.160 mm2
-   placed instances, fill left out          165,432, of which 1,048 spare gates and flops
-                                            and 382 spare ties
-   pass, period                             42 cycles; 8,990 cycles, 49.9 us
-   bank clock lead, clock slew at macros    0.686 to 0.994 ns; at most 0.269 ns
-   clk insertion delay, skew                2.188 ns, 0.245 ns
-   static IR drop, power                    0.15%, 209.9 mW
-   coverage, mutants                        100% lines and branches; 28 of 30, 17 of 20
-   own checks                               targets 18/18, clock tree 36/36, route,
-                                            reset X, scan shift 20/20, EQUIVALENT,
-                                            four-state bench 10/10, write slot
-   =======================================  ==============================================
+.. table:: Revision F against the block, run r24 (commit 630dd93)
 
-F's pins are at the block's places on the north edge, and its west pins keep
-their order, but its die is taller, so a chip that takes F in place of the
-block gives it 79.38 um more at the south.
+   ==============================  ==============================================
+   item                            revision F
+   ==============================  ==============================================
+   die                             3,233.76 x 2,109.24 um (6.821 mm2), the block's
+                                   width and 79.38 um taller at the south
+   north edge                      the block's length, every pin at the block's
+                                   place (185 pins, y = 2,108.88 um)
+   west edge                       the block's pin order, at places of F's own
+   core clock                      5.55 ns in mode func, 40 ns in mode shift
+   pclk                            20 ns, asynchronous; 40 ns in mode shift
+   reset and crossing bounds       5.55 ns in both modes (block: 6.25 ns)
+   bank clock leads                coefficient 0.642 to 0.862 ns, parameter
+                                   0.872 ns, solution 0.865 ns, clock slew at the
+                                   macros at most 0.191 ns
+   clk insertion delay, skew       2.241 ns (mean 2.120 ns), 0.246 ns
+   pclk insertion delay, skew      0.843 ns (mean 0.837 ns), 0.013 ns
+   power, workload, typical        211.9 mW (block: 163 mW)
+   static IR drop, VDD / VSS       0.13% / 0.14%
+   pass, control period            42 cycles; 8,990 cycles, 49.9 us
+   loop, read to read              12 cycles
+   spare cells                     47 islands, 975 gates and flops (38 flops on
+                                   the clock tree and in the chains), 344 ties
+   ==============================  ==============================================
+
+F's sign-off gave SIGNOFF PASS with 29 checks passed. The table gives its
+worst slack in ns.
+
+.. table:: Worst slack of revision F, run r24
+
+   ======  ==========================  ==========================  ==========================
+   mode    slow_1p08V_125C             typ_1p20V_25C               fast_1p32V_m40C
+           setup / hold                setup / hold                setup / hold
+   ======  ==========================  ==========================  ==========================
+   func    +0.148 / +0.110             +1.040 / +0.096             +1.473 / +0.075
+   shift   +1.066 / +0.110             +2.821 / +0.096             +3.799 / +0.075
+   ======  ==========================  ==========================  ==========================
+
+The model read-back of F's interfaces, mode func, is given below (ns,
+``make model-check-f``). The parameter interface's hold at the fast corner
+reads 0.012 ns more in the model than in flat timing, outside the check's
+0.010 ns. The model takes a port's wire as a lumped load on the chip's
+driver and adds the wire's delay again from the pin, so a chip must keep at
+least 0.02 ns of hold margin at F's parameter inputs, and 0.04 ns at any
+input whose wire inside the block exceeds 0.2 pF.
+
+.. table:: Model read-back of revision F, run r24
+
+   ===========  ======================  ======================
+   interface    setup, slow             hold, fast
+                model / flat            model / flat
+   ===========  ======================  ======================
+   coefficient  +0.2711 / +0.2699       +0.0923 / +0.0933
+   parameter    +0.1926 / +0.1926       +0.2832 / +0.2712
+   solution     +1.7603 / +1.7620       +0.1259 / +0.1253
+   APB          +6.4534 / +6.4469       +0.1516 / +0.1485
+   scan         +0.8756 / +0.8806       +0.1040 / +0.0990
+   ===========  ======================  ======================
+
+Cell library 0.1.4 (the kit's own) was timed on F's final layout with
+``make kit-timing-f``; it is an analysis, not a sign-off item. The table
+gives the worst slack in ns beside 0.1.3, which sign-off reads.
+
+.. table:: Revision F under cell library 0.1.4, run r24
+
+   ======  ================  ===================  ===================
+   mode    corner            setup 0.1.4 / 0.1.3  hold 0.1.4 / 0.1.3
+   ======  ================  ===================  ===================
+   func    slow_1p08V_125C   -0.057 / +0.148      +0.092 / +0.110
+   func    fast_1p32V_m40C   +1.396 / +1.473      +0.052 / +0.075
+   shift   slow_1p08V_125C   +0.913 / +1.066      +0.092 / +0.110
+   shift   fast_1p32V_m40C   +3.742 / +3.799      +0.052 / +0.075
+   ======  ================  ===================  ===================
+
+A chip that moves to cell library 0.1.4 must know that F then misses setup
+at the slow corner by 0.057 ns, at update stage 7 of lanes 0, 1 and 9 (the
+beta or rho product from ``s6_*_operand_q`` to ``s7_*_q``), and loses
+0.205 ns of setup and 0.022 ns of hold against 0.1.3. F must be closed again
+under 0.1.4 before such a chip takes it; A to E keep +0.047 ns of setup and
++0.044 ns of hold under 0.1.4.
 
 7. Make Targets
 ===============
@@ -721,6 +773,12 @@ the others.
    ``f-equiv``,           F's final netlist proved equal to its RTL, and the shift
    ``f-scan``             simulation through its chains
    ``f-signoff``          the whole sign-off of F
+   ``f-spare-reach``      the spare types that a truncating F needs, against F's spares
+                          within reach of the narrowing stage
+   ``handoff-f``          F's hand-off views in ``build/handoff/f``
+   ``f-extra-bench``      F's extra bench (runs bounds and sets) in the four-state simulator
+   ``f-extra-mutants``    the extra bench on copies of F with mutants 3 and 90 and the late
+                          bank write, each of which must fail
    =====================  ==============================================================================
 
 With ``make -j4 test``, the test command, the checks run side by side, and

@@ -908,8 +908,12 @@ mode and port names of the block.
 Revision F carries revision C's function, that is the frozen RTL with ECO 2
 (the per-axis flags) and ECO 1 (round-half-even narrowing) as RTL, synthesized
 and placed whole, at 16 lanes. Its sources are revision C's with the patch
-``rtl/f/rtl.patch`` on top, and its functional constraints are
-``constraints/darbuka_f_func.sdc``. Mode shift keeps the block's constraints.
+``rtl/f/rtl.patch`` on top. The block's constraints take the core clock's
+period from one variable (6.25 ns unless set), which bounds the resets and
+the crossings between clk and pclk in both modes as well.
+``constraints/darbuka_f_func.sdc`` and ``darbuka_f_shift.sdc`` set it to
+5.55 ns and read the block's files, so F's resets and crossings are bounded
+at 5.55 ns in mode shift as in mode func.
 ``make f-src`` builds the patched copy in ``build/f/src``, and each stage of
 revision F runs there by the block's own flow, so revisions A to E build from
 their frozen sources unchanged.
@@ -1065,6 +1069,27 @@ covers the difference between the clock tree's estimate and the routed
 clock. Revision F's clock tree check therefore takes a lead of at least
 0.60 ns with a clock slew of at most 0.35 ns at every coefficient bank
 (0.30 ns at 160 MHz), and the tree builder's SRAM step aims at 0.65 ns.
+The parameter bank's 256x48 macro is 0.108 ns slower from clock to A_DOUT
+than the coefficient bank's at every slew and load of its table, and the
+solution bank's 256x32 macro is 0.025 ns faster. In run r23 the parameter
+bank led its read registers by 0.715 ns at a clock slew of 0.134 ns and its
+worst read register kept +0.057 ns, so it reaches zero slack at a lead of
+0.66 ns. Raising the slew to 0.35 ns adds 0.07 ns of derated delay, and
+0.05 ns covers routing, so F's clock tree check takes a lead of at least
+0.78 ns at the parameter bank, and the tree aims at 0.83 ns. The solution
+bank is held to the coefficient banks' 0.60 ns, with the tree's aim at
+0.65 ns, and every bank to a clock slew of at most 0.35 ns.
+
+.. table:: Bank clock leads of revision F at the slow corner
+
+   ===========  =========  ==========  ==========  ===================
+   bank         macro      check (ns)  aim (ns)    run r24 (ns)
+   ===========  =========  ==========  ==========  ===================
+   coefficient  256x64     0.60        0.65        0.642 to 0.862
+   parameter    256x48     0.78        0.83        0.872
+   solution     256x32     0.60        0.65        0.865
+   ===========  =========  ==========  ==========  ===================
+
 The address, write data and enable paths into a bank keep several ns of
 setup slack, which pays for the early clock. At the fast corner clock to
 A_DOUT is at least 1.85 ns, so hold at the read registers holds, and hold
@@ -1110,30 +1135,48 @@ the outline does not count them.
 
 Revision F goes to masks, so it carries spare cells by the plan of section
 11.4: the same island contents, the 430 um grid of standard islands, the
-denser islands at the narrowing stage and the register file, shared tie
-cells, and spare flops on clock leaves with free slots and in the scan
-chains. The islands are placed on F's routed database by the spare script
-(``flow/spares.tcl``) through the ECO layout step, which moves no cell of
-the routed layout and holds the paths that it touches to zero slack plus the
-guards of revision D. F's final database is the one with its islands.
+denser islands at the narrowing stage and the register file, and shared tie
+cells. F's layout is new, so its islands go in after global placement and
+ahead of scan stitching and the clock tree (``flow/spare_islands.tcl``, with
+the plan in ``flow/spare_plan.tcl``). Each spare flop joins the core clock
+ahead of any clock gate, so that the tree builder gives it a leaf, and scan
+stitching puts it in a chain with the other flops. An island stands at the
+nearest place within its 24 um span where its cells clear the macros and the
+bank regions, which hold only the registers wired to a bank. Detailed
+placement legalizes the cells.
 
-The table gives F's spare cells, from the layout of its first full pass
-(run r23).
+The spare report (``flow/spare_report.tcl``) reads the final database. It
+fails when a planned spare is gone or changed, an input of a spare is not
+tied, or a spare flop is off the clock tree or off the scan chains. A spare
+flop's chain is followed through the buffers and delay cells that hold
+repair puts on shift paths. The table gives F's spare cells from run r24.
 
 .. table:: Spare cells of revision F
 
    ================================  ======================================
-   item                              revision F
+   item                              revision F (run r24)
    ================================  ======================================
-   islands                           52: 29 standard, 9 at the narrowing
-                                     stage, 14 at the register file
-   spare gates and flops             1,048, of which 12 scan flops
-   tie cells                         382 (339 tie-low, 43 tie-high)
-   area                              14,446 um2
+   islands                           47: 26 standard, 9 at the narrowing
+                                     stage, 12 at the register file
+   spare gates and flops             975, of which 38 scan flops
+   spare flops clocked, in chains    38, 38
+   tie cells                         344
+   area                              14,773 um2
    ================================  ======================================
 
-Only 12 spare flops found a clock leaf that the rules allow, against 24 in
-revision D, because F's leaves near the islands are fuller.
+Five grid points of the first pass (three standard, two at the register
+file) fall on bank regions or macros with no clear place in reach, so F has
+47 islands against 52 when they were placed in the routed database's fill.
+
+The spare reach check for the one later change of the plan, a truncating F
+(review item SG-5), maps F's RTL without the rounding patch onto the spare
+types and binds it to F's spares (``make f-spare-reach``). The change needs
+59 cells at the narrowing stage. Two of its six types are not found twice
+over within 40 um of the narrowing registers: ``sg13g2_nand2_1`` (28 needed,
+20 in reach) and ``sg13g2_inv_1`` (4 needed, 4 in reach). The narrowing
+islands were sized for the rounding change, and a truncating F needs about
+36 more ``sg13g2_nand2_1`` and 4 more ``sg13g2_inv_1`` there. The check
+stays failing and listed, and the island contents are unchanged.
 
 12.9 RTL Freeze of Revision F
 -----------------------------

@@ -39,6 +39,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r21  C timed at 5.55 ns  21c65e7  -0.424    n/a       +0.083     n/a       n/a  n/a        r21_speed_paths.rst
    r22  D readings, paths   ae39117  n/a       n/a       n/a        n/a       n/a  n/a        r22_d_guard.rst
    r23  F, GDS, sign-off    febdad1  +0.057    0         +0.069     43        0    2.697      r23_f_first_pass.rst
+   r24  F, GDS, sign-off    630dd93  +0.148    0         +0.075     3         0    2.698      r24_f_closure.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -71,4 +72,7 @@ revision D's ECO readings as the ECO times them, on the layout of r20
 (``r22_d_guard.rst``). Run r23 is the first full pass of revision F, the
 180 MHz speed grade, from synthesis to GDS with its spare islands and its
 whole sign-off; its WNS and hold are sign-off's at 5.55 ns
-(``r23_f_first_pass.rst``).
+(``r23_f_first_pass.rst``). Run r24 is revision F's second pass with the
+findings of r23 fixed at their causes, its sign-off, own checks, hand-off
+views and 0.1.4 timing, and a clean-clone rebuild of A to E; its WNS and hold
+are sign-off's (``r24_f_closure.rst``).
