@@ -788,4 +788,6 @@ ee1c874), on a machine shared with other runs. Release 1.1 adds
 ``bench-event``, whose seven runs took 19 to 27 s together in a run of their
 own. With revision F's seven checks added the command runs 22 checks, and
 from a clean clone with an empty home folder it passed 22 of 22 in 631 s at
-commit a92a12c on an otherwise idle machine (run r23).
+commit a92a12c on an otherwise idle machine (run r23). With F's extra bench
+and its three faults it runs 24 checks, and from a clean clone with an empty
+home folder it passed 24 of 24 in 675 s at commit 9a12015 (run r24).

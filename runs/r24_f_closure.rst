@@ -180,6 +180,12 @@ The clean clone of 630dd93 with an empty build folder ran ``make layout``
 and the ECO stages of B to E in 23 minutes. The final DEF and ODB of each of
 A to E equal those of r20 byte for byte.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of 9a12015 with an empty home folder passed
+24 of 24 checks (``test: 24 passed, 0 failed``) in 675 s.
+
 Not run
 -------
 
