@@ -613,8 +613,9 @@ other target of the block (specification, section 12). It is built by
 ``make f-layout`` and signed off by ``signoff/darbuka_f.toml``. ``make
 handoff-f`` writes its views in ``build/handoff/f`` with the same files as
 for A to E (section 1), its constraints read from ``darbuka_f_func.sdc`` and
-``darbuka_f_shift.sdc``. F is signed off but not released: the release run
-with the release bars has not been run on it.
+``darbuka_f_shift.sdc``. F passed its sign-off with the release bars (run r24), but it is not yet
+part of a release, since the release run of all six revisions has not been
+run.
 
 A chip that takes F in place of the block must allow for the items below.
 

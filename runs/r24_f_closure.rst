@@ -186,10 +186,21 @@ Continuous integration
 ``.ci/run`` from a clean clone of 9a12015 with an empty home folder passed
 24 of 24 checks (``test: 24 passed, 0 failed``) in 675 s.
 
+Release bars on F
+-----------------
+
+``make f-signoff SIGNOFF_FLAGS=--release`` at commit a9d6524, on the same
+layout, gave SIGNOFF PASS with 30 checks passed in 29 minutes, the record
+check within its tolerance of ``runs/signoff.csv`` (20 of 20), and the same
+slack. At a release the mutant check counts the locked bench alone, which
+leaves mutants 3 and 90 as survivors within the bar.
+
 Not run
 -------
 
 The release run of the six revisions with the release bars (``make -j2
-signoff SIGNOFF_FLAGS=--release`` from a clean clone) was not run in this
-pass, so release 1.3 is not stated and no tag is set. A to E keep their r20
+signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean clone)
+was not run in this pass, so release 1.3 is not stated, no tag is set, and
+no times or peak memory of such a run exist. F alone passed the release
+bars from the working tree. A to E keep their r20
 sign-off on databases that are byte for byte the same.
