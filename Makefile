@@ -95,15 +95,18 @@ $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.stamp
 # ------------------------------------------------------------------------------
 
 PLACE      = $(BUILD_DIR)/place/done
-PLACE_FILES = flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl flow/spare_islands.tcl flow/spare_plan.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl flow/spare_islands.tcl flow/spare_plan.tcl \
+              flow/channel_mouths.tcl
 
-# Spare islands ahead of the clock tree, for revision F
-SPARE_ISLANDS ?= 0
+# Spare islands ahead of the clock tree, and soft blockages at the channel
+# mouths, for revision F
+SPARE_ISLANDS           ?= 0
+CHANNEL_MOUTH_BLOCKAGES ?= 0
 
 place: $(PLACE)
 
 $(BUILD_DIR)/place/inputs.stamp: $(FLOORPLAN) FORCE
-	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES),SPARE_ISLANDS)
+	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES),SPARE_ISLANDS CHANNEL_MOUTH_BLOCKAGES)
 
 $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 	$(LAYOUT_FLOW) do-place

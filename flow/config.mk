@@ -69,6 +69,7 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/channel_mouths.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 

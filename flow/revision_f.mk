@@ -66,13 +66,15 @@ F_PARAM_SRAM_LEAD     = 0.83
 F_SETUP_MARGIN = 0.10
 
 # Each stage runs in the copy by its own make, as revision A's do. The spare
-# islands go in after global placement and the edge strips keep their whole
-# routing capacity.
+# islands go in after global placement, partial blockages hold placement back
+# at the channel mouths, and the edge strips keep their whole routing
+# capacity.
 F_CLOCK_LEADS = BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) PARAM_CLOCK_LEAD=$(F_PARAM_CLOCK_LEAD) \
     SOLUTION_CLOCK_LEAD=$(F_SOLUTION_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW)
 F_MAKE = $(MAKE) -C $(F_SRC) --no-print-directory THREADS=$(F_THREADS) VERIFY_THREADS=$(F_THREADS) \
     SRAM_CLOCK_LEAD=$(F_SRAM_CLOCK_LEAD) PARAM_SRAM_CLOCK_LEAD=$(F_PARAM_SRAM_LEAD) \
-    SETUP_SLACK_MARGIN=$(F_SETUP_MARGIN) SPARE_ISLANDS=1 EDGE_STRIP_CAPACITY=1 $(F_CLOCK_LEADS)
+    SETUP_SLACK_MARGIN=$(F_SETUP_MARGIN) SPARE_ISLANDS=1 CHANNEL_MOUTH_BLOCKAGES=1 EDGE_STRIP_CAPACITY=1 \
+    $(F_CLOCK_LEADS)
 
 f-synth: $(F_SRC)/done
 	$(F_MAKE) synth
