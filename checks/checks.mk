@@ -121,16 +121,17 @@ test: model-test bench bench-event early targets targets-final narrowing clock-t
 # ------------------------------------------------------------------------------
 
 # The whole sign-off of each revision, followed by the ECO's readings against
-# it: revision A, then B on A's database, C on B's, D on B's and E on D's. The
-# runs go one at a time, since one takes up to 22 GB. Under make -j2 the
-# layouts of the later revisions and the project's own checks of each layout
-# are made beside the running sign-off. Runs outside continuous integration.
+# it: revision A, then B on A's database, C on B's, D on B's, E on D's, and
+# last the speed grade F on its own layout. The runs go one at a time, since
+# one takes up to 22 GB. Under make -j2 the layouts of the later revisions and
+# the project's own checks of each layout are made beside the running
+# sign-off. Runs outside continuous integration.
 SIGNOFF_CORES ?= 9
 signoff_run    = signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-.PHONY: $(foreach revision,a b c d e,signoff-run-$(revision) signoff-checks-$(revision))
+.PHONY: $(foreach revision,a b c d e f,signoff-run-$(revision) signoff-checks-$(revision))
 
-signoff: $(foreach revision,a b c d e,signoff-run-$(revision) signoff-checks-$(revision))
+signoff: $(foreach revision,a b c d e f,signoff-run-$(revision) signoff-checks-$(revision))
 
 signoff-run-a: $(FINAL)
 	$(call signoff_run,$(SIGNOFF_CONFIG))
@@ -153,6 +154,11 @@ $(eval $(call signoff_revision,b,a))
 $(eval $(call signoff_revision,c,b))
 $(eval $(call signoff_revision,d,c))
 $(eval $(call signoff_revision,e,d))
+
+signoff-run-f: $(F_LAYOUT) $(F_DIR)/design.json | signoff-run-e
+	$(call signoff_run,signoff/darbuka_f.toml)
+
+signoff-checks-f: f-checks f-equiv f-scan
 
 # ------------------------------------------------------------------------------
 # Instance counts
