@@ -1107,6 +1107,16 @@ only. ``make f-outline`` writes ``flow/f/outline.mk`` with
 ``flow/floorplan.py --keep-width``, and the flow of revision F reads it as
 it stands.
 
+F's layout adds two measures to the block's floorplan, both found in its
+global routes. Nets from channel to channel pass each pair of banks beside
+its edges. The strips between the die edge and the bank columns hold no
+cells, so they keep their whole Metal2 and Metal4 capacity ahead of each
+global route (``flow/edge_strips.tcl``). At the inner edge, partial
+blockages hold placement to 25% within 30 um of each corner of the eight
+channel mouths, out from the bank edge and along it both ways
+(``flow/channel_mouths.tcl``), because the lane logic packed into those
+corners left overflow there (runs r24 and r25).
+
 The die stays under 7 mm2 while the core is at most 2,149.5 um high, which at
 56% holds F's synthesized cells to 2.263 mm2 with the 1.611 mm2 of macros.
 The table gives F's budget against that cap, from its synthesis at the freeze

@@ -40,6 +40,7 @@ that the figure was not kept. The records beside this file explain the runs that
    r22  D readings, paths   ae39117  n/a       n/a       n/a        n/a       n/a  n/a        r22_d_guard.rst
    r23  F, GDS, sign-off    febdad1  +0.057    0         +0.069     43        0    2.697      r23_f_first_pass.rst
    r24  F, GDS, sign-off    630dd93  +0.148    0         +0.075     3         0    2.698      r24_f_closure.rst
+   r25  F, GDS, 5 trials    0416382  +0.137    0         +0.062     0         n/a  2.693      r25_channel_mouths.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -75,4 +76,6 @@ whole sign-off; its WNS and hold are sign-off's at 5.55 ns
 (``r23_f_first_pass.rst``). Run r24 is revision F's second pass with the
 findings of r23 fixed at their causes, its sign-off, own checks, hand-off
 views and 0.1.4 timing, and a clean-clone rebuild of A to E; its WNS and hold
-are sign-off's (``r24_f_closure.rst``).
+are sign-off's (``r24_f_closure.rst``). Run r25 tried placement blockages at
+F's channel mouths in five trials; its row is the fifth, whose script F's
+flow now runs, with the flow's own figures (``r25_channel_mouths.rst``).
