@@ -305,28 +305,30 @@ between pclk and clk are derived again for 5.55 ns.
 =====================================
 
 Revision F's first full pass (run r23) was reviewed against its own runs and
-limits. The table gives the findings, each fixed at its cause in run r24 or
-left open with its reason.
+limits. The table gives the findings, each fixed at its cause in runs r24 to
+r26 or left open with its reason.
 
 .. table:: Findings of the review of revision F at its freeze
 
    ====  ===========================================================  ========  ==============================================================  ============================================
    id    failing case                                                 severity  fix                                                             covered by
    ====  ===========================================================  ========  ==============================================================  ============================================
-   K1    F's global route left 43 tracks of overflow, 34 of them in   minor     The edge strips keep their whole Metal2 and Metal4 capacity     run r24: 3 tracks left at the west channel
-         the west edge strip, where the west lanes' bank write data             ahead of every global route (``flow/edge_strips.tcl``). The     mouths, cleared by detailed routing; open
-         pass each pair of banks; detailed routing cleared them.                channel mouths are not yet treated.
-   K2    F's islands went in on the routed database, so 12 of its     serious   The islands go in after global placement and ahead of scan      run r24: 38 of 38 spare flops clocked and
+   K1    F's global route left 43 tracks of overflow, 34 of them in   minor     The edge strips keep their whole Metal2 and Metal4 capacity     runs r25 and r26: no overflow in any
+         the west edge strip, where the west lanes' bank write data             ahead of every global route (``flow/edge_strips.tcl``), and     global route of F
+         pass each pair of banks; detailed routing cleared them.                partial blockages hold placement back at the corners of the
+                                                                                channel mouths (``flow/channel_mouths.tcl``).
+   K2    F's islands went in on the routed database, so 12 of its     serious   The islands go in after global placement and ahead of scan      run r26: 38 of 38 spare flops clocked and
          spare flops found a clock leaf.                                        stitching and the clock tree (specification, section 12.8).     in chains (spare report); ``f-spare-reach``
                                                                                                                                                 fails for a truncating F, listed
-   K3    The parameter bank's reads kept +0.057 ns, and the tree      serious   Its lead is derived from its own macro (check 0.78 ns, aim      run r24: +0.148 ns func setup at slow;
+   K3    The parameter bank's reads kept +0.057 ns, and the tree      serious   Its lead is derived from its own macro (check 0.78 ns, aim      run r26: +0.163 ns func setup at slow;
          check judged only the coefficient banks.                               0.83 ns); the check takes all 18 banks; repair works to a       ``make f-checks`` (clock tree 40/40)
                                                                                 setup margin of 0.10 ns (section 12.6).
    K4    F's functional SDC repeated the block's with three figures   minor     One SDC per mode with the core period as a variable; F's set    F's sign-off (both modes); A to E rebuilt
-         changed, and F's mode shift bounded resets and crossings at            it to 5.55 ns.                                                  byte for byte in run r24
+         changed, and F's mode shift bounded resets and crossings at            it to 5.55 ns.                                                  byte for byte in runs r24 and r26
          6.25 ns.
    K5    Mutants 3 and 90 survive the locked bench, and run coef      minor     An extra bench of revision F with tests written from the        ``make f-extra-mutants`` (3 caught); F's
          passes with every bank write delayed onto a read.                      specification (``tb/pending`` keeps the locked bench's rows).   sign-off mutants 29/30 and 18/20
-   K6    Cell library 0.1.4 was not timed on F.                       minor     ``make kit-timing-f``: -0.057 ns of setup at the slow corner    run r24; integration notes, section 6.5
-                                                                                under 0.1.4, left as an analysis.
+   K6    Cell library 0.1.4 was not timed on F.                       minor     ``make kit-timing-f``: -0.121 ns of setup at the slow corner    runs r24 and r26; integration notes,
+                                                                                and -0.056 ns of hold at the fast corner under 0.1.4, left as   section 6.5
+                                                                                an analysis.
    ====  ===========================================================  ========  ==============================================================  ============================================

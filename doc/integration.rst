@@ -44,10 +44,11 @@ is that of D and E. D's differs from B's only in the antenna metal areas of
 ``s_param_tdata[11]`` and ``s_param_tdata[14]`` (at most 0.19 um2 more on
 Metal2), whose port nets the router rewired beside a spare island (run r19).
 
-Release 1.1 is commit d6934be: its release run r18, ``make signoff`` with
+Release 1.3 is commit 6a98087: its release run r26, ``make signoff`` with
 the sign-off command's release bars from a clean checkout, signed off all
-three revisions, and ``make handoff`` of that commit built the released
-views (``runs/r18_release.rst``). Release 1.1 replaces release 1.0 (commit
+six revisions, and ``make handoff`` of that commit built the released views
+(``runs/r26_release.rst``). The views of A to E equal those of release 1.2.
+Release 1.1 is commit d6934be (run r18). Release 1.1 replaces release 1.0 (commit
 46fef66), whose revisions B and C kept less setup margin and whose views had
 scaled SPEF units, no mode shift models and models timed with cell library
 0.1.4.
@@ -251,7 +252,9 @@ frozen RTL, constraints and flow scripts stay as they are, and each ECO is a
 script on a routed database (specification, section 11.1). Section 1 gives
 the revisions and their order. Every figure of sections 6.3 and 6.4 comes
 from the release run r20 of release 1.2 at commit 19406e8 unless its row
-names another run, and section 6.1 keeps release 1.1's run r18.
+names another run (release 1.3's run r26 rebuilt A to E byte for byte and
+gave the same figures), section 6.1 keeps release 1.1's run r18, and
+section 6.5 gives revision F from run r26.
 
 6.1 Release 1.1
 ---------------
@@ -613,13 +616,12 @@ other target of the block (specification, section 12). It is built by
 ``make f-layout`` and signed off by ``signoff/darbuka_f.toml``. ``make
 handoff-f`` writes its views in ``build/handoff/f`` with the same files as
 for A to E (section 1), its constraints read from ``darbuka_f_func.sdc`` and
-``darbuka_f_shift.sdc``. F passed its sign-off with the release bars (run r24), but it is not yet
-part of a release, since the release run of all six revisions has not been
-run.
+``darbuka_f_shift.sdc``. F is part of release 1.3, whose release run r26
+signed off all six revisions with the release bars.
 
 A chip that takes F in place of the block must allow for the items below.
 
-.. table:: Revision F against the block, run r24 (commit 630dd93)
+.. table:: Revision F against the block, run r26 (commit 6a98087)
 
    ==============================  ==============================================
    item                            revision F
@@ -632,74 +634,79 @@ A chip that takes F in place of the block must allow for the items below.
    core clock                      5.55 ns in mode func, 40 ns in mode shift
    pclk                            20 ns, asynchronous; 40 ns in mode shift
    reset and crossing bounds       5.55 ns in both modes (block: 6.25 ns)
-   bank clock leads                coefficient 0.642 to 0.862 ns, parameter
-                                   0.872 ns, solution 0.865 ns, clock slew at the
-                                   macros at most 0.191 ns
-   clk insertion delay, skew       2.241 ns (mean 2.120 ns), 0.246 ns
-   pclk insertion delay, skew      0.843 ns (mean 0.837 ns), 0.013 ns
-   power, workload, typical        211.9 mW (block: 163 mW)
-   static IR drop, VDD / VSS       0.13% / 0.14%
+   bank clock leads                coefficient 0.652 to 0.874 ns, parameter
+                                   0.840 ns, solution 0.799 ns, clock slew at the
+                                   macros at most 0.216 ns
+   clk insertion delay, skew       2.202 ns (mean 2.032 ns), 0.328 ns
+   pclk insertion delay, skew      0.642 ns (mean 0.637 ns), 0.009 ns
+   power, workload, typical        208.6 mW (block: 163 mW)
+   static IR drop, VDD / VSS       0.11% / 0.15%
    pass, control period            42 cycles; 8,990 cycles, 49.9 us
    loop, read to read              12 cycles
-   spare cells                     47 islands, 975 gates and flops (38 flops on
-                                   the clock tree and in the chains), 344 ties
+   spare cells                     49 islands, 1,021 gates and flops (38 flops
+                                   on the clock tree and in the chains), 360 ties
    ==============================  ==============================================
 
-F's sign-off gave SIGNOFF PASS with 29 checks passed. The table gives its
-worst slack in ns.
+F's sign-off with the release bars gave SIGNOFF PASS with 30 checks passed.
+The table gives its worst slack in ns.
 
-.. table:: Worst slack of revision F, run r24
+.. table:: Worst slack of revision F, run r26
 
    ======  ==========================  ==========================  ==========================
    mode    slow_1p08V_125C             typ_1p20V_25C               fast_1p32V_m40C
            setup / hold                setup / hold                setup / hold
    ======  ==========================  ==========================  ==========================
-   func    +0.148 / +0.110             +1.040 / +0.096             +1.473 / +0.075
-   shift   +1.066 / +0.110             +2.821 / +0.096             +3.799 / +0.075
+   func    +0.163 / +0.160             +1.022 / +0.119             +1.457 / +0.072
+   shift   +1.025 / +0.160             +2.816 / +0.119             +3.818 / +0.072
    ======  ==========================  ==========================  ==========================
 
 The model read-back of F's interfaces, mode func, is given below (ns,
-``make model-check-f``). The parameter interface's hold at the fast corner
-reads 0.012 ns more in the model than in flat timing, outside the check's
-0.010 ns. The model takes a port's wire as a lumped load on the chip's
-driver and adds the wire's delay again from the pin, so a chip must keep at
-least 0.02 ns of hold margin at F's parameter inputs, and 0.04 ns at any
-input whose wire inside the block exceeds 0.2 pF.
+``make model-check-f``). At the fast corner the parameter and scan
+interfaces' hold reads 0.0104 ns and 0.0153 ns more in the model than in
+flat timing, outside the check's 0.010 ns. The model takes a port's wire as
+a lumped load on the chip's driver and adds the wire's delay again from the
+pin, so a chip must keep at least 0.02 ns of hold margin at F's parameter
+and scan inputs, and 0.04 ns at any input whose wire inside the block
+exceeds 0.2 pF.
 
-.. table:: Model read-back of revision F, run r24
+.. table:: Model read-back of revision F, run r26
 
    ===========  ======================  ======================
    interface    setup, slow             hold, fast
                 model / flat            model / flat
    ===========  ======================  ======================
-   coefficient  +0.2711 / +0.2699       +0.0923 / +0.0933
-   parameter    +0.1926 / +0.1926       +0.2832 / +0.2712
-   solution     +1.7603 / +1.7620       +0.1259 / +0.1253
-   APB          +6.4534 / +6.4469       +0.1516 / +0.1485
-   scan         +0.8756 / +0.8806       +0.1040 / +0.0990
+   coefficient  +0.2641 / +0.2663       +0.1254 / +0.1269
+   parameter    +0.2369 / +0.2402       +0.2735 / +0.2631
+   solution     +1.7231 / +1.7267       +0.0778 / +0.0764
+   APB          +7.0788 / +7.1057       +0.1377 / +0.1336
+   scan         +0.7480 / +0.7592       +0.1184 / +0.1031
    ===========  ======================  ======================
 
 Cell library 0.1.4 (the kit's own) was timed on F's final layout with
 ``make kit-timing-f``; it is an analysis, not a sign-off item. The table
 gives the worst slack in ns beside 0.1.3, which sign-off reads.
 
-.. table:: Revision F under cell library 0.1.4, run r24
+.. table:: Revision F under cell library 0.1.4, run r26
 
    ======  ================  ===================  ===================
    mode    corner            setup 0.1.4 / 0.1.3  hold 0.1.4 / 0.1.3
    ======  ================  ===================  ===================
-   func    slow_1p08V_125C   -0.057 / +0.148      +0.092 / +0.110
-   func    fast_1p32V_m40C   +1.396 / +1.473      +0.052 / +0.075
-   shift   slow_1p08V_125C   +0.913 / +1.066      +0.092 / +0.110
-   shift   fast_1p32V_m40C   +3.742 / +3.799      +0.052 / +0.075
+   func    slow_1p08V_125C   -0.121 / +0.163      +0.079 / +0.160
+   func    fast_1p32V_m40C   +1.293 / +1.457      -0.056 / +0.072
+   shift   slow_1p08V_125C   +0.933 / +1.025      +0.080 / +0.160
+   shift   fast_1p32V_m40C   +3.773 / +3.818      -0.056 / +0.072
    ======  ================  ===================  ===================
 
 A chip that moves to cell library 0.1.4 must know that F then misses setup
-at the slow corner by 0.057 ns, at update stage 7 of lanes 0, 1 and 9 (the
-beta or rho product from ``s6_*_operand_q`` to ``s7_*_q``), and loses
-0.205 ns of setup and 0.022 ns of hold against 0.1.3. F must be closed again
-under 0.1.4 before such a chip takes it; A to E keep +0.047 ns of setup and
-+0.044 ns of hold under 0.1.4.
+at the slow corner by 0.121 ns, at update stage 7 of lane 3 (the beta or rho
+product from ``s6_high_operand_q`` to ``s7_high_q``) and at the stage 3
+product adders of lanes 3 and 10, and misses hold at the fast corner by
+0.056 ns from ``m_sol_tready`` into ``u_sol_out.valid_q`` and by up to
+0.022 ns from scan inputs into the lanes' first scan flops. F must be closed
+again under 0.1.4 before such a chip takes it; A to E keep +0.047 ns of
+setup and +0.044 ns of hold under 0.1.4. F's r24 layout read -0.057 ns of
+setup and +0.052 ns of hold under 0.1.4, so F's margin under 0.1.4 moves
+with each placement.
 
 7. Make Targets
 ===============
@@ -744,7 +751,7 @@ the others.
    ``eco-R-scan``         shift simulation through every chain of revision R's netlist
    ``test``               the test command: the checks above from ``model-test`` to
                           ``bench-event``, and ``eco-b-bench`` and ``eco-c-bench``
-   ``signoff``            the whole sign-off of revisions A to E, one run at a time, each
+   ``signoff``            the whole sign-off of revisions A to F, one run at a time, each
                           followed by the ECO's readings, and the project's own checks of
                           each layout, which ``make -j2`` makes beside the runs;
                           ``SIGNOFF_FLAGS=--release`` applies the release bars

@@ -1083,12 +1083,19 @@ bank is held to the coefficient banks' 0.60 ns, with the tree's aim at
 .. table:: Bank clock leads of revision F at the slow corner
 
    ===========  =========  ==========  ==========  ===================
-   bank         macro      check (ns)  aim (ns)    run r24 (ns)
+   bank         macro      check (ns)  aim (ns)    run r26 (ns)
    ===========  =========  ==========  ==========  ===================
-   coefficient  256x64     0.60        0.65        0.642 to 0.862
-   parameter    256x48     0.78        0.83        0.872
-   solution     256x32     0.60        0.65        0.865
+   coefficient  256x64     0.60        0.65        0.652 to 0.874
+   parameter    256x48     0.78        0.83        0.840
+   solution     256x32     0.60        0.65        0.799
    ===========  =========  ==========  ==========  ===================
+
+The tree step takes each bank's clock from the net, at most six levels above
+its leaf, that leads its read registers by the aim, or else from the best
+net it finds. The lead it can reach follows the tree that placement leaves:
+in run r25 it reached 0.62 to 0.81 ns at the parameter bank after three of
+five placements, so each new placement of F is held to the check by ``make
+f-checks``.
 
 The address, write data and enable paths into a bank keep several ns of
 setup slack, which pays for the early clock. At the fast corner clock to
@@ -1159,33 +1166,34 @@ The spare report (``flow/spare_report.tcl``) reads the final database. It
 fails when a planned spare is gone or changed, an input of a spare is not
 tied, or a spare flop is off the clock tree or off the scan chains. A spare
 flop's chain is followed through the buffers and delay cells that hold
-repair puts on shift paths. The table gives F's spare cells from run r24.
+repair puts on shift paths. The table gives F's spare cells from run r26.
 
 .. table:: Spare cells of revision F
 
    ================================  ======================================
-   item                              revision F (run r24)
+   item                              revision F (run r26)
    ================================  ======================================
-   islands                           47: 26 standard, 9 at the narrowing
+   islands                           49: 26 standard, 11 at the narrowing
                                      stage, 12 at the register file
-   spare gates and flops             975, of which 38 scan flops
+   spare gates and flops             1,021, of which 38 scan flops
    spare flops clocked, in chains    38, 38
-   tie cells                         344
-   area                              14,773 um2
+   tie cells                         360
+   area                              15,357 um2
    ================================  ======================================
 
-Five grid points of the first pass (three standard, two at the register
-file) fall on bank regions or macros with no clear place in reach, so F has
-47 islands against 52 when they were placed in the routed database's fill.
+Three grid points of the first pass fall on bank regions or macros with no
+clear place in reach, so F has 49 islands against 52 when they were placed
+in the routed database's fill.
 
 The spare reach check for the one later change of the plan, a truncating F
 (review item SG-5), maps F's RTL without the rounding patch onto the spare
 types and binds it to F's spares (``make f-spare-reach``). The change needs
 59 cells at the narrowing stage. Two of its six types are not found twice
-over within 40 um of the narrowing registers: ``sg13g2_nand2_1`` (28 needed,
-20 in reach) and ``sg13g2_inv_1`` (4 needed, 4 in reach). The narrowing
-islands were sized for the rounding change, and a truncating F needs about
-36 more ``sg13g2_nand2_1`` and 4 more ``sg13g2_inv_1`` there. The check
+over within 40 um of the narrowing registers in run r26:
+``sg13g2_nand2_1`` (28 needed, 22 in reach) and ``sg13g2_inv_1`` (4
+needed, 3 in reach). The narrowing islands were sized for the rounding
+change, and a truncating F needs about 34 more ``sg13g2_nand2_1`` and 5
+more ``sg13g2_inv_1`` there. The check
 stays failing and listed, and the island contents are unchanged.
 
 12.9 RTL Freeze of Revision F

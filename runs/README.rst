@@ -41,6 +41,8 @@ that the figure was not kept. The records beside this file explain the runs that
    r23  F, GDS, sign-off    febdad1  +0.057    0         +0.069     43        0    2.697      r23_f_first_pass.rst
    r24  F, GDS, sign-off    630dd93  +0.148    0         +0.075     3         0    2.698      r24_f_closure.rst
    r25  F, GDS, 5 trials    0416382  +0.137    0         +0.062     0         n/a  2.693      r25_channel_mouths.rst
+   r26  release 1.3, A      6a98087  +0.326    0         +0.062     0         0    2.471      r26_release.rst
+   r26  release 1.3, F      6a98087  +0.163    0         +0.072     0         0    2.693      r26_release.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -79,3 +81,6 @@ views and 0.1.4 timing, and a clean-clone rebuild of A to E; its WNS and hold
 are sign-off's (``r24_f_closure.rst``). Run r25 tried placement blockages at
 F's channel mouths in five trials; its row is the fifth, whose script F's
 flow now runs, with the flow's own figures (``r25_channel_mouths.rst``).
+Run r26 is the release run of release 1.3, ``make -j2 signoff`` with the
+release bars from a clean checkout, of revisions A to F; A's row is the
+flow's own report as in r20, F's row sign-off's (``r26_release.rst``).
