@@ -798,4 +798,6 @@ own. With revision F's seven checks added the command runs 22 checks, and
 from a clean clone with an empty home folder it passed 22 of 22 in 631 s at
 commit a92a12c on an otherwise idle machine (run r23). With F's extra bench
 and its three faults it runs 24 checks, and from a clean clone with an empty
-home folder it passed 24 of 24 in 675 s at commit 9a12015 (run r24).
+home folder it passed 24 of 24 in 675 s at commit 9a12015 (run r24), and
+in 679 s at commit 5064e00, with F's channel mouth blockages, on an
+otherwise idle machine (run r26).

@@ -172,8 +172,17 @@ The cause is that of r24: the model takes a port's wire as a lumped load and
 adds its delay again. The row ``f_model_readback_param_hold`` of
 ``tb/pending`` now names both interfaces.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of 5064e00 (the release's build files with
+run r25's record) with an empty home folder passed 24 of 24 checks in
+679 s, on an otherwise idle machine after the release run.
+
 Not run
 -------
 
-Kit timing of A to E (their layouts are r20's), and continuous integration,
-which ran on landing.
+Kit timing of A to E, whose layouts are r20's. ``runs/signoff.csv`` keeps
+F's rows of run r24, since the release run did not record; r26's figures lie
+within its 2% (setup +0.163 against +0.148 ns, power 208.6 against
+211.9 mW, cell area 2.693 against 2.698 mm2).
