@@ -354,22 +354,37 @@ def check_collection(layout, report, lanes, rows):
 # ---------------------------------------------------------------------------
 # Clock leaves: free sink slots for later flops (design review DR-5)
 # ---------------------------------------------------------------------------
-def check_leaves(path, report):
+# A report with a clock column marks each leaf running or gated. Only the
+# free slots of running leaves count, since an ECO flop on a gated leaf would
+# stop with its gate.
+def check_leaves(path, report, clocks=False):
     leaves = []
+    clock_column = False
     for line in open(path):
         words = line.split()
-        if not words or line.startswith("#") or words[0] == "leaf_net":
+        if not words or line.startswith("#"):
             continue
-        if len(words) < 5 or not words[2].isdigit() or not words[3].isdigit():
+        if words[0] == "leaf_net":
+            clock_column = words[4:5] == ["clock"]
+            continue
+        if len(words) < 5 + clock_column or not words[2].isdigit() or not words[3].isdigit():
             raise ValueError(f"{path}: unparsed line: {line.strip()}")
-        leaves.append((words[0], int(words[2]), int(words[3]), words[4:]))
+        running = True
+        if clock_column:
+            if words[4] not in ("running", "gated"):
+                raise ValueError(f"{path}: unparsed line: {line.strip()}")
+            running = words[4] == "running"
+        leaves.append((words[0], int(words[2]), int(words[3]) if running else 0, words[4 + clock_column:]))
     if not leaves:
         raise ValueError(f"{path}: no clock leaves")
+    if clocks and not clock_column:
+        raise ValueError(f"{path}: no clock column, so gated leaves cannot be told apart")
     full = [leaf for leaf in leaves if leaf[1] > 6]
     regs_free = sum(leaf[2] for leaf in leaves if any(name.startswith("u_regs.") for name in leaf[3]))
+    kind = "free-running leaves" if clock_column else "leaves"
     report.item("clock leaves", not full and regs_free >= 4,
                 f"{len(leaves)} leaves at the narrowing stage, u_regs and u_seq, {len(full)} over 6 sinks; "
-                f"{regs_free} free slots on leaves serving u_regs (at least 4)")
+                f"{regs_free} free slots on {kind} serving u_regs (at least 4)")
 
 
 def main():
@@ -380,6 +395,8 @@ def main():
     parser.add_argument("--area")
     parser.add_argument("--lanes", type=int, default=16)
     parser.add_argument("--leaves")
+    parser.add_argument("--leaf-clocks", action="store_true",
+                        help="the leaf report must mark each leaf running or gated")
     parser.add_argument("--north-reference", metavar="DEF",
                         help="layout whose die width and north pins this one must keep")
     arguments = parser.parse_args()
@@ -402,7 +419,7 @@ def main():
     check_scan(layout, lef, report)
     check_collection(layout, report, arguments.lanes, 32 // arguments.lanes)
     if arguments.leaves:
-        check_leaves(arguments.leaves, report)
+        check_leaves(arguments.leaves, report, arguments.leaf_clocks)
         check_free_area(layout, lef, report)
 
     print(f"targets: {report.passed} passed, {report.failed} failed")

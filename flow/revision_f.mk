@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff \
-        f-write-slot f-early f-targets f-spare-picture
+        f-write-slot f-early f-targets f-spare-picture f-power-table f-gate-enables
 
 F_DIR     = build/f
 F_SRC     = $(F_DIR)/src
@@ -145,7 +145,8 @@ f-scan: $(F_LAYOUT) | f-equiv
 	$(F_MAKE) scan-shift $(F_LAYOUT_DEF)
 
 # Floorplan targets at F's outline with the block's north edge, the clock
-# tree with F's bank clock lead, routing and the reset check
+# tree with F's bank clock lead, routing and the reset check. F's clock leaf
+# report marks the leaves behind a clock gate, whose free slots do not count.
 F_TARGETS_FLAGS = --north-reference $(abspath $(FINAL_DEF))
 
 f-early: $(F_LAYOUT) $(F_DIR)/design.json
@@ -157,7 +158,7 @@ f-targets: $(F_LAYOUT) $(FINAL)
 f-checks: $(F_LAYOUT) $(FINAL)
 	@mkdir -p $(F_CHECK_DIR)
 	python3 checks/floorplan_targets.py $(F_FINAL)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --config $(F_SRC)/flow/config.mk --area $(F_SRC)/$(AREA) --leaves $(F_FINAL)/clock_leaves.txt \
+	    --config $(F_SRC)/flow/config.mk --area $(F_SRC)/$(AREA) --leaves $(F_FINAL)/clock_leaves.txt --leaf-clocks \
 	    $(F_TARGETS_FLAGS) | tee $(F_CHECK_DIR)/targets.txt
 	@grep -q '^targets: .* 0 failed$$' $(F_CHECK_DIR)/targets.txt
 	$(F_CLOCK_LEADS) $(call clock_tree,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(LAYOUT_RESULTS)/6_final.sdc,$(F_SRC)/$(LAYOUT_RESULTS)/6_final.spef,$(F_CHECK_DIR)/clock_tree.txt)
@@ -171,10 +172,46 @@ f-checks: $(F_LAYOUT) $(FINAL)
 f-signoff: $(F_LAYOUT) $(F_DIR)/design.json
 	$(call signoff_run,signoff/darbuka_f.toml)
 
+# Power by unit and class from sign-off's instance power of F's layout. The
+# run is a whole sign-off or one of --only power.
+F_POWER_RUN ?= $(SIGNOFF_OUT_f)
+
+f-power-table: $(F_LAYOUT)
+	@test -f $(F_POWER_RUN)/power/instances.tsv || { echo "no power report in $(F_POWER_RUN)"; exit 1; }
+	@mkdir -p $(F_DIR)/power
+	python3 checks/power_table.py $(F_POWER_RUN)/power/instances.tsv $(F_FINAL)/darbuka.def \
+	    --lef $(LAYOUT_LEFS) --output $(F_DIR)/power/table.txt
+
 # Spare cells drawn over F's units
 f-spare-picture: $(F_LAYOUT)
 	$(PYTHON_EXE) flow/floorplan_picture.py $(F_FINAL)/darbuka.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --spares spare_ --output doc/images/revision_f.png
+
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+
+# No clock gate may take its enable from an input port through logic alone.
+# The check reads F's synthesized and final netlists, which f-layout writes
+# and this target reads after f-layout, so a missing one fails. It must fail on a
+# netlist whose gate is enabled from a port through an AND gate.
+F_GATE_SYNTH ?= $(F_SRC)/$(NETLIST)
+F_GATE_FINAL ?= $(F_SRC)/$(LAYOUT_RESULTS)/6_final.v
+F_GATE_CASE   = tests/cases/gate_enables/port_enable.v
+F_GATE_DIR    = $(F_CHECK_DIR)/gate_enables
+gate_enables  = python3 checks/gate_enables.py $(1) $(addprefix --liberty ,$(SLOW_LIBS)) --registers > $(2)
+
+f-gate-enables: $(F_LAYOUT) $(F_GATE_CASE) checks/gate_enables.py
+	@mkdir -p $(F_GATE_DIR)
+	@$(call gate_enables,$(F_GATE_CASE),$(F_GATE_DIR)/port_enable.txt); status=$$?; \
+	    grep -qx 'gate enables: 2 gates, 1 passed, 1 failed' $(F_GATE_DIR)/port_enable.txt \
+	    && grep -qx '    reaches input ports en' $(F_GATE_DIR)/port_enable.txt && test $$status -eq 1 \
+	    || { cat $(F_GATE_DIR)/port_enable.txt; echo "f-gate-enables: the gate enabled from a port did not fail"; exit 1; }
+	@echo "f-gate-enables: the gate enabled from a port failed, as it must"
+	$(call gate_enables,$(F_GATE_SYNTH),$(F_GATE_DIR)/synth.txt) || { cat $(F_GATE_DIR)/synth.txt; exit 1; }
+	@tail -1 $(F_GATE_DIR)/synth.txt
+	$(call gate_enables,$(F_GATE_FINAL),$(F_GATE_DIR)/final.txt) || { cat $(F_GATE_DIR)/final.txt; exit 1; }
+	@tail -1 $(F_GATE_DIR)/final.txt
 
 # ------------------------------------------------------------------------------
 # Write slot
