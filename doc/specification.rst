@@ -1220,3 +1220,135 @@ review or a failing test.
 The die is the block's, 79.38 um taller at its south edge, and under the
 7 mm2 that F's limits allow. Its aspect of 1.53:1 is lower than the block's
 1.59:1, because the north edge keeps its length.
+
+13. Power Recovery of Revision F
+================================
+
+Revision F spent 208.6 mW on the workload at 5.55 ns in release 1.3 (run
+r26), so one control period of 8,990 cycles took 10,408 nJ against the 160
+MHz block's 8,951 nJ. F's limits hold the energy of a control period,
+power_mw x bench_period_cycles x 5.55 / 1000, to at most 8,950 nJ, that is
+about 179 mW at 8,990 cycles. Every other limit of F stands, and the
+outline, the north edge and the pins do not change.
+
+13.1 Power by Unit and Class
+----------------------------
+
+``make f-power-table`` splits sign-off's instance power of F's layout
+(``power/instances.tsv``) by unit and by class (``checks/power_table.py``).
+The flat netlist keeps hierarchical names on registers and macros only, so
+every other cell is counted with the nearest named cell that it feeds. A
+register is gated when a clock gate stands between it and the clock port.
+The table gives release 1.3's layout, rebuilt unchanged on this machine
+(run r27, global route usage 1,114,897 as in r26, sign-off power 208.6 mW).
+
+.. table:: Power of revision F by class, release 1.3 (run r27, baseline)
+
+   ====================  ========  =========  =======
+   class                 cells     mW         share
+   ====================  ========  =========  =======
+   free-running flops    13,510    115.0      55.1%
+   gated flops           7,680     4.1        2.0%
+   clock gates           208       0.6        0.3%
+   clock tree            6,225     45.5       21.8%
+   logic                 138,757   33.3       16.0%
+   macros                18        10.1       4.8%
+   ====================  ========  =========  =======
+
+The lanes and update units hold nearly all of it. The table gives the
+largest register groups, all clocked in every cycle. A flop whose clock
+runs spends 6 to 11 uW whatever its data does, against about 1.3 uW behind
+a closed gate (the row state's ``z_q``, ``f_q`` and ``q_q``).
+
+.. table:: Largest register groups of revision F, release 1.3 (run r27)
+
+   ================================================  ======  =====  =======
+   group (all lanes)                                 flops   mW     uW/flop
+   ================================================  ======  =====  =======
+   ``product_q``                                     1,088   11.38  10.5
+   ``acc_q``                                         1,280   10.69  8.4
+   ``high_q``, ``low_q``                             1,600   15.81  9.9
+   bank ``read_q``                                   1,024   7.86   7.7
+   ``x_mac_q``, ``coef_high_q``, ``coef_low_q``      1,600   17.03  10.6
+   update stages 5a to 7                             3,504   26.99  7.7
+   update ``result_q``                               768     4.87   6.3
+   ``x_q``                                           288     2.97   10.3
+   ``step_q``                                        256     1.67   6.5
+   ================================================  ======  =====  =======
+
+The update stages hold valid data in 2 cycles of each 42-cycle pass, the
+multiply-accumulate stages in 32 and a bank's read register in 16, yet all
+of them loaded in every cycle, and the stage 7 multipliers computed on whatever their operand
+registers held.
+
+13.2 Clock Gating
+-----------------
+
+Each register group of the lane and the update unit that holds valid data
+only when its stage is valid loads through a clock gate (``mpc_clock_gate``,
+one ``sg13g2_slgcp_1``), opened by that stage's valid. The enable comes from
+a register one stage ahead, never from logic that an input port reaches, and
+each gate takes scan_en on its test enable, so that every gated flop shifts.
+No cycle is added: the loop keeps 12 cycles read to read, a pass 42 cycles
+and a control period 8,990 cycles, and every port-visible edge stays. The
+table gives the groups of one lane, 11 gates and about 850 flops.
+
+.. table:: Gated register groups of one lane of revision F
+
+   ==================  ==================================================  ================================  =====
+   gate                registers                                           enable                            flops
+   ==================  ==================================================  ================================  =====
+   ``u_gate_read``     bank ``read_q``                                     ``dout_valid_q`` (``ren_q``       64
+                                                                           a cycle later)
+   ``u_gate_operand``  ``x_mac_q``, ``coef_high_q``, ``coef_low_q``        ``elem_valid`` (sequencer)        100
+   ``u_gate_partial``  ``high_q``, ``low_q``                               ``s1_valid_q``                    100
+   ``u_gate_product``  ``product_q``                                       ``s2_valid_q``                    68
+   ``u_gate_acc``      ``acc_q``                                           ``s3_valid_q``                    80
+   ``u_gate_addend``   ``s5a_addend_a_q``, ``s5a_addend_b_q``              ``in_valid_q``                    50
+   ``u_gate_value``    stage 5 value, bound differences, crossed flag      ``s5a_valid_q``                   61
+   ``u_gate_clamp``    stage 6 base and operands                           ``s5_valid_q``                    42
+   ``u_gate_multiply`` stage 7 base and partial products                   ``s6_valid_q``                    66
+   ``u_gate_result``   ``result_q`` of one row (one gate a row)            ``s7_valid_q`` and its row        24
+   ==================  ==================================================  ================================  =====
+
+The flop counts are those of the synthesized netlist, which keeps 9 bits of
+each stage 6 operand copy. The bank read register loads three edges after
+its read request (request, bank control registers, macro), which the added
+``dout_valid_q`` marks, and then holds the word for both of its column
+selects. The accumulator and the result registers lost their hold
+multiplexers to the gates.
+
+A register of the lane's datapath stays on the running clock only where it
+must load while its stage is not valid, and the RTL says why at each:
+
+- ``x_q`` loads the broadcast in every cycle, because a warm or cold start
+  loads the row state from it outside ``elem_valid``.
+- The bank address ``addr_q`` loads on every read and write slot, about
+  every second cycle of a solve, and keeps its hold multiplexer.
+- ``step_q`` holds beta or rho for a whole pass, not for a stage, and keeps
+  its hold multiplexer.
+- Control registers with a reset (valids, rows, selects, the residual flag
+  and the bank control registers) load in every cycle.
+
+Outside the lanes nothing is gated. The stream input registers of
+``u_coef`` and ``u_param_in`` keep their hold multiplexers, because TVALID
+reaches their enables and the port budgets leave no room for a gate (review
+item PR-1). ``u_regs``, ``u_apb``, ``u_seq`` and the pclk domain stay
+ungated, so that the ECO provisions keep free-running clock leaves with free
+slots beside the register file and the crossings keep their structure
+(PR-3). The spare flops hang on free-running leaves (section 12.8).
+
+Each gated group has an assertion written on the stage valids, not on the
+gate's enable, that the group holds its value in a cycle after its stage
+was not valid (``a_read_held`` to ``a_result_held``). ``make
+f-gate-faults`` ties each gate's enable high in its own copy of F's RTL and
+runs the workload in the event simulator. Seven gates end in their own
+assertion. The bank read register and stages 2 and 3 load only at the edge
+that sets their own valid, so a gate tied open there reloads the value that
+the group already holds. No test can tell those three apart from the
+design, and their runs must pass (review item PR-4).
+
+``make f-gate-enables`` traces the combinational cone of every gate's enable
+in F's synthesized and final netlists and fails when it reaches an input
+port. A hand-written netlist whose gate is enabled from a port through an
+AND gate must fail it, and does.

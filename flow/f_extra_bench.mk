@@ -2,7 +2,7 @@
 # f_extra_bench.mk - revision F's extra bench and its faults
 # ==============================================================================
 
-.PHONY: f-extra-cases f-extra-bench f-extra-mutants
+.PHONY: f-extra-cases f-extra-bench f-extra-mutants f-gate-faults
 
 F_EXTRA_TOP     = darbuka_f_extra_tb
 F_EXTRA_BENCH   = tb/darbuka_f_extra_tb.sv
@@ -83,3 +83,13 @@ f-extra-mutants: f-extra-bench
 	@echo "f-extra-mutants: $$(grep -c '^caught' $(F_EXTRA_DIR)/faults.txt) caught, $$(grep -c '^missed' $(F_EXTRA_DIR)/faults.txt) missed" \
 	    | tee -a $(F_EXTRA_DIR)/faults.txt
 	@grep -qx "f-extra-mutants: $(words $(F_EXTRA_FAULTS)) caught, 0 missed" $(F_EXTRA_DIR)/faults.txt
+
+# ------------------------------------------------------------------------------
+# Clock gates tied open
+# ------------------------------------------------------------------------------
+
+# Each datapath gate of the lane tied open in a copy of F's sources: seven
+# must end in their group's hold assertion, and the three that only reload a
+# value they hold must pass.
+f-gate-faults: $(F_SRC)/done checks/clock_gate_faults.sh
+	VERIFY_THREADS=$(F_EXTRA_THREADS) bash checks/clock_gate_faults.sh $(F_SRC) $(F_DIR)/gate_faults
