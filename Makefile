@@ -96,17 +96,19 @@ $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.stamp
 
 PLACE      = $(BUILD_DIR)/place/done
 PLACE_FILES = flow/scan_stitch.tcl flow/report_timing.tcl flow/picture.tcl flow/spare_islands.tcl flow/spare_plan.tcl \
-              flow/channel_mouths.tcl
+              flow/channel_mouths.tcl $(wildcard flow/pin_buffers.tcl)
 
-# Spare islands ahead of the clock tree, and soft blockages at the channel
-# mouths, for revision F
+# Spare islands ahead of the clock tree, soft blockages at the channel
+# mouths, and port buffers within PORT_BUFFER_REACH um of their pins, for
+# revision F. The port buffers' script comes from F's own flow files.
 SPARE_ISLANDS           ?= 0
 CHANNEL_MOUTH_BLOCKAGES ?= 0
+PORT_BUFFER_REACH       ?= 0
 
 place: $(PLACE)
 
 $(BUILD_DIR)/place/inputs.stamp: $(FLOORPLAN) FORCE
-	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES),SPARE_ISLANDS CHANNEL_MOUTH_BLOCKAGES)
+	$(call stamp,$(BUILD_DIR)/floorplan/inputs.stamp $(PLACE_FILES),SPARE_ISLANDS CHANNEL_MOUTH_BLOCKAGES PORT_BUFFER_REACH)
 
 $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 	$(LAYOUT_FLOW) do-place

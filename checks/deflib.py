@@ -34,6 +34,18 @@ class Lef:
                     name = None
 
 
+# Centre of a pin's first shape, turned by the pin's orientation
+def pin_centre(shape, place, units):
+    x = (int(shape.group(1)) + int(shape.group(3))) / 2
+    y = (int(shape.group(2)) + int(shape.group(4))) / 2
+    turned = {"N": (x, y), "W": (-y, x), "S": (-x, -y), "E": (y, -x),
+              "FN": (-x, y), "FW": (y, x), "FS": (x, -y), "FE": (-y, -x)}
+    if place.group(4) not in turned:
+        raise ValueError(f"pin orientation {place.group(4)}")
+    dx, dy = turned[place.group(4)]
+    return ((int(place.group(2)) + dx) / units, (int(place.group(3)) + dy) / units)
+
+
 class Def:
     def __init__(self, path):
         self.units = 1000.0
@@ -88,10 +100,16 @@ class Def:
                 continue
             name = entry.split()[1].replace("\\", "")
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
-            place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            shape = re.search(r"\+\s+LAYER\s+\S+[^(+;]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+            use = re.search(r"\+\s+USE\s+(\S+)", entry)
             self.pins[name] = {
                 "layer": layer.group(1) if layer else None,
                 "at": (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None,
+                "centre": pin_centre(shape, place, self.units) if shape and place else None,
+                "direction": direction.group(1) if direction else None,
+                "use": use.group(1) if use else "SIGNAL",
             }
 
         section = re.search(r"^BLOCKAGES\s+(\d+)\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)

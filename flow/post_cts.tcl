@@ -172,6 +172,12 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 987 "$restored input port buffers put back"
 
+# With PORT_BUFFER_REACH above 0, the buffers of all signal ports are fixed
+# beside their pins as well.
+if {[info exists ::env(PORT_BUFFER_REACH)] && $::env(PORT_BUFFER_REACH) > 0} {
+    uplevel #0 [list source [file join [file dirname [file normalize [info script]]] pin_buffers.tcl]]
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------

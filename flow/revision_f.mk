@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff \
-        f-write-slot f-early f-targets f-spare-picture f-power-table f-gate-enables
+        f-write-slot f-early f-targets f-spare-picture f-power-table f-gate-enables f-port-distance f-gate-slack
 
 F_DIR     = build/f
 F_SRC     = $(F_DIR)/src
@@ -65,16 +65,21 @@ F_PARAM_SRAM_LEAD     = 0.83
 # corner sits within a few ps of the flow's own.
 F_SETUP_MARGIN = 0.10
 
+# Each signal port's buffer stands within this many um of its pin, so that
+# the block drives its own long wires and the chip's driver sees only the
+# pin. The clock ports are left to the tree.
+F_PORT_REACH = 50
+
 # Each stage runs in the copy by its own make, as revision A's do. The spare
 # islands go in after global placement, partial blockages hold placement back
-# at the channel mouths, and the edge strips keep their whole routing
-# capacity.
+# at the channel mouths, the port buffers stand at their pins, and the edge
+# strips keep their whole routing capacity.
 F_CLOCK_LEADS = BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) PARAM_CLOCK_LEAD=$(F_PARAM_CLOCK_LEAD) \
     SOLUTION_CLOCK_LEAD=$(F_SOLUTION_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW)
 F_MAKE = $(MAKE) -C $(F_SRC) --no-print-directory THREADS=$(F_THREADS) VERIFY_THREADS=$(F_THREADS) \
     SRAM_CLOCK_LEAD=$(F_SRAM_CLOCK_LEAD) PARAM_SRAM_CLOCK_LEAD=$(F_PARAM_SRAM_LEAD) \
     SETUP_SLACK_MARGIN=$(F_SETUP_MARGIN) SPARE_ISLANDS=1 CHANNEL_MOUTH_BLOCKAGES=1 EDGE_STRIP_CAPACITY=1 \
-    $(F_CLOCK_LEADS)
+    PORT_BUFFER_REACH=$(F_PORT_REACH) $(F_CLOCK_LEADS)
 
 f-synth: $(F_SRC)/done
 	$(F_MAKE) synth
@@ -169,6 +174,18 @@ f-checks: $(F_LAYOUT) $(FINAL)
 	@grep -q '^route check: passed$$' $(F_CHECK_DIR)/route.txt
 	$(F_MAKE) xcheck
 
+# Cells on each signal port's net within F_PORT_REACH of its pin. PORT_DEF
+# measures another revision's final DEF. The target builds nothing, so a
+# missing DEF fails rather than starting a layout.
+PORT_DEF    ?= $(F_FINAL)/darbuka.def
+PORT_REPORT ?= $(F_CHECK_DIR)/port_distance.txt
+
+f-port-distance:
+	@mkdir -p $(dir $(PORT_REPORT))
+	python3 checks/port_distance.py $(PORT_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --skip clk --skip pclk \
+	    --limit $(F_PORT_REACH) | tee $(PORT_REPORT)
+	@grep -q '^port distance: .* passed$$' $(PORT_REPORT)
+
 f-signoff: $(F_LAYOUT) $(F_DIR)/design.json
 	$(call signoff_run,signoff/darbuka_f.toml)
 
@@ -181,6 +198,14 @@ f-power-table: $(F_LAYOUT)
 	@mkdir -p $(F_DIR)/power
 	python3 checks/power_table.py $(F_POWER_RUN)/power/instances.tsv $(F_FINAL)/darbuka.def \
 	    --lef $(LAYOUT_LEFS) --output $(F_DIR)/power/table.txt
+
+# Enable slack of every clock gate, setup at the slow corner and hold at the
+# fast one, from sign-off's timing of mode func
+F_TIMING_RUN ?= $(SIGNOFF_OUT_f)
+
+f-gate-slack:
+	@mkdir -p $(F_DIR)/power
+	python3 checks/gate_slack.py $(F_TIMING_RUN) --mode func --output $(F_DIR)/power/gate_slack.txt
 
 # Spare cells drawn over F's units
 f-spare-picture: $(F_LAYOUT)

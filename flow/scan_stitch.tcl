@@ -146,3 +146,9 @@ stitch $block 19 [serpentine [dict get $domains pclk] $band]
 
 global_connect
 utl::info FLW 933 "scan chains: $count clk flops in $chains chains, [llength [dict get $domains pclk]] pclk flops in chain 19"
+
+# Port buffers go to their pins once the chains have theirs, when
+# PORT_BUFFER_REACH is above 0.
+if {[info exists ::env(PORT_BUFFER_REACH)] && $::env(PORT_BUFFER_REACH) > 0} {
+    uplevel #0 [list source [file join [file dirname [file normalize [info script]]] pin_buffers.tcl]]
+}
