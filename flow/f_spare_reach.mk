@@ -15,6 +15,12 @@ F_ROUNDING_PATCH = eco/round/rtl.patch
 F_SPARES         = $(F_SPARE_DIR)/spares.txt
 F_REACH          = 40
 
+# Synthesis maps onto the types of F's own plan, which F's flow files lay
+# over the shared one.
+F_SPARE_PLAN  = $(firstword $(filter flow/f/spare_plan.tcl,$(F_FLOW)) flow/spare_plan.tcl)
+F_SPARE_CELLS = $(sort $(shell awk '/^set [a-z]+_island \{/ { inside = 1; next } /^\}/ { inside = 0 } \
+                    inside && $$1 ~ /^sg13g2_/ { print $$1 }' $(F_SPARE_PLAN)))
+
 # F's final database holds spare flops that the new netlist lacks, so the
 # patch is made on the spare cells as revision E's is. Only the patch script
 # is built.
@@ -22,7 +28,7 @@ ECO_PATCHES_ftrunc      = $(filter-out $(F_ROUNDING_PATCH),$(F_PATCHES))
 ECO_REGISTERS_ftrunc    = $(ECO_REGISTERS_c)
 ECO_START_ftrunc        = $(F_FINAL)/darbuka.odb
 ECO_START_SDC_ftrunc    = $(F_SRC)/$(LAYOUT_RESULTS)/6_final.sdc
-ECO_SYNTH_FLAGS_ftrunc  = SPARE_CELLS='$(SPARE_CELLS)'
+ECO_SYNTH_FLAGS_ftrunc  = SPARE_CELLS='$(F_SPARE_CELLS)'
 ECO_PATCH_INPUTS_ftrunc = $(F_SPARES)
 ECO_PATCH_FLAGS_ftrunc  = --spares $(F_SPARES) --region '$(NARROWING_REGISTERS)' --reach $(F_REACH)
 
