@@ -189,19 +189,20 @@ f-port-distance:
 f-signoff: $(F_LAYOUT) $(F_DIR)/design.json
 	$(call signoff_run,signoff/darbuka_f.toml)
 
-# Power by unit and class from sign-off's instance power of F's layout. The
-# run is a whole sign-off or one of --only power.
-F_POWER_RUN ?= $(SIGNOFF_OUT_f)
+# Power by unit and class from sign-off's instance power of F's layout, read
+# with the DEF that the same run exported. The run is a whole sign-off or one
+# of --only power.
+F_SIGNOFF_RUN ?= $(SIGNOFF_OUT_f)
 
-f-power-table: $(F_LAYOUT)
-	@test -f $(F_POWER_RUN)/power/instances.tsv || { echo "no power report in $(F_POWER_RUN)"; exit 1; }
+f-power-table:
+	@test -f $(F_SIGNOFF_RUN)/power/instances.tsv || { echo "no power report in $(F_SIGNOFF_RUN)"; exit 1; }
 	@mkdir -p $(F_DIR)/power
-	python3 checks/power_table.py $(F_POWER_RUN)/power/instances.tsv $(F_FINAL)/darbuka.def \
-	    --lef $(LAYOUT_LEFS) --output $(F_DIR)/power/table.txt
+	python3 checks/power_table.py $(F_SIGNOFF_RUN)/power/instances.tsv $(F_SIGNOFF_RUN)/layout/final.def \
+	    --lef $(LAYOUT_LEFS) --groups 40 --output $(F_DIR)/power/table.txt
 
 # Enable slack of every clock gate, setup at the slow corner and hold at the
 # fast one, from sign-off's timing of mode func
-F_TIMING_RUN ?= $(SIGNOFF_OUT_f)
+F_TIMING_RUN ?= $(F_SIGNOFF_RUN)
 
 f-gate-slack:
 	@mkdir -p $(F_DIR)/power
