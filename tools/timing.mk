@@ -1,5 +1,5 @@
 # ==============================================================================
-# timing.mk - laypnr timing commands of the ECO checks
+# timing.mk - laypnr timing commands of checks and reports
 # ==============================================================================
 
 ECO_PATHS_THREADS ?= 4
@@ -11,4 +11,11 @@ define eco_paths
 	    RCX_RULES=$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules ECO_EXTRACT_THREADS=$(ECO_PATHS_THREADS) \
 	    SLOW_LIB_FILES='$(LAYOUT_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' \
 	    $(LAYPNR) -exit -threads $(ECO_PATHS_THREADS) flow/eco_paths.tcl > $(3)/paths.log 2>&1 || { tail -20 $(3)/paths.log; exit 1; }
+endef
+
+# Earliest and latest registers of the core clock with their tree branches.
+# $(1) database, $(2) SDC, $(3) SPEF, $(4) report
+define clock_skew
+	ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) REPORT_FILE=$(4) LIB_FILES='$(SLOW_LIBS)' \
+	    $(LAYPNR) -exit -threads $(THREADS) checks/clock_skew.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
