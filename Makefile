@@ -130,7 +130,8 @@ CTS_FILES = flow/route.mk flow/reset_tree.tcl flow/post_cts.tcl flow/edge_strips
 cts: $(CTS)
 
 $(BUILD_DIR)/cts/inputs.stamp: $(PLACE) FORCE
-	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD PARAM_SRAM_CLOCK_LEAD SETUP_SLACK_MARGIN)
+	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD PARAM_SRAM_CLOCK_LEAD SETUP_SLACK_MARGIN \
+	    HOLD_SLACK_MARGIN TREE_RECOVER_POWER)
 
 $(CTS): $(BUILD_DIR)/cts/inputs.stamp
 	$(LAYOUT_FLOW) do-cts

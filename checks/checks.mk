@@ -113,8 +113,8 @@ eco-b-grid eco-c-grid eco-d-grid eco-e-grid: eco-%-grid:
 
 test: model-test bench bench-event early targets targets-final narrowing clock-tree route-check layout-check equiv-layout \
       scan-shift xcheck eco-b-bench eco-c-bench f-bench f-bench-event f-write-slot f-early f-checks f-equiv f-scan \
-      f-extra-bench f-extra-mutants f-gate-enables
-	@echo "test: 25 passed, 0 failed"
+      f-extra-bench f-extra-mutants f-gate-enables f-gate-faults f-port-distance
+	@echo "test: 27 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -158,7 +158,7 @@ $(eval $(call signoff_revision,e,d))
 signoff-run-f: $(F_LAYOUT) $(F_DIR)/design.json | signoff-run-e
 	$(call signoff_run,signoff/darbuka_f.toml)
 
-signoff-checks-f: f-checks f-equiv f-scan f-gate-enables
+signoff-checks-f: f-checks f-equiv f-scan f-gate-enables f-port-distance
 
 # ------------------------------------------------------------------------------
 # Instance counts

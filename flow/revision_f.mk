@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: f-src f-synth f-outline f-place f-layout f-design f-bench f-bench-event f-equiv f-scan f-checks f-signoff \
-        f-write-slot f-early f-targets f-spare-picture f-power-table f-gate-enables f-port-distance f-gate-slack
+        f-write-slot f-early f-targets f-spare-picture f-power-table f-gate-enables f-port-distance f-gate-slack f-skew
 
 F_DIR     = build/f
 F_SRC     = $(F_DIR)/src
@@ -52,18 +52,25 @@ f-src: $(F_SRC)/done
 # The SRAM read takes most of the 5.55 ns period, so each bank clock leads its
 # read registers by at least its lead with its slew at the macro within
 # F_BANK_CLOCK_SLEW (specification, section 12.6). The parameter bank's macro
-# is 0.11 ns slower than the others. The tree aims 0.05 ns further ahead of
-# each to cover routing.
+# is 0.11 ns slower than the others. The tree aims 0.10 ns further ahead of
+# each to cover routing, because routing speeds the tree's long wires up more
+# than the buffer chains of the bank clocks, and a chain lost up to 0.065 ns
+# of its lead between the tree stage and the routed layout.
 F_BANK_CLOCK_LEAD     = 0.60
 F_PARAM_CLOCK_LEAD    = 0.78
 F_SOLUTION_CLOCK_LEAD = 0.60
 F_BANK_CLOCK_SLEW     = 0.35
-F_SRAM_CLOCK_LEAD     = 0.65
-F_PARAM_SRAM_LEAD     = 0.83
+F_SRAM_CLOCK_LEAD     = 0.70
+F_PARAM_SRAM_LEAD     = 0.88
 
 # Repair works every path to 0.10 ns, since sign-off's slack at the slow
-# corner sits within a few ps of the flow's own.
-F_SETUP_MARGIN = 0.10
+# corner sits within a few ps of the flow's own. Hold repair works to 0.15 ns,
+# because scan paths into gated registers lost up to 0.06 ns between the tree
+# stage and sign-off's fast corner in run r27. Power recovery then downsizes
+# cells on half of the paths with slack, above the setup margin.
+F_SETUP_MARGIN  = 0.10
+F_HOLD_MARGIN   = 0.15
+F_RECOVER_POWER = 50
 
 # Each signal port's buffer stands within this many um of its pin, so that
 # the block drives its own long wires and the chip's driver sees only the
@@ -78,7 +85,7 @@ F_CLOCK_LEADS = BANK_CLOCK_LEAD=$(F_BANK_CLOCK_LEAD) PARAM_CLOCK_LEAD=$(F_PARAM_
     SOLUTION_CLOCK_LEAD=$(F_SOLUTION_CLOCK_LEAD) BANK_CLOCK_SLEW=$(F_BANK_CLOCK_SLEW)
 F_MAKE = $(MAKE) -C $(F_SRC) --no-print-directory THREADS=$(F_THREADS) VERIFY_THREADS=$(F_THREADS) \
     SRAM_CLOCK_LEAD=$(F_SRAM_CLOCK_LEAD) PARAM_SRAM_CLOCK_LEAD=$(F_PARAM_SRAM_LEAD) \
-    SETUP_SLACK_MARGIN=$(F_SETUP_MARGIN) SPARE_ISLANDS=1 CHANNEL_MOUTH_BLOCKAGES=1 EDGE_STRIP_CAPACITY=1 \
+    SETUP_SLACK_MARGIN=$(F_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(F_HOLD_MARGIN) TREE_RECOVER_POWER=$(F_RECOVER_POWER) SPARE_ISLANDS=1 CHANNEL_MOUTH_BLOCKAGES=1 EDGE_STRIP_CAPACITY=1 \
     PORT_BUFFER_REACH=$(F_PORT_REACH) $(F_CLOCK_LEADS)
 
 f-synth: $(F_SRC)/done
@@ -175,16 +182,24 @@ f-checks: $(F_LAYOUT) $(FINAL)
 	$(F_MAKE) xcheck
 
 # Cells on each signal port's net within F_PORT_REACH of its pin. PORT_DEF
-# measures another revision's final DEF. The target builds nothing, so a
-# missing DEF fails rather than starting a layout.
+# measures another revision's final DEF, with PORT_LAYOUT empty, so that F's
+# layout is not started and a missing DEF fails.
 PORT_DEF    ?= $(F_FINAL)/darbuka.def
+PORT_LAYOUT ?= $(F_LAYOUT)
 PORT_REPORT ?= $(F_CHECK_DIR)/port_distance.txt
 
-f-port-distance:
+f-port-distance: $(PORT_LAYOUT)
 	@mkdir -p $(dir $(PORT_REPORT))
 	python3 checks/port_distance.py $(PORT_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --skip clk --skip pclk \
 	    --limit $(F_PORT_REACH) | tee $(PORT_REPORT)
 	@grep -q '^port distance: .* passed$$' $(PORT_REPORT)
+
+# The earliest and latest clk registers of F's layout, each with its branch
+# of the tree, timed as the clock tree check times them
+f-skew: $(F_LAYOUT)
+	@mkdir -p $(F_CHECK_DIR)
+	$(call clock_skew,$(F_FINAL)/darbuka.odb,$(F_SRC)/$(LAYOUT_RESULTS)/6_final.sdc,$(F_SRC)/$(LAYOUT_RESULTS)/6_final.spef,$(F_CHECK_DIR)/clock_skew.txt)
+	@cat $(F_CHECK_DIR)/clock_skew.txt
 
 f-signoff: $(F_LAYOUT) $(F_DIR)/design.json
 	$(call signoff_run,signoff/darbuka_f.toml)
@@ -201,12 +216,14 @@ f-power-table:
 	    --lef $(LAYOUT_LEFS) --groups 40 --output $(F_DIR)/power/table.txt
 
 # Enable slack of every clock gate, setup at the slow corner and hold at the
-# fast one, from sign-off's timing of mode func
+# fast one, and each gate group's place in the tree, from sign-off's timing
+# of mode func and the DEF of the same run
 F_TIMING_RUN ?= $(F_SIGNOFF_RUN)
 
 f-gate-slack:
 	@mkdir -p $(F_DIR)/power
-	python3 checks/gate_slack.py $(F_TIMING_RUN) --mode func --output $(F_DIR)/power/gate_slack.txt
+	python3 checks/gate_slack.py $(F_TIMING_RUN) --mode func --def $(F_TIMING_RUN)/layout/final.def --lef $(LAYOUT_LEFS) \
+	    --output $(F_DIR)/power/gate_slack.txt
 
 # Spare cells drawn over F's units
 f-spare-picture: $(F_LAYOUT)

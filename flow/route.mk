@@ -35,6 +35,11 @@ export SRAM_CLOCK_LEAD = 0.40
 # Hold into the SRAMs needs the margin.
 export HOLD_SLACK_MARGIN = 0.1
 
+# Percent of the paths with slack that a power recovery step behind the tree
+# may downsize (revision F's tree step only). The flow's own RECOVER_POWER
+# step after global routing stops on the two corners (STA-0103) and stays 0.
+export TREE_RECOVER_POWER = 0
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
