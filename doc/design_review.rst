@@ -332,3 +332,61 @@ r26 or left open with its reason.
                                                                                 and -0.056 ns of hold at the fast corner under 0.1.4, left as   section 6.5
                                                                                 an analysis.
    ====  ===========================================================  ========  ==============================================================  ============================================
+
+8. Review of the Power Recovery Plan
+====================================
+
+The plan for revision F's power recovery (specification, section 13), with
+F's energy goal, was reviewed against F's specification, RTL, patch, clock
+tree and spare scripts and run r26. Its arithmetic was found right (10,408
+nJ against 8,951 nJ a control period; about 179 mW at 8,990 cycles). The
+table gives the five faults and their fixes.
+
+.. table:: Findings of the power recovery review
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   PR-1  The stream input registers of the loaders load on enables    serious   No gate's enable cone reaches an input port; the stream input   ``make f-gate-enables`` (fails on a
+         that TVALID reaches: a registered enable stores the next               registers keep their hold multiplexers (section 13.2).          hand-written netlist with a port-driven
+         beat, and an enable from the port exceeds the +0.24 ns that                                                                            enable); bench runs coef, coef_start and
+         the port budget leaves.                                                                                                                streams on F
+   PR-2  Gated groups of 50 to 130 flops a lane with no latency       serious   A latency budget per gate group: its place in the tree, the     F's clock tree check (skew, leads);
+         budget: the gate's delay lands on its flops and skew passes            arrival of its registers against the mean, and the enable's     sign-off's gating checks at slow and fast;
+         0.35 ns, or the enable from afar cannot lead its gate.                 slack (section 13.3).                                           ``make f-gate-slack`` in run r27
+   PR-3  Gating u_regs leaves the ECO provisions no free-running      serious   u_regs, u_apb, u_seq and the pclk domain stay ungated; F's      ``make f-checks`` (leaf check), sign-off's
+         leaf beside the register file, and a crossing would end in             leaf report marks gated leaves and the targets check counts     crossings check
+         a gate's latch.                                                        only free-running ones.
+   PR-4  A mutant that opens a gate more often changes no output      serious   One assertion per gated group on the stage valids, that the     ``make f-gate-faults``: 7 of 10 gates tied
+         and survives where the proof does not finish.                          group holds after its stage was not valid.                      open end in their assertion; 3 reload only
+                                                                                                                                                what they hold (listed)
+   PR-5  Keeping every register that is read outside its stage on     moderate  A register stays free-running only where it must load while    the power table by group (section 13.1),
+         the running clock gives away acc_q, read_q and the results             its stage is not valid, and the RTL says why.                   run r27
+         (about 11 mW).
+   ====  ===========================================================  ========  ==============================================================  ============================================
+
+9. Review of Release 1.3
+========================
+
+A review of release 1.3 read its revisions, hand-off views and documents.
+The table gives its findings and the answers in revision F.
+
+.. table:: Findings of the release 1.3 review
+
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   id    failing case                                                 severity  fix                                                             covered by
+   ====  ===========================================================  ========  ==============================================================  ============================================
+   L1    The first cell behind a pin, or a pin's driver, stands far   serious   In F each signal port's buffer stands within 50 um of its pin   ``make f-port-distance`` (fails on release
+         from it (F: parameter data 913 um median, scan inputs up to            and is kept through repair (specification, section 13.5); A     1.3's layout); F's model read-back
+         2.0 mm), so the chip's driver drives the block's wire and              to E keep their wires, given in the integration notes.
+         F's model reads hold too easy at two interfaces.
+   L2    The tree step climbs at most six levels; after three of      serious   F's own tree step feeds each bank from a chain tapped up to     run r27 and the placements of section 13.3
+         five placements of run r25 the parameter bank reached only             the clock port and stops the flow on a lead under its check.
+         0.62 to 0.81 ns of lead.
+   L3    A truncating F needs 28 NAND2 and 4 inverters at the         minor     F's narrowing islands hold twice the larger need of both        ``make f-spare-reach`` (passes in r27)
+         narrowing stage, where 22 and 3 stand in reach.                        later changes (section 12.8).
+   L4    F's clock skew rose from 0.246 to 0.328 ns with no cause     minor     The cause is stated with the registers and branches at both     ``make f-skew``, run r27
+         given.                                                                 ends (section 13.3).
+   L5    ``runs/signoff.csv`` kept F's r24 figures.                   minor     The record takes the figures of the layout that is released.    sign-off's record check
+   L6    The README had 240 lines.                                    minor     The detail moved to the integration notes.                      README
+   ====  ===========================================================  ========  ==============================================================  ============================================

@@ -708,6 +708,77 @@ setup and +0.044 ns of hold under 0.1.4. F's r24 layout read -0.057 ns of
 setup and +0.052 ns of hold under 0.1.4, so F's margin under 0.1.4 moves
 with each placement.
 
+6.6 Revision F after Power Recovery
+-----------------------------------
+
+From run r27 revision F gates the clocks of its lanes' and update units'
+stage registers (specification, section 13), and each signal port meets a
+buffer of the block within 50 um of its pin. These figures are those of run
+r27 (trial 3); release 1.3 (run r26) keeps its figures in section 6.5 until
+F is released again.
+
+Clock gating at the chip. Every one of F's 384 clock gates
+(``sg13g2_slgcp_1``) takes scan_en on its test enable, so in mode shift
+every register shifts on every clock edge, and the chip's scan controller
+need not know of the gates. In mode func each gate opens on its stage's
+valid, from a register of the block, and no gate's enable comes from an
+input port, so no chip timing reaches a gate. The gates' enables keep at
+least +1.075 ns of setup at the slow corner and +0.219 ns of hold at the
+fast one. The clock tree is balanced through the gates: clk insertion delay
+1.968 ns and skew 0.317 ns at the slow corner (run r26: 2.202 and 0.328 ns).
+
+Power by mode and corner. The table gives F's power on the locked workload
+from sign-off's power check at its corner, and an estimate for mode shift.
+
+.. table:: Power of revision F by mode (run r27, trial 3)
+
+   ======  =================  ===============================================
+   mode    corner             power
+   ======  =================  ===============================================
+   func    typ_1p20V_25C      131.3 mW on the workload at 5.55 ns (sign-off);
+                              6,549 nJ a control period of 8,990 cycles
+   shift   typ_1p20V_25C      about 34 mW at 25 MHz, estimated: every flop
+                              and the whole tree clocked (gates open), scaled
+                              from release 1.3's free-running figures at
+                              5.55 ns by 25 / 180
+   ======  =================  ===============================================
+
+Sign-off judges power at the typical corner only, and no slow or fast corner
+figure was measured. The flow's own estimate reads about 10% over sign-off's
+total at typical.
+
+Port buffers. Each signal input of F drives one buffer of the block within
+50 um of its pin (the farthest 42.7 um), and each signal output is driven
+by one, so the chip's driver sees the buffer's input pin and the short wire
+to it, and the block drives its own long wires. The buffers are placed with
+the pins and fixed. The timing model of F then reads each interface's hold
+without the wire that it counted twice before (section 6.5).
+
+Port wires of A to E. Revisions A to E keep their port wires as released.
+The table gives, for each interface of their final DEFs (A to E alike), the
+Manhattan distance from a pin's centre to the centre of the first cell on
+its net, and to the farthest cell on it (um, median / largest, ``make
+f-port-distance PORT_DEF=... PORT_LAYOUT=``). A chip that drives these
+inputs drives the whole wire, and antenna diodes sit on some port nets.
+
+.. table:: Port wires of revisions A to E, um
+
+   ===================  =====  ===================  ===================
+   interface            ports  first cell           farthest cell
+   ===================  =====  ===================  ===================
+   coefficient stream   67     48 / 189             48 / 278
+   parameter stream     67     471 / 1,105          472 / 1,106
+   solution stream      51     25 / 413             25 / 1,132
+   APB                  82     296 / 1,336          1,090 / 1,336
+   scan                 41     1,045 / 2,532        1,549 / 2,532
+   rst_n                1      77                   77
+   ===================  =====  ===================  ===================
+
+By bus, the longest are scan_out (driven over 1,710 um median, 2,532 um at
+most), scan_in (673 um median to the first cell, 2,100 um to the farthest),
+s_param_tdata (464 um median, 1,106 um at most) and paddr (676 um median,
+1,336 um at most).
+
 7. Make Targets
 ===============
 
@@ -787,6 +858,17 @@ the others.
    ``f-extra-bench``      F's extra bench (runs bounds and sets) in the four-state simulator
    ``f-extra-mutants``    the extra bench on copies of F with mutants 3 and 90 and the late
                           bank write, each of which must fail
+   ``f-gate-enables``     no clock gate's enable cone reaches an input port, in F's synthesized
+                          and final netlists; a port-driven enable must fail
+   ``f-gate-faults``      each datapath gate of the lane tied open in a copy: its hold assertion
+                          must fire, or the run must pass where the group only reloads its value
+   ``f-gate-slack``       each gate's enable slack and each gate group's place in the tree, from
+                          sign-off's timing (``F_SIGNOFF_RUN``)
+   ``f-port-distance``    pin to cell on each signal port net of a final DEF, within 50 um
+   ``f-power-table``      power by class, unit and register group from sign-off's power report
+   ``f-power``            the flow's power estimate of a stage (``STAGE=place``, ``cts`` or
+                          ``final``) on the workload's activity
+   ``f-skew``             the earliest and latest clk registers of F with their tree branches
    =====================  ==============================================================================
 
 With ``make -j4 test``, the test command, the checks run side by side, and

@@ -1077,25 +1077,27 @@ worst read register kept +0.057 ns, so it reaches zero slack at a lead of
 0.66 ns. Raising the slew to 0.35 ns adds 0.07 ns of derated delay, and
 0.05 ns covers routing, so F's clock tree check takes a lead of at least
 0.78 ns at the parameter bank, and the tree aims at 0.83 ns. The solution
-bank is held to the coefficient banks' 0.60 ns, with the tree's aim at
-0.65 ns, and every bank to a clock slew of at most 0.35 ns.
+bank is held to the coefficient banks' 0.60 ns, and every bank to a clock
+slew of at most 0.35 ns. The tree aims 0.10 ns over each check (0.70 and
+0.88 ns, against 0.65 and 0.83 ns until release 1.3), because routing took
+up to 0.065 ns of a bank's lead after the tree stage (section 13.3).
 
 .. table:: Bank clock leads of revision F at the slow corner
 
-   ===========  =========  ==========  ==========  ===================
-   bank         macro      check (ns)  aim (ns)    run r26 (ns)
-   ===========  =========  ==========  ==========  ===================
-   coefficient  256x64     0.60        0.65        0.652 to 0.874
-   parameter    256x48     0.78        0.83        0.840
-   solution     256x32     0.60        0.65        0.799
-   ===========  =========  ==========  ==========  ===================
+   ===========  =========  ==========  ==========  ===================  ===================
+   bank         macro      check (ns)  aim (ns)    run r26 (ns)         run r27, trial 3
+   ===========  =========  ==========  ==========  ===================  ===================
+   coefficient  256x64     0.60        0.70        0.652 to 0.874       0.753 to 1.157
+   parameter    256x48     0.78        0.88        0.840                0.891
+   solution     256x32     0.60        0.70        0.799                0.705
+   ===========  =========  ==========  ==========  ===================  ===================
 
-The tree step takes each bank's clock from the net, at most six levels above
-its leaf, that leads its read registers by the aim, or else from the best
-net it finds. The lead it can reach follows the tree that placement leaves:
-in run r25 it reached 0.62 to 0.81 ns at the parameter bank after three of
-five placements, so each new placement of F is held to the check by ``make
-f-checks``.
+Until release 1.3 the tree step took each bank's clock from the net, at most
+six levels above its leaf, that led its read registers by the aim, and only
+warned when it found none. After three of the five placements of run r25
+the parameter bank reached 0.62 to 0.81 ns, and one of them then missed
+setup. F's own tree step (section 13.3) reaches every lead on every
+placement or stops the flow.
 
 The address, write data and enable paths into a bank keep several ns of
 setup slack, which pays for the early clock. At the fast corner clock to
@@ -1185,16 +1187,24 @@ Three grid points of the first pass fall on bank regions or macros with no
 clear place in reach, so F has 49 islands against 52 when they were placed
 in the routed database's fill.
 
-The spare reach check for the one later change of the plan, a truncating F
-(review item SG-5), maps F's RTL without the rounding patch onto the spare
-types and binds it to F's spares (``make f-spare-reach``). The change needs
-59 cells at the narrowing stage. Two of its six types are not found twice
-over within 40 um of the narrowing registers in run r26:
-``sg13g2_nand2_1`` (28 needed, 22 in reach) and ``sg13g2_inv_1`` (4
-needed, 3 in reach). The narrowing islands were sized for the rounding
-change, and a truncating F needs about 34 more ``sg13g2_nand2_1`` and 5
-more ``sg13g2_inv_1`` there. The check
-stays failing and listed, and the island contents are unchanged.
+The narrowing islands hold twice the larger need of the two later changes
+at the narrowing stage: a truncating F (review item SG-5), 59 cells with 28
+``sg13g2_nand2_1``, 18 ``sg13g2_a22oi_1`` and 4 ``sg13g2_inv_1``, and a
+change of the rounding itself, sized on ECO 1's mapped need of 88 gates (25
+``sg13g2_o21ai_1``, 18 ``sg13g2_a22oi_1``, 10 ``sg13g2_xor2_1`` and
+others). Since release 1.3 each narrowing island carries six
+``sg13g2_nand2_1`` and one ``sg13g2_inv_1`` more (``flow/f/spare_plan.tcl``,
+F's copy of the plan, which revision D does not read). The spare reach check
+maps F's RTL without the rounding patch onto the spare types and binds it to
+F's spares (``make f-spare-reach``). The count of narrowing islands follows
+where placement puts the narrowing registers: the gated layout of run r27
+(trial 3) has 9 (46 islands in all, 995 spare gates and flops, 37 spare
+flops, 345 tie cells, 14,809 um2), and the check passed on it, with 54
+cells needed and no type short of twice over within 40 um (``sg13g2_nand2_1``
+26 needed, 54 in reach; ``sg13g2_a22oi_1`` 17, 36; ``sg13g2_inv_1`` 4, 9).
+The rounding change's need is not bound to the spares by a check of its
+own. The spare report also gives each spare flop's clock leaf and fails when
+one hangs below a clock gate: all 37 stand on free-running leaves.
 
 12.9 RTL Freeze of Revision F
 -----------------------------
@@ -1206,7 +1216,10 @@ frozen at the commit that states this section, after its first full pass
 1,611,227 um2 of macros, is committed as ``flow/f/outline.mk``. The flow of
 revision F reads that file as it stands, so that no later synthesis moves
 it. From freeze on, a change of F's RTL needs a reason from a report, a
-review or a failing test.
+review or a failing test. The clock gates of section 13 are such a change,
+with the power table of section 13.1 as its reason. The gated RTL
+synthesizes to 2,111,679 um2 (134,508 cells, 21,168 flops, 384 clock
+gates), and the outline stays.
 
 .. table:: Outline of revision F
 
@@ -1352,3 +1365,180 @@ design, and their runs must pass (review item PR-4).
 in F's synthesized and final netlists and fails when it reaches an input
 port. A hand-written netlist whose gate is enabled from a port through an
 AND gate must fail it, and does.
+
+13.3 Clock Tree with Gates
+--------------------------
+
+The tree builder balances the gated branches with the free ones. In run
+r27 (trial 3) each gate stands 7 to 11 tree stages below the clock port, 2
+to 6 stages of its own subtree drive its registers, and the registers of
+every gate group see the clock within -0.095 to +0.116 ns of the mean
+arrival of all 21,133 registers of clk. The latency budget of a gate is the period
+less the gate's delay, its subtree and its setup time, and the enable, which
+comes from a register of the same lane or the sequencer, keeps that much
+slack: at least +1.075 ns of setup at the slow corner and +0.219 ns of
+hold at the fast one over all 384 gates in run r27 (trial 3). ``make
+f-gate-slack`` lists from sign-off's timing, for each gate, the
+enable's setup slack at the slow corner and its hold slack at the fast one,
+and for each group the stages above and below the gate and the clock
+arrival at its registers against the mean of all registers of clk. Paths
+from gated groups into free-running registers, such as ``result_q`` into
+the VRF's collection register, are timed by sign-off as every other path.
+
+Each bank's clock must lead its read registers (section 12.6). F's own tree
+step (``flow/f/post_cts.tcl``) feeds each bank's clock pin from a chain of
+its own, tapped from any tree net with a free slot up to the clock port,
+through an inverter where the tap has the opposite phase. For every tap it
+tries chains of one to several stages and keeps the tap whose chain reaches
+the aim with the least delay to the latest register, with the slew within
+0.05 ns of its limit and the tapped net delayed by at most 0.02 ns. After
+repair and legalization it measures every lead again as the clock tree
+check does, and a lead under its check, or a clock slew over 0.35 ns, stops
+the flow at the clock tree stage. The aims are 0.70 ns for the coefficient
+and solution banks and 0.88 ns for the parameter bank, 0.10 ns over the
+checks, since routing took up to 0.065 ns of a chain's lead. Revisions A to
+E keep the block's tree step.
+
+The block's step stopped climbing at the first inverter, and F's trees have
+inverters near the root, so the parameter bank fell short on some
+placements. The table gives the lowest coefficient, the parameter and the
+solution bank's lead (ns) after the tree stage with the block's step and
+with F's, on five placements of ungated F made in run r27 and on the gated
+layout, and the routed leads of F's step. A placement with a density of
+0.65 shows the old step at its worst.
+
+.. table:: Bank clock leads by placement, block's step against F's (run r27)
+
+   ====================================  =====================  =====================  =====================
+   placement                             block's step, tree     F's step, tree         F's step, routed
+   ====================================  =====================  =====================  =====================
+   release 1.3 (r26 rebuilt)             0.633 / 0.837 / 0.651  0.740 / 1.014 / 1.043  0.693 / 0.950 / 0.941
+   without channel mouth blockages       0.664 / 0.847 / 0.789  0.715 / 0.928 / 0.844  0.694 / 0.960 / 0.905
+   placement density 0.65                0.649 / 0.742 / 0.477  0.713 / 1.165 / 1.142  0.684 / 1.146 / 1.135
+   gated F with port buffers (trial 1)   0.661 / 0.742 / 0.654  0.717 / 1.309 / 0.744  0.726 / 1.196 / 0.802
+   gated F, trial 3                      n/a                    0.653 / 0.924 / 0.711  0.753 / 0.891 / 0.705
+   ====================================  =====================  =====================  =====================
+
+F's step reached every check on every placement, and every routed layout
+passed the clock tree check. A parameter bank's limit raised to 1.55 ns
+stopped the flow at the tree stage (``FLW-0993``), as it must. On the
+placement of density 0.65 the flow's own hold at the slow corner read
+-0.014 ns at a bank's data pin with the block's hold margin of 0.10 ns.
+
+Clock skew. F's skew rose from 0.246 ns (run r24) to 0.328 ns (run r26)
+against the check's 0.35 ns. In r26 the earliest registers are the p word
+``u_vrf.g_axis[0].g_word[7].p_q`` (1.874 ns, behind its gate, under
+``clkbuf_leaf_5_clk``) and the latest the write data of lane 1's bank
+(``din_q[42..48]``, 2.202 ns, behind ``u_gate_din``, under
+``clkbuf_9_1__f_clk``, whose parents also feed four bank clock buffers).
+The two branches part 0.807 ns from the port. The tree is balanced on the
+placement's wire estimate, which takes the platform's wire resistance and
+capacitance rather than the extraction rules and prices long clock nets too
+slow, so after routing a branch of long nets arrives early: routing took
+0.208 ns more from the earliest branch (nets of 1,431 and 1,115 um) than
+from the latest. With the channel mouth blockages of run r25 the tree
+builder chose a deeper tree of inverters and buffers (13 to 17 stages, r24
+11 to 14 of buffers), and the skew grew from 0.196 ns at the tree stage to
+0.328 ns routed (r24: 0.198 to 0.246). The bank clock buffers add 0.04 to
+0.06 ns of it, and no spare flop stands at either end. Balancing the tree on
+the extraction rules brought the routed skew to 0.244 ns in a copy of the
+release placement, but was not taken into F's flow. The gated layout of run
+r27 (trial 3) has 0.317 ns: earliest a bank's control registers of lane 9
+(1.650 ns), latest lane 6's bank write data behind its gate (1.968 ns).
+``make f-skew`` prints both ends with their branches.
+
+13.4 Repair and Power Recovery
+------------------------------
+
+F's repair keeps the setup margin of 0.10 ns and works hold to 0.15 ns,
+0.05 ns over the block's, because scan paths from free-running registers
+into gated ones lost up to 0.06 ns of hold between the tree stage and
+sign-off's fast corner in the first gated layout (run r27, trial 1: +0.042
+ns at sign-off). After the repair behind the tree, a power recovery step
+may downsize cells on half of the paths with slack, above the setup margin
+(``TREE_RECOVER_POWER``). On F's layouts it changed no cell, because the
+worst path at the tree stage stays under the 0.10 ns margin until routing,
+and the step then gives no slack away. The flow's own recovery step after
+global routing (``RECOVER_POWER``) stops with two corners loaded and stays
+off.
+
+13.5 Port Buffers
+-----------------
+
+Each signal port of F meets its first cell (an input) or its driver (an
+output) within 50 um of its pin, so that the chip's driver sees only the
+pin and a buffer of the block drives the long wire inside it
+(``flow/f/pin_buffers.tcl``, switched on by ``PORT_BUFFER_REACH``). After
+global placement every signal port gets a buffer, which is moved to its pin
+outside the bank regions, and the port net is kept from repair. Placement
+repair sizes the buffer for its wire. After the tree a buffer beyond the
+reach is moved back and legalized, and all are fixed ahead of timing
+repair. The clock ports are left to the tree. rst_n, presetn and scan_en
+count as signal ports, and repair builds their fanout trees behind the
+buffer. ``make f-port-distance`` measures every cell on each port net from
+the pin's centre to the cell's centre, Manhattan, on a final DEF, and fails
+beyond 50 um. The table gives the distances of the first cell behind each
+interface's pins.
+
+.. table:: Pin to first cell of revision F, um (median / largest)
+
+   ===================  ===================  ===================
+   interface            run r27, baseline    run r27, trial 3
+   ===================  ===================  ===================
+   coefficient stream   77 / 323             20 / 30
+   parameter stream     836 / 1,242          29 / 32
+   solution stream      11 / 276             10 / 31
+   APB                  135 / 844            15 / 40
+   scan                 1,184 / 2,328        26 / 43
+   rst_n                155                  21
+   ===================  ===================  ===================
+
+Revisions A to E keep their port wires. The integration notes give their
+lengths for the chip.
+
+13.6 Results
+------------
+
+The table gives F's power by class from sign-off's power check, before the
+change (release 1.3's layout rebuilt, run r27 baseline) and after it (run
+r27, trial 3, F's flow at the commit that states this section).
+
+.. table:: Power of revision F by class, before and after (mW)
+
+   ====================  ===================  ===================
+   class                 release 1.3          run r27, trial 3
+   ====================  ===================  ===================
+   gated flops           4.1 (7,680)          44.6 (18,544)
+   free-running flops    115.0 (13,510)       20.5 (2,661)
+   clock gates           0.6 (208)            1.3 (384)
+   clock tree            45.5                 28.9
+   logic                 33.3                 25.8
+   macros                10.1                 10.1
+   total                 208.6                131.3
+   ====================  ===================  ===================
+
+The gates act on the flop, clock tree and logic rows. Behind a closed gate
+the update stages spend 0.3 to 1.6 uW a flop against 6 to 9 uW before; the
+multiply-accumulate stages, valid in 32 cycles of 42, fall from about 10 to
+7 uW a flop; the tree below the gates idles with them; and the stage 7 and
+stage 2 multipliers no longer switch on stale operands. A control period of
+8,990 cycles now takes 131.25 mW x 8,990 x 5.55 ns = 6,549 nJ against the
+limit of 8,950 nJ (release 1.3: 10,408 nJ; the 160 MHz block: 8,951 nJ).
+
+The table gives F's worst slack at sign-off against release 1.3 (ns).
+
+.. table:: Worst slack of revision F, release 1.3 against run r27 (trial 3)
+
+   =====  ======  ==================  ==================
+   mode   corner  release 1.3 (r26)   run r27, trial 3
+   =====  ======  ==================  ==================
+   func   slow    +0.163 / +0.160     +0.192 / +0.233
+   func   typ     +1.022 / +0.119     +1.058 / +0.181
+   func   fast    +1.457 / +0.072     +1.457 / +0.106
+   shift  slow    +1.025 / +0.160     +1.049 / +0.233
+   shift  typ     +2.816 / +0.119     +2.917 / +0.181
+   shift  fast    +3.818 / +0.072     +3.921 / +0.106
+   =====  ======  ==================  ==================
+
+Func setup at slow and hold at fast keep the margins of F's release bars
+(+0.10 ns and +0.05 ns).

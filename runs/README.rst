@@ -43,6 +43,9 @@ that the figure was not kept. The records beside this file explain the runs that
    r25  F, GDS, 5 trials    0416382  +0.137    0         +0.062     0         n/a  2.693      r25_channel_mouths.rst
    r26  release 1.3, A      6a98087  +0.326    0         +0.062     0         0    2.471      r26_release.rst
    r26  release 1.3, F      6a98087  +0.163    0         +0.072     0         0    2.693      r26_release.rst
+   r27  F baseline          8afd2bc  +0.137    0         +0.062     0         0    n/a        r27_f_power.rst
+   r27  F gated, trial 1    f13ddfc  +0.099    0         +0.042     0         0    n/a        r27_f_power.rst
+   r27  F gated, trial 3    c555117  +0.192    0         +0.106     0         0    2.676      r27_f_power.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -83,4 +86,9 @@ F's channel mouths in five trials; its row is the fifth, whose script F's
 flow now runs, with the flow's own figures (``r25_channel_mouths.rst``).
 Run r26 is the release run of release 1.3, ``make -j2 signoff`` with the
 release bars from a clean checkout, of revisions A to F; A's row is the
-flow's own report as in r20, F's row sign-off's (``r26_release.rst``).
+flow's own report as in r20, F's row sign-off's (``r26_release.rst``). Run
+r27 rebuilt F's release layout on a new machine (its row is the flow's own
+report) and took F through three trials of clock gating, port buffers,
+narrowing spares and its own tree step for the bank clocks; the rows of
+trials 1 and 3 are sign-off's, each on the commit whose RTL and flow it ran
+(``r27_f_power.rst``).

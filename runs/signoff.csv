@@ -91,17 +91,18 @@ darbuka_f,bench_axis_overhead_cycles,105
 darbuka_f,bench_intake_cycles,159
 darbuka_f,bench_iteration_cycles,42
 darbuka_f,bench_period_cycles,8990
-darbuka_f,cell_area_um2,2.6983e+06
+darbuka_f,cell_area_um2,2.67602e+06
 darbuka_f,core_area_um2,6.73972e+06
 darbuka_f,die_area_um2,6.82078e+06
 darbuka_f,excepted_endpoints,956
 darbuka_f,exceptions,14
-darbuka_f,hold_slack_ns,0.074763
+darbuka_f,hold_slack_ns,0.1056
 darbuka_f,max_delays_ns,5.55
+darbuka_f,period_energy_nj,6548.86
 darbuka_f,period_ns,5.55
 darbuka_f,period_time_us,49.8945
-darbuka_f,power_mw,211.936
-darbuka_f,setup_slack_ns,0.148082
-darbuka_f,synth_cells,140131
+darbuka_f,power_mw,131.254
+darbuka_f,setup_slack_ns,0.191555
+darbuka_f,synth_cells,134508
 darbuka_f,timed_endpoints,90354
-darbuka_f,wire_length_um,8.21167e+06
+darbuka_f,wire_length_um,8.39354e+06

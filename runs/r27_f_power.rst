@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. r27_f_power.rst - revision F, clock gating and power recovery
+.. ===========================================================================
+
+=====================================
+r27 Revision F Power Recovery
+=====================================
+
+Run r27 took revision F from release 1.3's 208.6 mW to 131.3 mW on the
+workload, under the energy goal of F's limits, and answered the findings of
+the review of release 1.3 on F (port wires, bank clock leads, spares of a
+truncating F, clock skew). It ran on a new machine with an empty build
+folder, on 8 threads for the flow and 9 cores for sign-off. F's layout takes
+4 minutes from synthesis to GDS there, its power check alone 8 minutes and
+its whole sign-off about 40 minutes.
+
+Baseline
+--------
+
+Commit 8afd2bc (release 1.3's flow with the lock copied) rebuilt F's layout
+of release 1.3: its global route used 1,114,897 tracks as in run r26, with no
+overflow, and sign-off's power check (``--only power``) gave 208.6 mW, r26's
+figure. ``make f-power-table`` split it as below (specification, section
+13.1).
+
+.. code-block:: text
+
+   class                     cells       mW  share
+   gated flops                7680      4.1   2.0%
+   free-running flops        13510    115.0  55.1%
+   clock gates                 208      0.6   0.3%
+   clock tree                 6225     45.5  21.8%
+   logic                    138757     33.3  16.0%
+   macros                       18     10.1   4.8%
+
+The 13,510 free-running flops include every stage register of the lanes and
+update units, which hold valid data in 2 (update) to 32 (multiply-accumulate)
+cycles of a 42-cycle pass.
+
+Trials
+------
+
+Each trial built F from the floorplan (trial 1 from synthesis) with the
+changes listed, in the main build folder.
+
+- Trial 1: clock gates in F's RTL (11 a lane, specification, section 13.2)
+  and the port buffers at their pins (section 13.5).
+- Trial 2: trial 1 with the narrowing islands sized for both later changes
+  (section 12.8).
+- Trial 3: trial 2 with F's own tree step for the bank clocks, which feeds
+  each bank from a chain tapped anywhere up to the clock port and stops the
+  flow on a lead under its check (section 13.3), with aims of 0.70 and 0.88
+  ns, hold repair to 0.15 ns and the power recovery step behind the tree.
+  This is F's flow at commit c555117.
+
+The table gives the flow's own final timing, the power estimate of the flow
+on the workload's activity at the tree stage (``make f-power STAGE=cts
+F_POWER_WINDOW=run``, typical corner), and sign-off's figures (ns, mW).
+
+.. table:: Trials of run r27
+
+   ===============================  ================  ================  ================  ================
+   item                             baseline          trial 1           trial 2           trial 3
+   ===============================  ================  ================  ================  ================
+   flow setup slow / hold fast      +0.137 / +0.062   +0.073 / +0.057   +0.106 / +0.084   +0.146 / +0.105
+   global route overflow, usage     0, 1,114,897      0, 1,145,492      0, n/a            0, 1,147,907
+   flow's estimate at place, tree   187.2, 234.8      n/a               139.3, 166.2      n/a
+   sign-off func setup / hold       +0.163 / +0.072   +0.099 / +0.042   not run           +0.192 / +0.106
+   (slow / fast, r26 for baseline)
+   sign-off power                   208.6             132.5             not run           131.3
+   parameter bank lead at the tree  0.803 (r26)       0.725             0.761             0.924
+   lowest coefficient bank lead     0.652 (r26)       0.642             0.516             0.653
+   ===============================  ================  ================  ================  ================
+
+The flow's estimate reads logic 2.5 times and flops 26% under sign-off's on
+the baseline's final layout, and the clock tree within 2%; the flop and
+clock rows are the ones it judges. Trial 1's estimate was not kept.
+
+Trial 1 met the energy goal at once (132.5 mW, 6,613 nJ) and missed both
+timing bars at sign-off: setup +0.099 ns at lane 1's stage 3 adder
+(``low_q[34]`` to ``product_q[65]``) and hold +0.042 ns on a scan path from
+the register file into a gated register of update stage 7
+(``u_regs.rdata_q[3]`` to ``s7_low_q[20]``, pin SCD). The gated registers'
+clock arrives through the gate and its subtree, so a scan path from a
+free-running register lost hold that the tree stage's repair, working to
+0.10 ns, had not kept through routing. Trial 3 repairs hold to 0.15 ns.
+
+Trials 1 and 2 left bank leads under the tree step's aims, down to 0.516
+ns at lane 0 in trial 2, because the block's step climbs at most six
+levels and the gate in front of each read register moved the registers'
+leaves. F's own step reached every aim in trial 3 (bank leads at the tree
+0.653 to 1.157 ns, parameter bank 0.924 ns) and re-measured them after
+repair.
+
+The spare report of trial 2 first failed on one spare flop whose scan input
+came through a pair of inverters that setup repair had put on a flop's
+output. The report now follows a chain through inverters and fails on an
+odd count. Trial 2 placed 46 islands (26 standard, 9 at the narrowing stage,
+11 at the register file), since the narrowing registers stand closer
+together in the gated layout, and ``make f-spare-reach`` passed on it.
+
+The power recovery step (``repair_timing -recover_power 50`` with the 0.10
+ns setup margin) changed no cell in trial 3: the worst path at the tree
+stage reads +0.075 ns against the margin, and the step then keeps all
+slack. The flow's own step after global routing stopped with STA-0103 (two
+corners loaded) and stays off.
+
+Trial 3 sign-off
+----------------
+
+``signoff run signoff/darbuka_f.toml -j 9 --release`` on trial 3's layout.
+The timing lines are from the run's endpoint tables.
+
+.. code-block:: text
+
+   func   slow  setup +0.1916  hold +0.2330
+   func   typ   setup +1.0576  hold +0.1812
+   func   fast  setup +1.4574  hold +0.1056
+   shift  slow  setup +1.0491  hold +0.2329
+   shift  typ   setup +2.9168  hold +0.1812
+   shift  fast  setup +3.9207  hold +0.1056
+
+The worst setup is lane 8's bank read (``A_DOUT[30]`` to ``read_q[30]``) and
+the worst hold a scan path in lane 5 (``dout_valid_q`` to
+``coef_high_q[16]``, pin SCD).
+
+.. code-block:: text
+
+   total 131.3 mW
+   gated flops               18544     44.6  34.0%
+   free-running flops         2661     20.5  15.6%
+   clock gates                 384      1.3   1.0%
+   clock tree                 6478     28.9  22.0%
+   logic                    135362     25.8  19.7%
+   macros                       18     10.1   7.7%
+
+The project's checks of trial 3 passed: floorplan targets 18 of 18, clock
+tree 40 of 40 (skew 0.317 ns, insertion 1.968 ns, coefficient bank leads
+0.753 to 1.157 ns, parameter 0.891 ns, solution 0.705 ns, clock slew at
+most 0.158 ns), route check, reset X check, gate enables 384 of 384 in the
+synthesized and final netlists, port distance 309 ports within 50 um
+(farthest 42.7 um), spare report and spare reach (54 cells, 0 types short).
+Each gate's enable keeps at least +1.075 ns of setup at the slow corner and
++0.219 ns of hold at the fast one (``make f-gate-slack``).
+
+Not run in r27
+--------------
+
+The release run of all six revisions, the hand-off views of F after the
+change and their read-back, F's timing under cell library 0.1.4, F's
+equivalence and scan shift checks after trial 3, and continuous
+integration at the last commit are recorded where they ran.
