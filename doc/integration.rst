@@ -752,7 +752,28 @@ Port buffers. Each signal input of F drives one buffer of the block within
 by one, so the chip's driver sees the buffer's input pin and the short wire
 to it, and the block drives its own long wires. The buffers are placed with
 the pins and fixed. The timing model of F then reads each interface's hold
-without the wire that it counted twice before (section 6.5).
+without the wire that it counted twice before (section 6.5). The table
+gives the read-back of F's views against sign-off's flat timing, mode func
+(``make model-check-f``, run r27, trial 3): every interface agrees within
+0.0034 ns, where run r26 read the parameter and scan interfaces' hold
+0.0104 and 0.0153 ns too easy. Under cell library 0.1.4 (``make
+kit-timing-f``) F's gated layout reads -0.099 ns of func setup at slow and
++0.048 ns of hold at fast (run r26: -0.121 and -0.056 ns), so a chip that
+moves to 0.1.4 must still close F's stage 3 adders and stage 7 multipliers
+again.
+
+.. table:: Model read-back of revision F, run r27 (trial 3)
+
+   ===========  ======================  ======================
+   interface    setup, slow             hold, fast
+                model / flat            model / flat
+   ===========  ======================  ======================
+   coefficient  +0.3540 / +0.3520       +0.1509 / +0.1543
+   parameter    +0.2136 / +0.2135       +0.3184 / +0.3201
+   solution     +1.4634 / +1.4605       +0.1740 / +0.1722
+   APB          +7.0581 / +7.0562       +0.1544 / +0.1534
+   scan         +0.6583 / +0.6552       +0.1510 / +0.1529
+   ===========  ======================  ======================
 
 Port wires of A to E. Revisions A to E keep their port wires as released.
 The table gives, for each interface of their final DEFs (A to E alike), the

@@ -1541,4 +1541,8 @@ The table gives F's worst slack at sign-off against release 1.3 (ns).
    =====  ======  ==================  ==================
 
 Func setup at slow and hold at fast keep the margins of F's release bars
-(+0.10 ns and +0.05 ns).
+(+0.10 ns and +0.05 ns). Under the kit's cell library 0.1.4 (``make
+kit-timing-f``, an analysis, not a sign-off item) the same layout reads
+-0.099 ns of func setup at slow (lane 4's stage 3 adder, ``high_q[25]`` to
+``product_q[65]``) and +0.048 ns of hold at fast (``scan_in[11]`` into lane
+4's first scan flop), against -0.121 and -0.056 ns for release 1.3.

@@ -143,10 +143,34 @@ synthesized and final netlists, port distance 309 ports within 50 um
 Each gate's enable keeps at least +1.075 ns of setup at the slow corner and
 +0.219 ns of hold at the fast one (``make f-gate-slack``).
 
+Views, read-back and 0.1.4
+--------------------------
+
+``make handoff-f`` wrote F's views from trial 3, and ``make model-check-f``
+read them back against the sign-off run above: passed, every interface
+within 0.0034 ns (release 1.3: the parameter and scan interfaces' hold
+0.0104 and 0.0153 ns too easy, from the port wire counted twice).
+
+.. code-block:: text
+
+   coefficient  hold   fast    +0.1509  +0.1543    -0.0034
+   parameter    hold   fast    +0.3184  +0.3201    -0.0017
+   scan         hold   fast    +0.1510  +0.1529    -0.0019
+   model read-back: passed, 0 failures
+
+``make kit-timing-f`` under cell library 0.1.4: func setup at slow -0.0990
+ns (lane 4, ``high_q[25]`` to ``product_q[65]``), hold at fast +0.0476 ns
+(``scan_in[11]``), shift +0.9775 / +0.0476 ns; release 1.3 read -0.121 and
+-0.056 ns. ``make f-equiv`` proved the final netlist equal to F's RTL
+(EQUIVALENT, scan held off).
+
+Continuous integration, ``.ci/run`` from a clean clone of 0f49d06 with an
+empty home folder: 27 of 27 checks in 560 s, beside a 4-thread timing run
+of F.
+
 Not run in r27
 --------------
 
-The release run of all six revisions, the hand-off views of F after the
-change and their read-back, F's timing under cell library 0.1.4, F's
-equivalence and scan shift checks after trial 3, and continuous
-integration at the last commit are recorded where they ran.
+The release run of all six revisions (release 1.4) was not run. Revisions
+B to E were not rebuilt after the flow's changes; revision A was, and gave
+its final DEF and database byte for byte.
