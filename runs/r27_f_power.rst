@@ -64,7 +64,7 @@ F_POWER_WINDOW=run``, typical corner), and sign-off's figures (ns, mW).
    ===============================  ================  ================  ================  ================
    flow setup slow / hold fast      +0.137 / +0.062   +0.073 / +0.057   +0.106 / +0.084   +0.146 / +0.105
    global route overflow, usage     0, 1,114,897      0, 1,145,492      0, n/a            0, 1,147,907
-   flow's estimate at place, tree   187.2, 234.8      n/a               139.3, 166.2      n/a
+   flow's estimate at place, tree   187.2, 234.8      n/a               139.3, 166.2      139.3, 167.4
    sign-off func setup / hold       +0.163 / +0.072   +0.099 / +0.042   not run           +0.192 / +0.106
    (slow / fast, r26 for baseline)
    sign-off power                   208.6             132.5             not run           131.3
@@ -168,9 +168,37 @@ Continuous integration, ``.ci/run`` from a clean clone of 0f49d06 with an
 empty home folder: 27 of 27 checks in 560 s, beside a 4-thread timing run
 of F.
 
+Mutants with F's extra bench
+----------------------------
+
+``signoff run --only mutants`` without the release bars, which counts F's
+extra bench as well: 29 of 30 and 18 of 20, the extra bench catching
+mutants 18 and 90 (the two rows of ``tb/pending``). Mutants 19 (lane 0's
+``collect_valid`` stuck at 1 in lane 11's collection select), 99 (the
+sequencer's ``commit_q`` condition inverted) and 109 (lane 12's f write
+enable inverted) survive both benches; no test was added for them in r27.
+
+Revisions A to E
+----------------
+
+The machine of r26 was replaced, and r20's and r26's final DEFs were not on
+the new one. Commit 8afd2bc (release 1.3's flow) built A from the RTL and B
+to E by their scripts on 8 threads, and after F's changes A (from
+placement) and B to E (from their final stages) were built again with the
+flow of 5fb7e4c. Both builds gave the same final DEFs and databases byte for
+byte. SHA-256 of the final DEFs, the reference for the release run:
+
+.. code-block:: text
+
+   A  2b1df9cd0b658dafb3e1685bc0beb859477b2171045703812936ca36e58156df
+   B  cf098ee341358f3a64bf8a5289691a382bf9e2f766ce6d5dc875089a79c843d5
+   C  579c8c28f0bf39e113b941309af4700da821d11a00617df7c761482bbfc6b709
+   D  61c1df8a1ac5f287565dc4c8dd173ae0c8573be58dbee0205b7b5ce6f7e1d6d3
+   E  e77d543113680b3326730f7587cf40db3792d33c72cac16bfb75ffd78cd609f4
+
 Not run in r27
 --------------
 
-The release run of all six revisions (release 1.4) was not run. Revisions
-B to E were not rebuilt after the flow's changes; revision A was, and gave
-its final DEF and database byte for byte.
+The release run of all six revisions (release 1.4) was not run, so A to E
+were not signed off again in r27, and F's layout was signed off from the
+working build, not from a clean clone.
