@@ -85,6 +85,18 @@ clock arrives through the gate and its subtree, so a scan path from a
 free-running register lost hold that the tree stage's repair, working to
 0.10 ns, had not kept through routing. Trial 3 repairs hold to 0.15 ns.
 
+Sign-off's power table of trial 1 (``make f-power-table``):
+
+.. code-block:: text
+
+   total 132.5 mW
+   gated flops               18544     44.5  33.6%
+   free-running flops         2661     20.5  15.4%
+   clock gates                 384      1.3   1.0%
+   clock tree                 5847     30.3  22.9%
+   logic                    134948     25.8  19.5%
+   macros                       18     10.1   7.6%
+
 Trials 1 and 2 left bank leads under the tree step's aims, down to 0.516
 ns at lane 0 in trial 2, because the block's step climbs at most six
 levels and the gate in front of each read register moved the registers'
