@@ -153,7 +153,30 @@ most 0.158 ns), route check, reset X check, gate enables 384 of 384 in the
 synthesized and final netlists, port distance 309 ports within 50 um
 (farthest 42.7 um), spare report and spare reach (54 cells, 0 types short).
 Each gate's enable keeps at least +1.075 ns of setup at the slow corner and
-+0.219 ns of hold at the fast one (``make f-gate-slack``).
++0.219 ns of hold at the fast one. ``make f-gate-slack`` gives every gate;
+the lines below give the worst of each group, from sign-off's timing of
+mode func, with each group's place in the tree.
+
+.. code-block:: text
+
+   gate group         gates  setup slow  hold fast   stages above  below  arrival - mean
+   u_gate_z              32      +1.075     +0.304   8 to 10       2 to 4  -0.059 +0.066
+   u_gate_din            16      +1.354     +0.586   8 to 9        4 to 4  -0.037 +0.116
+   u_gate_bound          32      +1.419     +0.446   7 to 9        4 to 6  -0.048 +0.073
+   u_gate_lambda         32      +1.442     +0.308   8 to 11       2 to 3  -0.049 +0.082
+   u_gate_operand        16      +1.547     +0.558   8 to 9        3 to 4  -0.045 +0.113
+   p words (u_vrf)       32      +1.825     +0.499   8 to 8        4 to 4  -0.077 +0.019
+   u_gate_f              32      +2.071     +0.324   8 to 10       2 to 4  -0.073 +0.040
+   u_gate_q              32      +2.358     +0.309   8 to 10       2 to 4  -0.076 +0.046
+   u_gate_addend         16      +3.453     +0.317   8 to 9        3 to 4  -0.076 +0.077
+   u_gate_result         32      +3.465     +0.342   8 to 10       2 to 4  -0.047 +0.093
+   u_gate_product        16      +3.575     +0.325   8 to 9        4 to 4  -0.095 +0.084
+   u_gate_acc            16      +3.580     +0.312   8 to 9        4 to 4  -0.084 +0.092
+   u_gate_partial        16      +3.757     +0.312   8 to 8        4 to 4  -0.080 +0.057
+   u_gate_clamp          16      +3.764     +0.328   8 to 9        3 to 4  -0.069 +0.054
+   u_gate_multiply       16      +3.815     +0.301   8 to 9        4 to 4  -0.065 +0.057
+   u_gate_value          16      +3.990     +0.259   8 to 9        4 to 4  -0.070 +0.057
+   u_gate_read           16      +4.110     +0.219   8 to 9        4 to 4  -0.042 +0.094
 
 Views, read-back and 0.1.4
 --------------------------
