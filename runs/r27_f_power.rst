@@ -199,9 +199,9 @@ ns (lane 4, ``high_q[25]`` to ``product_q[65]``), hold at fast +0.0476 ns
 -0.056 ns. ``make f-equiv`` proved the final netlist equal to F's RTL
 (EQUIVALENT, scan held off).
 
-Continuous integration, ``.ci/run`` from a clean clone of 0f49d06 with an
-empty home folder: 27 of 27 checks in 560 s, beside a 4-thread timing run
-of F.
+Continuous integration, ``.ci/run`` from a clean clone with an empty home
+folder: 27 of 27 checks in 560 s at 0f49d06, beside a 4-thread timing run
+of F, and 27 of 27 in 533 s at 8a0ea21 on an otherwise idle machine.
 
 Mutants with F's extra bench
 ----------------------------
