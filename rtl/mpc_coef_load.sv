@@ -51,6 +51,13 @@ module mpc_coef_load (
   logic [63:0] queue_data_q [2];
   logic        queue_last_q [2];
 
+  // Held writes of the axis being solved, in order, entry 0 at its head
+  logic [1:0]  held_fill_q;
+  logic [3:0]  held_bank_q [2];
+  logic [7:0]  held_addr_q [2];
+  logic [63:0] held_data_q [2];
+  logic        held_last_q [2];
+
   logic        we_q;
   logic [3:0]  bank_q;
   logic [7:0]  addr_q;
@@ -91,15 +98,50 @@ module mpc_coef_load (
   // sequencer raises solve_axis_valid one cycle after it samples coef_valid,
   // and this delay keeps a first beat taken in that cycle out of the banks
   // until the solve of its axis has ended.
+  //
+  // A head that belongs to the axis being solved moves to the held entries,
+  // so that beats of other axes behind it go on. Held writes are older than
+  // every queued one and issue first once their axis is free, and a queued
+  // beat never passes a held beat of its own axis.
   logic       head_busy;
+  logic       head_after_held;
+  logic       held_busy;
+  logic       held_issue;
   logic       issue;
+  logic       hold;
+  logic       pop;
   logic [1:0] fill_next;
+  logic [1:0] held_fill_next;
   logic       slot_index;
+  logic       held_slot;
 
-  assign head_busy  = solve_axis_valid && solve_axis == queue_addr_q[0][7:6];
-  assign issue      = fill_q != 2'd0 && write_slot && !head_busy;
-  assign fill_next  = fill_q + {1'b0, store} - {1'b0, issue};
-  assign slot_index = fill_q == 2'd2 || (fill_q == 2'd1 && !issue);
+  assign head_busy       = solve_axis_valid && solve_axis == queue_addr_q[0][7:6];
+  assign head_after_held = (held_fill_q != 2'd0 && held_addr_q[0][7:6] == queue_addr_q[0][7:6])
+                        || (held_fill_q == 2'd2 && held_addr_q[1][7:6] == queue_addr_q[0][7:6]);
+  assign held_busy       = solve_axis_valid && solve_axis == held_addr_q[0][7:6];
+  assign held_issue      = held_fill_q != 2'd0 && write_slot && !held_busy;
+  assign issue           = fill_q != 2'd0 && write_slot && !head_busy && !head_after_held && !held_issue;
+  assign hold            = fill_q != 2'd0 && head_busy && held_fill_q != 2'd2;
+  assign pop             = issue || hold;
+  assign fill_next       = fill_q + {1'b0, store} - {1'b0, pop};
+  assign held_fill_next  = held_fill_q + {1'b0, hold} - {1'b0, held_issue};
+  assign slot_index      = fill_q == 2'd2 || (fill_q == 2'd1 && !pop);
+  assign held_slot       = held_fill_q == 2'd1 && !held_issue;
+
+  // A first beat cancels the valid mark of a last beat of its axis that is
+  // still waiting, so that the flag stays clear until the new set is whole.
+  logic cancel;
+  logic queue_mark [2];
+  logic held_mark  [2];
+
+  assign cancel = accept && first_beat;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      queue_mark[i] = queue_last_q[i] && !(cancel && queue_addr_q[i][7:6] == ctrl_coef_axis);
+      held_mark[i]  = held_last_q[i] && !(cancel && held_addr_q[i][7:6] == ctrl_coef_axis);
+    end
+  end
 
   // ==========================================================================
   // Set count and ready
@@ -141,6 +183,13 @@ module mpc_coef_load (
       queue_addr_q[1] <= '0;
       queue_last_q[0] <= 1'b0;
       queue_last_q[1] <= 1'b0;
+      held_fill_q     <= '0;
+      held_bank_q[0]  <= '0;
+      held_bank_q[1]  <= '0;
+      held_addr_q[0]  <= '0;
+      held_addr_q[1]  <= '0;
+      held_last_q[0]  <= 1'b0;
+      held_last_q[1]  <= 1'b0;
       we_q            <= 1'b0;
       bank_q          <= '0;
       addr_q          <= '0;
@@ -150,19 +199,22 @@ module mpc_coef_load (
       short_q         <= 1'b0;
       long_q          <= 1'b0;
     end else begin
-      count_q    <= count_next;
-      set_axis_q <= set_axis_next;
-      tready_q   <= tready_next;
-      fill_q     <= fill_next;
-      loading_q  <= count_next != 11'd0 || fill_next != 2'd0;
-      short_q    <= accept && s_coef_tlast && !dropping && !beat_whole;
-      long_q     <= accept && s_coef_tlast && dropping;
+      count_q     <= count_next;
+      set_axis_q  <= set_axis_next;
+      tready_q    <= tready_next;
+      fill_q      <= fill_next;
+      held_fill_q <= held_fill_next;
+      loading_q   <= count_next != 11'd0 || fill_next != 2'd0 || held_fill_next != 2'd0;
+      short_q     <= accept && s_coef_tlast && !dropping && !beat_whole;
+      long_q      <= accept && s_coef_tlast && dropping;
 
       // Queue
-      if (issue) begin
+      queue_last_q[0] <= queue_mark[0];
+      queue_last_q[1] <= queue_mark[1];
+      if (pop) begin
         queue_bank_q[0] <= queue_bank_q[1];
         queue_addr_q[0] <= queue_addr_q[1];
-        queue_last_q[0] <= queue_last_q[1];
+        queue_last_q[0] <= queue_mark[1];
       end
       if (store) begin
         queue_bank_q[slot_index] <= beat_bank;
@@ -170,24 +222,44 @@ module mpc_coef_load (
         queue_last_q[slot_index] <= beat_whole;
       end
 
+      // Held entries
+      held_last_q[0] <= held_mark[0];
+      held_last_q[1] <= held_mark[1];
+      if (held_issue) begin
+        held_bank_q[0] <= held_bank_q[1];
+        held_addr_q[0] <= held_addr_q[1];
+        held_last_q[0] <= held_mark[1];
+      end
+      if (hold) begin
+        held_bank_q[held_slot] <= queue_bank_q[0];
+        held_addr_q[held_slot] <= queue_addr_q[0];
+        held_last_q[held_slot] <= queue_mark[0];
+      end
+
       // Bank write
-      we_q <= issue;
-      if (issue) begin
+      we_q <= issue || held_issue;
+      if (held_issue) begin
+        bank_q <= held_bank_q[0];
+        addr_q <= held_addr_q[0];
+      end else if (issue) begin
         bank_q <= queue_bank_q[0];
         addr_q <= queue_addr_q[0];
       end
 
       // Valid flags, set by the last write of a whole set
-      if (issue && queue_last_q[0]) begin
+      if (held_issue && held_mark[0]) begin
+        valid_q[held_addr_q[0][7:6]] <= 1'b1;
+      end
+      if (issue && queue_mark[0]) begin
         valid_q[queue_addr_q[0][7:6]] <= 1'b1;
       end
-      if (accept && first_beat) begin
+      if (cancel) begin
         valid_q[ctrl_coef_axis] <= 1'b0;
       end
 
       // Set start
       set_start_q <= '0;
-      if (accept && first_beat) begin
+      if (cancel) begin
         set_start_q[ctrl_coef_axis] <= 1'b1;
       end
     end
@@ -198,12 +270,22 @@ module mpc_coef_load (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (pop) begin
       queue_data_q[0] <= queue_data_q[1];
-      wdata_q         <= queue_data_q[0];
     end
     if (store) begin
       queue_data_q[slot_index] <= s_coef_tdata;
+    end
+    if (held_issue) begin
+      held_data_q[0] <= held_data_q[1];
+    end
+    if (hold) begin
+      held_data_q[held_slot] <= queue_data_q[0];
+    end
+    if (held_issue) begin
+      wdata_q <= held_data_q[0];
+    end else if (issue) begin
+      wdata_q <= queue_data_q[0];
     end
   end
 
@@ -232,6 +314,11 @@ module mpc_coef_load (
   a_write_in_slot: assert property (
     @(posedge clk) disable iff (!rst_n)
     coef_we |-> $past(write_slot)
+  );
+
+  a_busy_head_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    fill_q != 2'd0 && head_busy |-> held_fill_q != 2'd2
   );
 
   a_no_write_to_solved_axis: assert property (
