@@ -72,49 +72,66 @@ and 2k+1 of the bank's rows 2b and 2b+1.
    =====  =====================
 
 The first beat of a set clears the axis's coefficient valid flag and its
-solution valid flag. TLAST on beat 1,024 sets the coefficient valid flag. A
-set whose TLAST comes early leaves the flag clear and sets ERROR.COEF_SHORT.
-Beats after 1,024 without TLAST are dropped through the TLAST that ends them,
-the flag stays clear and ERROR.COEF_LONG is set. The next beat after any TLAST
-starts a new set.
+solution valid flag. The coefficient valid flag is set when the write of beat
+1,024, taken with TLAST, reaches its bank. A first beat clears the flag also
+while the last beat of an earlier set of the axis is still waiting to be
+written, so the flag stays clear until the new set is whole. A set whose TLAST
+comes early leaves the flag clear and sets ERROR.COEF_SHORT. Beats after 1,024
+without TLAST are dropped through the TLAST that ends them, the flag stays
+clear and ERROR.COEF_LONG is set. The next beat after any TLAST starts a new
+set.
 
-Beats wait for a cycle in which the lanes do not read the banks, so during a
-solve the stream runs at most at one beat every two cycles (16 lanes) or every
-four cycles (8 lanes). Beats of the axis being solved, from its start to its
-output beat, are held off with s_coef_tready low. With COEF_EN clear,
-s_coef_tready is low. Clearing COEF_EN within a set pauses it.
+Beats pass through a two-entry write queue and are written into the banks in
+order, in cycles in which the lanes do not read the banks. The stream
+therefore runs during passes at most at one beat every two cycles, and at one
+beat a cycle in LOAD and between passes. Beats of the axis being solved, from
+its start to its output beat, are held off with s_coef_tready low. A write of
+that axis already in the queue is held out of the banks until m_sol_tvalid
+rises with the beat of that axis, while beats of other axes go on at the same
+rate (*Darbuka-MPC Block Specification*, section 7.1). Because that beat waits
+until the output beat before it has been taken (section 4), the host must take
+output beats while a coefficient set is under way.
 
-An axis is solved only if its coefficient valid flag is set as it starts. Its
-start is counted from edge T, the clk edge at which m_sol_tvalid rises with
-the beat of the axis before it. For axis 0, T is the fourth clk edge after
-the edge that takes the last beat of the frame, when no solve is running and
-RUN is set. A set for axis n is used from this start if its last beat is
-taken at edge T - 1 or earlier. A set whose first beat is taken at T + 1 or
-earlier and whose last beat comes later leaves axis n skipped. From edge
-T + 1 until the edge at which m_sol_tvalid rises with the beat of axis n,
-s_coef_tready is low whenever the next beat would belong to axis n. With
-COEF_AXIS at n, a first beat is therefore taken at T + 1 at the latest, and
-one offered later waits for the beat of axis n. It can be taken from T + 2 on
-only if the COEF_AXIS register changes to n at the edge before, while
-s_coef_tready is still high for a set of another axis.
+With COEF_EN clear, s_coef_tready is low. It follows COEF_EN one clk edge
+after the register is updated, and clearing COEF_EN within a set pauses the
+set.
+
+A solve starts at the clk edge that sets BUSY. An axis is solved only if its
+coefficient valid flag is set as it starts. Its start is counted from edge T,
+the clk edge at which m_sol_tvalid rises with the beat of the axis before it.
+T of axis 0 is the edge after the start of the solve: the fourth edge after
+the frame's last beat, the second after m_sol_tvalid rises with the beat of
+axis 3 of the solve before, or the second after RUN is updated, whichever is
+latest.
+
+A set for axis n is used from this start if its last beat is taken at edge
+T - 1 or earlier. A set whose first beat is taken at T + 1 or earlier and
+whose last beat comes later leaves axis n skipped. A set whose last beat is
+taken at T or T + 1 is either used or leaves axis n skipped, and no solve
+reads words of two sets. From edge T + 1 until the edge at which m_sol_tvalid
+rises with the beat of axis n, s_coef_tready is low whenever the next beat
+would belong to axis n. With COEF_AXIS at n, a first beat is therefore taken
+at T + 1 at the latest, and one offered later waits for the beat of axis n. It
+can be taken from T + 2 on only if the COEF_AXIS register changes to n at the
+edge before, while s_coef_tready is still high for a set of another axis.
 
 The table gives the outcome by the edge at which the first beat of a set for
-axis n is taken. No solve reads words of two sets.
+axis n is taken.
 
 .. table:: First beat of a set at the start of its axis
 
-   =========================  =============================  ===========================================================
-   first beat taken at        axis n                         new set
-   =========================  =============================  ===========================================================
-   T + 1 or earlier           skipped, with a SKIPPED beat   later beats held off until m_sol_tvalid rises with the
-                                                             SKIPPED beat, next solve of axis n from a cold start
-   T + 2, COEF_AXIS updated   solved with the set before it  first beat kept out of the banks and later beats held off
-   to n at T + 1              (the result of that set)       until m_sol_tvalid rises with the beat of axis n. COEF_VALID
-                                                             of axis n reads clear from the first beat until the set is
-                                                             whole, SOL_VALID until STORE_L of axis n ends
-   T + 3, COEF_AXIS updated   as for T + 2                   as for T + 2
+   =========================  ===================================  ===========================================================
+   first beat taken at        axis n                               new set
+   =========================  ===================================  ===========================================================
+   T + 1 or earlier           skipped, with a SKIPPED beat         later beats held off until m_sol_tvalid rises with the
+                                                                   SKIPPED beat, next solve of axis n from a cold start
+   T + 2, COEF_AXIS updated   solved with the set before it, from  first beat kept out of the banks and later beats held off
+   to n at T + 1              the start state it would have had    until m_sol_tvalid rises with the beat of axis n. COEF_VALID
+                              without the new set                  of axis n reads clear from the first beat until the set is
+                                                                   whole, SOL_VALID until STORE_L of axis n ends
+   T + 3, COEF_AXIS updated   as for T + 2                         as for T + 2
    to n at T + 2
-   =========================  =============================  ===========================================================
+   =========================  ===================================  ===========================================================
 
 STORE_L of axis n sets its solution valid flag when it ends, also after a
 first beat taken during the solve has cleared it. In the last two rows the
