@@ -193,9 +193,9 @@ the sequencer finishes the next axis and then waits before writing its beat.
 ============
 
 Registers are 32 bits wide, at word addresses, in the clk domain. Unlisted
-addresses read zero and ignore writes. Writes to read-only fields are
-ignored. No access returns PSLVERR except during a clk-domain reset
-(section 6).
+addresses read zero and ignore writes. Bits outside the listed fields read
+zero and ignore writes. Writes to read-only fields are ignored. No access
+returns PSLVERR except during a clk-domain reset (section 6).
 
 .. table:: Register map
 
@@ -217,16 +217,23 @@ ignored. No access returns PSLVERR except during a clk-domain reset
    =======  ==========  ======  ==========  ==========================================================
 
 BUSY is set from the start of a solve until its last output beat is written.
-SOLVES counts up when the beat of axis 3 is written into the output register,
-also for a solve in which every axis was skipped. An ERROR bit that is set by
-an error in the same cycle as a write of 1 clears it stays set. A register
-write takes effect when the clk-domain register is updated, about three clk
-cycles after the access phase and several cycles before the transfer
-completes, so an axis or solve that starts in that window may use either
-value.
-AXIS is the axis being solved. A SOLUTION read is served in a cycle in which
-the sequencer does not use the solution bank, so it waits at most for one
-LOAD or store (about 100 cycles) before it completes.
+FRAME_PENDING is set from a whole frame until its solve starts. COEF_LOADING
+is set from the first beat of a coefficient set until every beat taken has
+been written into the banks, held writes included. AXIS is the axis being
+solved. While BUSY is clear, AXIS keeps the last axis started (0 after
+reset). SOLVES counts up when the beat of axis 3 is written into the output
+register, also for a solve in which every axis was skipped.
+
+An error sets its ERROR bit at the clk edge after the edge that takes the
+TLAST that ends the frame or set. An ERROR bit that is set by an error in the
+same cycle as a write of 1 clears it stays set.
+
+A register write takes effect when the clk-domain register is updated, about
+three clk cycles after the access phase begins and several cycles before the
+transfer completes, so an axis or solve that starts in that window may use
+either value. A SOLUTION read is served in a cycle in which the sequencer does
+not use the solution bank, and it waits at most 64 clk cycles for the bank
+before it completes.
 
 AXIS_FLAGS holds one sticky flag per axis. Bit n is set at the clk edge that
 writes an output beat of axis n with VIOLATED set into the output register,
