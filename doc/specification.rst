@@ -335,11 +335,13 @@ times of those two cases divided by 35.
    8      74           3,912        74             15,646         97.8         100
    =====  ===========  ===========  =============  =============  ===========  ==========
 
-The axis cycles are those of a full axis of 51 passes, from its start to its
-output beat, and the overhead is what remains after 51 passes. The period is
-that of frames queued back to back, and it includes 160 cycles of parameter
-intake (section 7.2). The figures come from simulation of the RTL at each lane
-count. At 8 lanes the period leaves only about 350 cycles (2%) of margin.
+The axis cycles are those of a full axis of 51 passes. They count the clk
+edges from T (*Darbuka-MPC Interface*, section 2) to the edge of the axis's
+output beat, both included, and the overhead is what remains after LOAD and
+the 51 passes. The period is that of frames queued back to back, and it
+includes 160 cycles of parameter intake (section 7.2). The figures come from
+simulation of the RTL at each lane count. At 8 lanes the period leaves only
+about 350 cycles (2%) of margin.
 
 7. Data Flow
 ============
@@ -347,13 +349,22 @@ count. At 8 lanes the period leaves only about 350 cycles (2%) of margin.
 7.1 Coefficient load
 --------------------
 
-Coefficient sets arrive one axis at a time, 1,024 beats bank-major (section 3
-of the interface document). A beat is written into its bank in a cycle in
-which the lanes do not read the banks. Beats for the axis being solved are
-held off. Each axis has a coefficient valid flag, cleared by the first beat of
-its set and set by its last beat when TLAST arrives on exactly beat 1,024. The
-sequencer skips an axis whose flag is clear at the axis start and reports it
-in the output status, so no solve mixes two sets (DR-7).
+Coefficient sets arrive one axis at a time, 1,024 beats bank-major
+(*Darbuka-MPC Interface*, section 2). The loader writes the beats into their
+banks in order through a two-entry write queue, in cycles in which the lanes
+do not read the banks. Beats for the axis being solved are held off at the
+port. A write of that axis already waiting in the queue moves into one of two
+held entries, so that the beats of other axes behind it go on at the same
+rate. Held writes stay out of the banks until the solve of their axis has
+ended, at the edge at which m_sol_tvalid rises with that axis's beat, and are
+then written ahead of the queue. A queued beat never passes a held write of
+its own axis.
+
+Each axis has a coefficient valid flag, cleared by the first beat of its set
+and set when the write of its last beat reaches the bank, if TLAST arrived on
+exactly beat 1,024 (*Darbuka-MPC Interface*, section 2). The sequencer skips
+an axis whose flag is clear at the axis start and reports it in the output
+status, so no solve mixes two sets (DR-7).
 
 7.2 Parameter intake
 --------------------
@@ -400,6 +411,8 @@ The table gives the clocks in each mode.
    clk    clk   6.25 ns (160 MHz)                    40 ns (25 MHz)
    pclk   pclk  20 ns (50 MHz), asynchronous to clk  40 ns (25 MHz)
    =====  ====  ===================================  ==============
+
+pclk may stop between APB transfers.
 
 Uncertainty is 190 ps for setup and 50 ps for hold in both modes, with 5% OCV.
 Setup is closed at slow_1p08V_125C, hold at the slow and fast corners. The
@@ -606,9 +619,9 @@ stage (round bit, saturation guard and 18-bit increment) fits without moving
 the loop. At freeze it keeps 4.823 ns. Synthesis of revision C maps the
 increment as a ripple chain, because the path has slack, so the grafted
 rounding costs about 3.8 ns rather than the 1.7 ns of a lookahead increment.
-The reserve absorbs it: revision C's narrowing stage keeps 1.033 ns, and its
-own check holds that stage to positive slack, while revision B keeps the
-2.0 ns bound.
+The reserve absorbs it: revision C's narrowing stage keeps 0.978 ns (run
+r26), and its own check holds that stage to positive slack, while revision B
+keeps the 2.0 ns bound.
 
 11.1 Revisions
 --------------
@@ -813,14 +826,14 @@ stage and ECO 2 108 at the register file. Each type must be found at least twice
 wire's delay at the slow corner allows. At the slow corner the spares drive
 with 4.5 to 9.4 kohm (the slope of their Liberty delay tables) into 0.173 fF
 of wire per um, so each um of added wire costs 0.8 to 1.6 ps. Revision C's
-longest rounding path has 19 levels and 0.978 ns of sign-off slack. To keep
-revision A's setup margin of +0.276 ns with room for the ECO's guard, each
-level may take about 36 ps of added wire, or 40 um at 0.9 ps per um. The
-reach at the narrowing stage is therefore 40 um from one of its registers.
-ECO 2's deepest new path has about six levels and kept +0.45 ns in revision
-B, so each level may take about 75 ps, and the reach at the register file is
-80 um. The table below gives the count of each needed type within reach, in
-revision D as built.
+longest rounding path has 19 levels and the sign-off slack that section 11
+gives. To keep revision A's setup margin of +0.276 ns with room for the ECO's
+guard, each level may take about 36 ps of added wire, or 40 um at 0.9 ps per
+um. The reach at the narrowing stage is therefore 40 um from one of its
+registers. ECO 2's deepest new path has about six levels and kept +0.45 ns in
+revision B, so each level may take about 75 ps, and the reach at the register
+file is 80 um. The table below gives the count of each needed type within
+reach, in revision D as built.
 
 .. table:: Spare cells within reach of each change, revision D
 
@@ -1016,16 +1029,17 @@ inputs keep 0.70 ns less of the cycle than at 160 MHz. No register is added at
 a port, because a register under the pins would move the edges that section 7
 states (a first beat taken one edge later clears its axis's valid flag after
 the sequencer has sampled it). Instead the loaders form each next state from
-their registers alone, once for a beat taken and once for none, and TVALID
-and TLAST only select between the two. The ready flag, the set and frame
-counts, the write queue's slot and the error flags follow this rule, so a
-stream input reaches its first register through an AND gate and a
-multiplexer. Hold at these registers is met by the clock tree's schedule and
-by the layout's hold repair, as in the block. The placer keeps the
-coefficient loader under its pins and the parameter input beside the
-parameter bank and the VRF that it writes. Strips that held the stream
-registers under their pins cost the coefficient queue 0.2 ns of setup and
-were left out (run r23, trial 4).
+their registers alone, once for a beat taken and once for none, and TVALID and
+TLAST only select between the two. The ready flag, the set and frame counts,
+the write queue's slot and fill, the loading flag and the error flags follow
+this rule, so a stream input reaches its first register through an AND gate
+and a multiplexer. The held entries of the coefficient loader take their
+writes from the queue alone, so no stream input reaches them. Hold at these
+registers is met by the clock tree's schedule and by the layout's hold repair,
+as in the block. The placer keeps the coefficient loader under its pins and
+the parameter input beside the parameter bank and the VRF that it writes.
+Strips that held the stream registers under their pins cost the coefficient
+queue 0.2 ns of setup and were left out (run r23, trial 4).
 
 12.5 Coefficient Write Slot
 ---------------------------
