@@ -202,8 +202,9 @@ order coefficient, parameter, solution, each least significant bit first, and
 ``darbuka_pins.txt`` lists them west to east. APB, clocks, resets and scan
 stand on the west edge.
 
-Signals and clocks use Metal1 to Metal5 inside the block. The grid uses Metal5
-and TopMetal1, and the supply pins are the TopMetal1 stripes (VDD and VSS).
+Signals and clocks route on Metal2 to Metal5 inside the block, and Metal1
+carries only the cells' own shapes and the rails. The grid uses Metal5 and
+TopMetal1, and the supply pins are the TopMetal1 stripes (VDD and VSS).
 TopMetal2 is free for the chip. The layout carries no density fill. The
 chip's fill run must cover the block.
 
