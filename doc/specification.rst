@@ -1034,7 +1034,8 @@ TLAST only select between the two. The ready flag, the set and frame counts,
 the write queue's slot and fill, the loading flag and the error flags follow
 this rule, so a stream input reaches its first register through an AND gate
 and a multiplexer. The held entries of the coefficient loader take their
-writes from the queue alone, so no stream input reaches them. Hold at these
+writes from the queue alone, and TVALID reaches their last-beat marks, like
+those of the queue, only through the gate that cancels a mark. Hold at these
 registers is met by the clock tree's schedule and by the layout's hold repair,
 as in the block. The placer keeps the coefficient loader under its pins and
 the parameter input beside the parameter bank and the VRF that it writes.
