@@ -360,7 +360,7 @@ table gives the five faults and their fixes.
    PR-4  A mutant that opens a gate more often changes no output      serious   One assertion per gated group on the stage valids, that the     ``make f-gate-faults``: 7 of 10 gates tied
          and survives where the proof does not finish.                          group holds after its stage was not valid.                      open end in their assertion; 3 reload only
                                                                                                                                                 what they hold (listed)
-   PR-5  Keeping every register that is read outside its stage on     moderate  A register stays free-running only where it must load while    the power table by group (section 13.1),
+   PR-5  Keeping every register that is read outside its stage on     moderate  A register stays free-running only where it must load while     the power table by group (section 13.1),
          the running clock gives away acc_q, read_q and the results             its stage is not valid, and the RTL says why.                   run r27
          (about 11 mW).
    ====  ===========================================================  ========  ==============================================================  ============================================

@@ -1018,8 +1018,10 @@ their windows of section 6.
    ===========  ==============  =============  ============  ===========
 
 The figures are the bench's (bench_iteration_cycles, bench_axis_overhead_cycles
-and bench_period_cycles), from the RTL of revision F. The period is 204 cycles
-longer than the block's 8,786, and 5.0 us shorter at 5.55 ns.
+and bench_period_cycles), from the RTL of revision F. The bench's axis
+overhead includes LOAD and counts the edges from T to the output beat's edge
+once, so the block reads 105 there against the 42 of section 6.2. The period
+is 204 cycles longer than the block's 8,786, and 5.0 us shorter at 5.55 ns.
 
 12.4 Stream Inputs
 ------------------
@@ -1323,21 +1325,21 @@ table gives the groups of one lane, 11 gates and about 850 flops.
 
 .. table:: Gated register groups of one lane of revision F
 
-   ==================  ==================================================  ================================  =====
-   gate                registers                                           enable                            flops
-   ==================  ==================================================  ================================  =====
-   ``u_gate_read``     bank ``read_q``                                     ``dout_valid_q`` (``ren_q``       64
-                                                                           a cycle later)
-   ``u_gate_operand``  ``x_mac_q``, ``coef_high_q``, ``coef_low_q``        ``elem_valid`` (sequencer)        100
-   ``u_gate_partial``  ``high_q``, ``low_q``                               ``s1_valid_q``                    100
-   ``u_gate_product``  ``product_q``                                       ``s2_valid_q``                    68
-   ``u_gate_acc``      ``acc_q``                                           ``s3_valid_q``                    80
-   ``u_gate_addend``   ``s5a_addend_a_q``, ``s5a_addend_b_q``              ``in_valid_q``                    50
-   ``u_gate_value``    stage 5 value, bound differences, crossed flag      ``s5a_valid_q``                   61
-   ``u_gate_clamp``    stage 6 base and operands                           ``s5_valid_q``                    42
-   ``u_gate_multiply`` stage 7 base and partial products                   ``s6_valid_q``                    66
-   ``u_gate_result``   ``result_q`` of one row (one gate a row)            ``s7_valid_q`` and its row        24
-   ==================  ==================================================  ================================  =====
+   ====================  ==================================================  ================================  =====
+   gate                  registers                                           enable                            flops
+   ====================  ==================================================  ================================  =====
+   ``u_gate_read``       bank ``read_q``                                     ``dout_valid_q`` (``ren_q``       64
+                                                                             a cycle later)
+   ``u_gate_operand``    ``x_mac_q``, ``coef_high_q``, ``coef_low_q``        ``elem_valid`` (sequencer)        100
+   ``u_gate_partial``    ``high_q``, ``low_q``                               ``s1_valid_q``                    100
+   ``u_gate_product``    ``product_q``                                       ``s2_valid_q``                    68
+   ``u_gate_acc``        ``acc_q``                                           ``s3_valid_q``                    80
+   ``u_gate_addend``     ``s5a_addend_a_q``, ``s5a_addend_b_q``              ``in_valid_q``                    50
+   ``u_gate_value``      stage 5 value, bound differences, crossed flag      ``s5a_valid_q``                   61
+   ``u_gate_clamp``      stage 6 base and operands                           ``s5_valid_q``                    42
+   ``u_gate_multiply``   stage 7 base and partial products                   ``s6_valid_q``                    66
+   ``u_gate_result``     ``result_q`` of one row (one gate a row)            ``s7_valid_q`` and its row        24
+   ====================  ==================================================  ================================  =====
 
 The flop counts are those of the synthesized netlist, which keeps 9 bits of
 each stage 6 operand copy. The bank read register loads three edges after
