@@ -313,4 +313,5 @@ include checks/kit_timing.mk
 include flow/speed_paths.mk
 include flow/f_spare_reach.mk
 include flow/f_extra_bench.mk
+include checks/coef_load_bench.mk
 include flow/f_power.mk
