@@ -42,9 +42,9 @@ module darbuka_coef_load_tb #(
   localparam int CTRL_LANDING = 3;
   localparam int CTRL_LEAD    = 2;
 
-  // Write slots: every cycle while no bank is read, and during passes one
-  // cycle in two at 16 lanes and one in four at 8 lanes.
-  localparam int PASS_SLOT = LANES == 8 ? 4 : 2;
+  // Write slots: every cycle while no bank is read, and one cycle in two
+  // during passes at either lane count
+  localparam int PASS_SLOT = 2;
   localparam int IDLE_SLOT = 1;
 
   // Cycles of a full axis with margin, and the output hold of the held
