@@ -9,6 +9,7 @@ import pytest
 
 import darbuka_model as dm
 import gen_cases
+import gen_coef_load_cases
 import gen_f_extra_cases
 
 ROWS      = dm.ROWS
@@ -474,6 +475,7 @@ def test_cases_match_generator(tmp_path):
     gen_cases.generate(tmp_path)
     gen_cases.generate(tmp_path / "round", dm.ROUND_HALF_EVEN)
     gen_f_extra_cases.generate(tmp_path / "f_extra")
+    gen_coef_load_cases.generate(tmp_path / "coef_load")
     names = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
     committed = sorted(p.relative_to(CASES_DIR) for p in CASES_DIR.rglob("*.hex"))
     assert names and names == committed
