@@ -17,12 +17,14 @@ COEF_LOAD_TOP_8   = darbuka_coef_load_tb8
 COEF_LOAD_RUNS_16 = test=second_set,gap=1,start=275 test=second_set,gap=2,start=282 \
                     test=second_set,gap=3,start=275 test=second_set,gap=3,start=282 \
                     test=second_set,gap=4,start=275 test=second_set,gap=4,start=282 \
-                    test=held_last,offset=0 test=held_last,offset=1 test=held_first
+                    test=held_last,offset=0 test=held_last,offset=1 test=held_last,offset=0,pair=1 \
+                    test=held_first
 COEF_LOAD_RUNS_8  = test=second_set,gap=1,start=307 test=second_set,gap=2,start=307 \
                     test=second_set,gap=3,start=100 test=second_set,gap=3,start=307 \
                     test=second_set,gap=4,start=100 test=second_set,gap=4,start=307 \
-                    test=held_last,offset=0 test=held_last,offset=1 test=held_first
-COEF_LOAD_RUNS_F  = test=second_set,gap=1,start=296 $(wordlist 2,9,$(COEF_LOAD_RUNS_16))
+                    test=held_last,offset=0 test=held_last,offset=1 test=held_last,offset=0,pair=1 \
+                    test=held_first
+COEF_LOAD_RUNS_F  = test=second_set,gap=1,start=296 $(wordlist 2,$(words $(COEF_LOAD_RUNS_16)),$(COEF_LOAD_RUNS_16))
 
 # Revision A truncates and revision F rounds, each with its own clk period
 COEF_LOAD_ARGS_A = +period_ns=$(BENCH_PERIOD_NS) +cases=$(COEF_LOAD_CASES)/truncate

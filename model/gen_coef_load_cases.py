@@ -129,9 +129,26 @@ def second_set_case(rounding):
 # ---------------------------------------------------------------------------
 # Held last beat: the last beat of M2 at the start of axis 2
 # ---------------------------------------------------------------------------
-# Stream order: S0 to S3, then M2 without its last beat before the frame,
-# its last beat at edge T of axis 2 and Z0 for axis 0 right behind it. Axis
-# 2 is skipped in period 0, and period 1 solves M2 and Z0 from cold starts.
+# Stream order: S0 to S3, then M2 without its last beat (or its last two)
+# before the frame, the held beats from edge T of axis 2 and Z0 for axis 0
+# right behind them. Axis 2 is skipped in period 0, and period 1 solves M2
+# and Z0 from cold starts.
+
+
+def held_last_periods(case, rounding, problems, beats, m2_words):
+    model = dm.Darbuka(rounding)
+    for axis, name in enumerate(BASE):
+        model.load_coef_set(axis, beats[name])
+
+    model.coef_valid[2] = False
+    model.sol_valid[2] = False
+    first = solve(case, model, [problems[name] for name in BASE], 0)
+    model.load_coef_set(2, m2_words)
+    model.load_coef_set(0, beats["Z0"])
+    case.flags.append(flags(model))
+    second = solve(case, model, [problems[name] for name in ["Z0", "S1", "M2", "S3"]], 1)
+    case.flags.append(flags(model))
+    return first, second
 
 
 def held_last_case(rounding):
@@ -144,21 +161,21 @@ def held_last_case(rounding):
 
     ctrl = dm.CTRL_RUN | dm.CTRL_EARLY_EXIT
     case = LoadCase("held_last", 0, ctrl, [beats[name] for name in BASE + ["M2", "Z0"]])
-    model = dm.Darbuka(rounding)
-    for axis, name in enumerate(BASE):
-        model.load_coef_set(axis, beats[name])
-
-    model.coef_valid[2] = False
-    model.sol_valid[2] = False
-    first = solve(case, model, [problems[name] for name in BASE], 0)
-    model.load_coef_set(2, beats["M2"])
-    model.load_coef_set(0, beats["Z0"])
-    case.flags.append(flags(model))
-    second = solve(case, model, [problems[name] for name in ["Z0", "S1", "M2", "S3"]], 1)
-    case.flags.append(flags(model))
+    first, second = held_last_periods(case, rounding, problems, beats, beats["M2"])
 
     require([axis.skipped for axis in first.axes] == [False, False, True, False], "period 0: not axis 2 alone skipped")
     require(not any(axis.skipped for axis in second.axes), "period 1: an axis skipped")
+
+    # The shift fault writes the last beat of M2 into bank 11 at its own
+    # address and leaves the last word of S2 in bank 15. Axis 2 must then
+    # give another beat in period 1.
+    bank_beats = dm.SET_BEATS // dm.BANKS
+    shifted = list(beats["M2"])
+    shifted[11 * bank_beats + bank_beats - 1] = beats["M2"][-1]
+    shifted[-1] = beats["S2"][-1]
+    scratch = LoadCase("shifted", 0, ctrl, [])
+    shifted_beat = held_last_periods(scratch, rounding, problems, beats, shifted)[1].beats[2]
+    require(shifted_beat != second.beats[2], "the shifted set gives the beat of M2")
     return case
 
 # ---------------------------------------------------------------------------

@@ -552,24 +552,28 @@ module darbuka_coef_load_tb #(
   // Run: last beat held for the axis being solved
   // ==========================================================================
 
-  // Beats 1 to 1,023 of M2 for axis 2 are taken before the frame. The beat
-  // of axis 0 waits until axis 1 has finished, and the sink takes it two
-  // edges before the T of axis 2. The last beat of M2 is taken at T +
-  // offset, Z0 for axis 0 right behind it, and the beat of axis 1 waits
-  // 6,000 cycles on the port. Only the output waits in that time, so Z0
-  // must load at one beat a cycle while the last beat of M2 stays held.
-  task automatic run_held_last(int offset);
+  // M2 for axis 2 is taken before the frame but for its last beat, or its
+  // last two beats with pair set. The beat of axis 0 waits until axis 1 has
+  // finished, and the sink takes it two edges before the T of axis 2. The
+  // held beats of M2 are taken from T + offset on at one a cycle, Z0 for
+  // axis 0 right behind them, and the beat of axis 1 waits 6,000 cycles on
+  // the port. Only the output waits in that time, so Z0 must load at one
+  // beat a cycle while M2 stays held. A pair fills both held entries, and
+  // the second one moves up once the axis is free.
+  task automatic run_held_last(int offset, bit pair);
     longint t_axis2;
     longint take_edge;
+    int     held_beats = pair ? 2 : 1;
     int     m2_last = AXES * SET_BEATS + SET_BEATS - 1;
+    int     m2_held = m2_last + 1 - held_beats;
     int     z0_first = m2_last + 1;
 
     read_case("held_last");
     program_period(0);
     load_sets(2);
-    push_set(SET_NEW, 0, SET_BEATS - 1);
-    wait_coef_taken(m2_last, "M2 without its last beat");
-    reg_check(A_STATUS, 32'h0B4, 32'h0F7, "M2 without its last beat");
+    push_set(SET_NEW, 0, SET_BEATS - held_beats);
+    wait_coef_taken(m2_held, "M2 without its held beats");
+    reg_check(A_STATUS, 32'h0B4, 32'h0F7, "M2 without its held beats");
     reg_write(A_CTRL, coef_ctrl(0));
 
     // Beat of axis 0 held until axis 1 waits behind it
@@ -584,7 +588,7 @@ module darbuka_coef_load_tb #(
     t_axis2    = take_edge + 2;
     sink_pulse = take_edge;
     coef_at    = t_axis2 + offset;
-    push_set(SET_NEW, SET_BEATS - 1, 1);
+    push_set(SET_NEW, SET_BEATS - held_beats, held_beats);
     push_set(SET_OTHER, 0, SET_BEATS);
     watch_set(z0_first);
 
@@ -592,19 +596,21 @@ module darbuka_coef_load_tb #(
     if (beat_take.size() != 1 || beat_take[0] != take_edge || beat_write[1] != t_axis2)
       fail($sformatf("beat of axis 1 written at edge %0d, planned at T = %0d", beat_write[1], t_axis2));
     sink_open = beat_write[1] + SINK_HOLD;
-    wait_coef_taken(z0_first, "last beat of M2");
-    if (coef_take[m2_last] != t_axis2 + offset)
-      fail($sformatf("last beat of M2 taken at T + %0d, planned at T + %0d", coef_take[m2_last] - t_axis2, offset));
+    wait_coef_taken(z0_first, "held beats of M2");
+    for (int beat = m2_held; beat <= m2_last; beat++)
+      if (coef_take[beat] != t_axis2 + offset + beat - m2_held)
+        fail($sformatf("beat %0d of M2 taken at T + %0d, planned at T + %0d", beat - AXES * SET_BEATS + 1,
+                       coef_take[beat] - t_axis2, offset + beat - m2_held));
 
     // Z0 at the idle rate, M2 still held
     wait_coef_taken(z0_first + SET_BEATS, "Z0");
     check_set_rate(z0_first, IDLE_SLOT, "held_last, Z0");
     if (beat_write.size() != 2) fail("the output stopped waiting before Z0 was whole");
     wait_clk(20);
-    reg_check(A_STATUS, 32'h0B5, 32'h0F5, "Z0 whole, last beat of M2 held");
+    reg_check(A_STATUS, 32'h0B5, 32'h0F5, "Z0 whole, M2 held");
     if (beat_write.size() != 2) fail("the output stopped waiting before STATUS was read");
 
-    // The SKIPPED beat of axis 2 lets the last beat of M2 into its bank
+    // The SKIPPED beat of axis 2 lets the held beats of M2 into their bank
     wait_written(3, "beat of axis 2");
     if (beat_write[2] < sink_open) fail("beat of axis 2 written while the beat of axis 1 waited");
     wait_clk(10);
@@ -692,15 +698,18 @@ module darbuka_coef_load_tb #(
     int gap;
     int start;
     int offset;
+    int pair;
 
     gap    = 1;
     start  = 500;
     offset = 0;
+    pair   = 0;
 
     if ($value$plusargs("cases=%s", case_dir)) begin end
     if ($value$plusargs("gap=%d", gap)) begin end
     if ($value$plusargs("start=%d", start)) begin end
     if ($value$plusargs("offset=%d", offset)) begin end
+    if ($value$plusargs("pair=%d", pair)) begin end
     keep_going = $test$plusargs("keep_going");
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test given");
@@ -710,7 +719,7 @@ module darbuka_coef_load_tb #(
     reset_block();
     case (test_name)
       "second_set": run_second_set(gap, start);
-      "held_last":  run_held_last(offset);
+      "held_last":  run_held_last(offset, pair != 0);
       "held_first": run_held_first();
       default:      fail("unknown test");
     endcase
