@@ -78,15 +78,22 @@ coef-load-bench: $(F_SRC)/done $(KIT_MODELS) $(RTL_FILES) $(COEF_LOAD_BENCH) des
 # Each fault goes into a copy of the loader, base or F, and the run named
 # beside it must end in the bench's own BENCH FAIL. A build error or a crash
 # has no such line, so it is no catch. The cancel faults keep a pending
-# last-beat mark of an axis past the first beat of its next set, and the
-# block faults let a held write at the head stop the queue.
+# last-beat mark of an axis past the first beat of its next set, the block
+# and divert faults let a held write at the head stop the queue, and the
+# shift faults send the second of two held writes to the wrong bank.
 COEF_LOAD_FAULTS = coef_load_cancel:a16:test=second_set,gap=1,start=275 \
                    coef_load_cancel:a16:test=second_set,gap=2,start=282 \
                    coef_load_cancel:a8:test=second_set,gap=1,start=307 \
                    coef_load_cancel_f:f16:test=second_set,gap=2,start=282 \
                    coef_load_block:a16:test=held_last,offset=0 \
                    coef_load_block:a8:test=held_first \
-                   coef_load_block_f:f16:test=held_first
+                   coef_load_block_f:f16:test=held_first \
+                   coef_load_shift:a16:test=held_last,offset=0,pair=1 \
+                   coef_load_shift:a8:test=held_last,offset=0,pair=1 \
+                   coef_load_shift_f:f16:test=held_last,offset=0,pair=1 \
+                   coef_load_divert:a16:test=held_last,offset=0 \
+                   coef_load_divert:a8:test=held_first \
+                   coef_load_divert_f:f16:test=held_last,offset=0
 
 fault_name   = $(word 1,$(subst :, ,$(1)))
 fault_config = $(word 2,$(subst :, ,$(1)))
