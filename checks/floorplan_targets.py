@@ -357,7 +357,7 @@ def check_collection(layout, report, lanes, rows):
 # A report with a clock column marks each leaf running or gated. Only the
 # free slots of running leaves count, since an ECO flop on a gated leaf would
 # stop with its gate.
-def check_leaves(path, report, clocks=False):
+def check_leaves(path, report, clocks=False, max_sinks=6):
     leaves = []
     clock_column = False
     for line in open(path):
@@ -379,11 +379,11 @@ def check_leaves(path, report, clocks=False):
         raise ValueError(f"{path}: no clock leaves")
     if clocks and not clock_column:
         raise ValueError(f"{path}: no clock column, so gated leaves cannot be told apart")
-    full = [leaf for leaf in leaves if leaf[1] > 6]
+    full = [leaf for leaf in leaves if leaf[1] > max_sinks]
     regs_free = sum(leaf[2] for leaf in leaves if any(name.startswith("u_regs.") for name in leaf[3]))
     kind = "free-running leaves" if clock_column else "leaves"
     report.item("clock leaves", not full and regs_free >= 4,
-                f"{len(leaves)} leaves at the narrowing stage, u_regs and u_seq, {len(full)} over 6 sinks; "
+                f"{len(leaves)} leaves at the narrowing stage, u_regs and u_seq, {len(full)} over {max_sinks} sinks; "
                 f"{regs_free} free slots on {kind} serving u_regs (at least 4)")
 
 
@@ -395,6 +395,8 @@ def main():
     parser.add_argument("--area")
     parser.add_argument("--lanes", type=int, default=16)
     parser.add_argument("--leaves")
+    parser.add_argument("--leaf-sinks", type=int, default=6,
+                        help="most sinks a leaf may carry: 6 at netlist freeze, 8 after an ECO")
     parser.add_argument("--leaf-clocks", action="store_true",
                         help="the leaf report must mark each leaf running or gated")
     parser.add_argument("--north-reference", metavar="DEF",
@@ -419,7 +421,7 @@ def main():
     check_scan(layout, lef, report)
     check_collection(layout, report, arguments.lanes, 32 // arguments.lanes)
     if arguments.leaves:
-        check_leaves(arguments.leaves, report, arguments.leaf_clocks)
+        check_leaves(arguments.leaves, report, arguments.leaf_clocks, arguments.leaf_sinks)
         check_free_area(layout, lef, report)
 
     print(f"targets: {report.passed} passed, {report.failed} failed")

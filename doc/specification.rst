@@ -610,7 +610,8 @@ share of the rows within 20 um of the registers of each (``u_vrf.collect_q``,
 ``u_vrf.src_q`` and ``u_vrf.bcast_q`` for the narrowing stage, and every
 register of ``u_regs``), fill cells counted as free. The clock tree leaves that serve the narrowing
 stage, ``u_regs`` and ``u_seq`` carry at most 6 sinks each, and their free slots
-are recorded at netlist freeze. The register map reserves the address of the
+are recorded at netlist freeze. An ECO's flops take these slots, so the same
+leaves of revisions B to E may carry up to the fanout limit of 8. The register map reserves the address of the
 per-axis flag register.
 
 The narrowing stage must keep at least 2.0 ns of setup slack on the routed

@@ -84,6 +84,10 @@ ECO_FAST_KIT_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export ECO_SETUP_TARGET = 0.276
 export ECO_HOLD_TARGET  = 0.083
 
+# Revision A's leaves near the spine carry at most 6 sinks, so that an ECO's
+# flops can take the slots up to the fanout limit of 8 (design review DR-5).
+ECO_LEAF_SINKS = 8
+
 # Guards over the targets, from the difference between the ECO's reading of
 # its ten worst new or touched paths and sign-off's reading of the same
 # layout (run r17)
@@ -215,9 +219,9 @@ eco-$(1)-design: $$(ECO_$(1))/design.json
 # supply wiring against the start database
 eco-$(1)-checks: $$(ECO_$(1))/final/done
 	@mkdir -p $$(ECO_$(1))/checks
-	$$(call clock_leaves,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/checks/clock_leaves.txt,$$(LEAF_SINKS))
+	$$(call clock_leaves,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/checks/clock_leaves.txt,$$(ECO_LEAF_SINKS))
 	python3 checks/floorplan_targets.py $$(ECO_$(1))/final/darbuka.def $$(addprefix --lef ,$$(LAYOUT_LEFS)) \
-	    --config flow/config.mk --area $$(AREA) --leaves $$(ECO_$(1))/checks/clock_leaves.txt \
+	    --config flow/config.mk --area $$(AREA) --leaves $$(ECO_$(1))/checks/clock_leaves.txt --leaf-sinks $$(ECO_LEAF_SINKS) \
 	    | tee $$(ECO_$(1))/checks/targets.txt
 	@grep -q '^targets: .* 0 failed$$$$' $$(ECO_$(1))/checks/targets.txt
 	$$(call narrowing_slack,$$(ECO_$(1))/final/darbuka.odb,$$(ECO_$(1))/final/darbuka.sdc,$$(ECO_$(1))/final/darbuka.spef,$$(ECO_$(1))/checks/narrowing.txt)
