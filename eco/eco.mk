@@ -318,6 +318,13 @@ $(eval $(call eco_revision,roundspares))
 $(ECO_DIR)/flagspares/start/inputs.stamp: $(if $(filter $(FINAL_DIR)/%,$(ECO_START_flagspares)),$(FINAL))
 $(ECO_DIR)/roundspares/start/inputs.stamp: $(ECO_DIR)/b/final/done
 
+# The [frozen] exceptions of revisions B and C: their new flops and the cells
+# that each ECO removed, rewritten from the ECO's list of changes
+.PHONY: frozen-except
+frozen-except: $(ECO_DIR)/b/final/done $(ECO_DIR)/c/final/done
+	python3 flow/frozen_except.py signoff/darbuka_b.toml $(ECO_DIR)/b/final/changes.txt
+	python3 flow/frozen_except.py signoff/darbuka_c.toml $(ECO_DIR)/c/final/changes.txt
+
 # Registers of the register file, around which its spare count is taken
 REGS_REGISTERS = ^u_regs\.[a-z_]+_q(\[[0-9]+\])?\$$_[A-Z0-9_]+_$$
 

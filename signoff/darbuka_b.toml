@@ -23,19 +23,18 @@ keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # Grid-only layers, which no signal route uses
 layers = ["TopMetal1", "TopVia1"]
 
-# New flops and the cells that the ECO removed, as build/eco/b/final/changes.txt
-# lists them
+# New flops and the cells that the ECO removed, written by make frozen-except
+# from build/eco/b/final/changes.txt
 except = [
-    "u_regs.axis_flags_q[0]$_DFF_PN0_", "u_regs.axis_flags_q[1]$_DFF_PN0_",
-    "u_regs.axis_flags_q[2]$_DFF_PN0_", "u_regs.axis_flags_q[3]$_DFF_PN0_",
-    "_131947_", "_131948_", "_131949_", "_131950_", "_131951_", "_131952_",
-    "_131953_", "_132550_", "_156366_", "_156367_", "_156368_", "_156369_",
-    "_156370_", "_156371_", "_156372_", "_156373_", "_156374_", "_156375_",
-    "_156376_", "_156377_", "_156378_", "_156379_", "_156380_", "_156381_",
-    "_156382_", "_156383_", "_156384_", "_156385_", "_156386_", "_156387_",
-    "_156388_", "_156389_", "_156390_", "_156649_", "_157492_", "_157493_",
-    "_157494_", "_177541_", "_177542_", "_194250_", "_194251_", "_194347_",
-    "_194400_", "_195335_", "_195336_", "_195406_", "_195407_", "rebuffer32244"
+    "u_regs.axis_flags_q[0]$_DFF_PN0_", "u_regs.axis_flags_q[1]$_DFF_PN0_", "u_regs.axis_flags_q[2]$_DFF_PN0_", "u_regs.axis_flags_q[3]$_DFF_PN0_", "_133907_", "_153769_",
+    "_153778_", "_153785_", "_153788_", "_153789_", "_153790_", "_153791_",
+    "_153792_", "_153793_", "_153794_", "_153795_", "_153796_", "_153797_",
+    "_153798_", "_153799_", "_153800_", "_153801_", "_153802_", "_153803_",
+    "_153804_", "_153871_", "_153872_", "_153873_", "_168891_", "_168892_",
+    "_173699_", "_174948_", "_188608_", "_188609_", "_188610_", "_191908_",
+    "_191909_", "_192190_", "_206021_", "_206046_", "_206047_", "_206048_",
+    "_206049_", "_206050_", "_206101_", "_206102_", "_206103_", "_216855_",
+    "_216856_", "_216967_", "rebuffer32573", "rebuffer32574"
 ]
 reason = "The four AXIS_FLAGS flops are new sinks on clock leaves with free slots. The removed cells are the old fan-in logic of u_regs.rdata_q[3:0], which drives nothing once the new logic feeds those registers."
 

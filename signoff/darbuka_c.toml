@@ -23,19 +23,19 @@ keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # Grid-only layers, which no signal route uses
 layers = ["TopMetal1", "TopVia1"]
 
-# Cells that the ECO removed, as build/eco/c/final/changes.txt lists them
+# Cells that the ECO removed, written by make frozen-except from
+# build/eco/c/final/changes.txt
 except = [
-    "_131285_", "_131286_", "_131578_", "_131579_", "_131582_", "_131583_",
-    "_131586_", "_131587_", "_132161_", "_132162_", "_132165_", "_132166_",
-    "_132167_", "_132168_", "_132169_", "_132170_", "_132171_", "_132172_",
-    "_132173_", "_132174_", "_132175_", "_132176_", "_132177_", "_132178_",
-    "_132179_", "_132180_", "_132181_", "_132182_", "_132183_", "_132184_",
-    "_132185_", "_132186_", "_132187_", "_132188_", "_132262_", "_132274_",
-    "_132565_", "_132654_", "_154519_", "_154520_", "_154549_", "_154550_",
-    "_154717_", "_154718_", "_155930_", "_155931_", "_155932_", "_155933_",
-    "_156000_", "_156001_", "_156002_", "_156003_", "_156004_", "_156005_",
-    "_156218_", "_157741_", "_177625_", "_177720_", "_178498_", "rebuffer22990",
-    "rebuffer29779", "rebuffer29780", "rebuffer29781", "rebuffer29782"
+    "_133167_", "_133171_", "_133287_", "_133288_", "_133289_", "_133290_",
+    "_133291_", "_133292_", "_133293_", "_133294_", "_133295_", "_133383_",
+    "_133384_", "_138059_", "_152586_", "_152587_", "_152588_", "_152589_",
+    "_152590_", "_152591_", "_152592_", "_152593_", "_152594_", "_152595_",
+    "_152596_", "_152597_", "_152598_", "_152599_", "_152600_", "_152601_",
+    "_152602_", "_152603_", "_152604_", "_152605_", "_152660_", "_153815_",
+    "_153899_", "_153900_", "_153901_", "_153902_", "_153903_", "_153904_",
+    "_153905_", "_153906_", "_159114_", "_159115_", "_159116_", "_159529_",
+    "_179772_", "_179773_", "_180151_", "_180152_", "_180941_", "rebuffer23437",
+    "rebuffer23438"
 ]
 reason = "The removed cells are the old fan-in logic of u_vrf.bcast_q, which drives nothing once the rounding logic feeds those registers. No flop is added."
 
