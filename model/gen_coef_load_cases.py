@@ -10,6 +10,8 @@ from pathlib import Path
 
 import darbuka_model as dm
 import gen_cases
+from gen_cases import write_hex
+from gen_f_extra_cases import period_regs, program
 
 CaseError = gen_cases.CaseError
 require   = gen_cases.require
@@ -32,20 +34,6 @@ class LoadCase:
     regs:   list = field(default_factory=list)
     beats:  list = field(default_factory=list)
     flags:  list = field(default_factory=list)
-
-
-def period_regs(problems):
-    beta = [dm.to_unsigned(problem.beta, 16) for problem in problems]
-    rho = [dm.to_unsigned(problem.rho, 16) for problem in problems]
-    return beta + rho
-
-
-def program(model, regs, tol, ctrl):
-    for axis in range(dm.AXES):
-        model.write(dm.ADDR_BETA + 4 * axis, regs[axis])
-        model.write(dm.ADDR_RHO + 4 * axis, regs[dm.AXES + axis])
-    model.write(dm.ADDR_TOL, tol)
-    model.write(dm.ADDR_CTRL, ctrl)
 
 
 def solve(case, model, problems, period):
@@ -216,15 +204,6 @@ def held_first_case(rounding):
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
-
-
-def write_hex(path, digits, words, title):
-    lines = [title]
-    for word in words:
-        if word >> (4 * digits):
-            raise ValueError(f"{path.name}: {word:#x} wider than {digits} digits")
-        lines.append(f"{word:0{digits}x}")
-    path.write_text("\n".join(lines) + "\n")
 
 
 def write_case(case, folder, option):
