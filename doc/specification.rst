@@ -620,8 +620,8 @@ stage (round bit, saturation guard and 18-bit increment) fits without moving
 the loop. At freeze it keeps 4.823 ns. Synthesis of revision C maps the
 increment as a ripple chain, because the path has slack, so the grafted
 rounding costs about 3.8 ns rather than the 1.7 ns of a lookahead increment.
-The reserve absorbs it: revision C's narrowing stage keeps 0.978 ns (run
-r26), and its own check holds that stage to positive slack, while revision B
+The reserve absorbs it: revision C's narrowing stage keeps 1.024 ns (run
+r28), and its own check holds that stage to positive slack, while revision B
 keeps the 2.0 ns bound.
 
 11.1 Revisions
@@ -823,18 +823,19 @@ lengths from the layout, so it covers the spare flops.
 
 The dense islands are sized from the two changes mapped onto the spare types
 as plain ECOs (``make spare-reach``): ECO 1 needs 88 gates at the narrowing
-stage and ECO 2 108 at the register file. Each type must be found at least twice over within a distance that a
-wire's delay at the slow corner allows. At the slow corner the spares drive
-with 4.5 to 9.4 kohm (the slope of their Liberty delay tables) into 0.173 fF
-of wire per um, so each um of added wire costs 0.8 to 1.6 ps. Revision C's
-longest rounding path has 19 levels and the sign-off slack that section 11
-gives. To keep revision A's setup margin of +0.276 ns with room for the ECO's
-guard, each level may take about 36 ps of added wire, or 40 um at 0.9 ps per
-um. The reach at the narrowing stage is therefore 40 um from one of its
-registers. ECO 2's deepest new path has about six levels and kept +0.45 ns in
-revision B, so each level may take about 75 ps, and the reach at the register
-file is 80 um. The table below gives the count of each needed type within
-reach, in revision D as built.
+stage and ECO 2 108 at the register file. Each type must be found at least
+twice over within a distance that a wire's delay at the slow corner allows. At
+the slow corner the spares drive with 4.5 to 9.4 kohm (the slope of their
+Liberty delay tables) into 0.173 fF of wire per um, so each um of added wire
+costs 0.8 to 1.6 ps. Revision C's longest rounding path has 19 levels and the
+sign-off slack that section 11 gives. To keep revision A's setup margin of
+release 1.2, +0.276 ns, with room for the ECO's guard, each level may take
+about 36 ps of added wire, or 40 um at 0.9 ps per um. The reach at the
+narrowing stage is therefore 40 um from one of its registers. ECO 2's deepest
+new path has about six levels and kept +0.45 ns in revision B, so each level
+may take about 75 ps, and the reach at the register file is 80 um. The table
+below gives the count of each needed type within reach, in revision D as
+built.
 
 .. table:: Spare cells within reach of each change, revision D
 
