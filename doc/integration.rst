@@ -801,6 +801,60 @@ most), scan_in (673 um median to the first cell, 2,100 um to the farthest),
 s_param_tdata (464 um median, 1,106 um at most) and paddr (676 um median,
 1,336 um at most).
 
+6.7 Layouts with the Repaired Coefficient Loader
+------------------------------------------------
+
+Run r28 made every layout anew with the repaired coefficient loader
+(specification, section 7.1): A and F from their RTL, and B to E by their
+ECO scripts on the new A. Placement, the clock tree and every wire differ
+from the layouts of sections 6.1 to 6.6, whose figures belong to those
+layouts. The outline, pins, macro places, grid and pin order are those of
+the scripts and do not change. The table gives sign-off's slack of each
+revision by mode and corner (ns) and other figures of run r28.
+
+.. table:: Sign-off figures of run r28
+
+   ============================  =================  =================  =================  =================  =================  =================
+   item                          A                  B                  C                  D                  E                  F
+   ============================  =================  =================  =================  =================  =================  =================
+   func setup / hold, slow       +0.161 / +0.068    +0.161 / +0.068    +0.161 / +0.068    not ended          not run            +0.242 / +0.147
+   func setup / hold, typical    +1.303 / +0.056    +1.304 / +0.056    +1.305 / +0.056    not ended          not run            +1.077 / +0.132
+   func setup / hold, fast       +1.882 / +0.036    +1.883 / +0.036    +1.883 / +0.036    not ended          not run            +1.474 / +0.105
+   shift setup / hold, slow      +0.954 / +0.068    +0.528 / +0.068    +0.521 / +0.068    not ended          not run            +0.992 / +0.147
+   shift setup / hold, typical   +3.162 / +0.056    +2.895 / +0.056    +2.892 / +0.056    not ended          not run            +2.809 / +0.132
+   shift setup / hold, fast      +4.353 / +0.036    +4.214 / +0.036    +4.212 / +0.036    not ended          not run            +3.820 / +0.105
+   power on the workload (mW)    162.2              162.1              162.1              not ended          not run            134.3
+   sign-off clock skew (ns)      0.222              0.220              0.218              not ended          not run            0.208
+   mutants, all / control        90% / 85%          90% / 85%          90% / 85%          not ended          not run            90% / 90%
+   wire length (m)               8.34               8.37               8.38               not ended          not run            8.38
+   ============================  =================  =================  =================  =================  =================  =================
+
+Revisions A, B, C and F passed a whole sign-off run (**SIGNOFF PASS**)
+without the release bars. D's run failed its frozen check alone, and E's
+did not run to its end, so D and E are not signed off on this layout. Every revision passed its own checks: floorplan targets, narrowing
+slack, clock tree, route check, equivalence with its RTL, scan shift through
+20 chains and the reset X check. ECO 2's four flags in B, C, D and E join
+two leaves of A that carry 6 sinks each, so those leaves reach 8, the
+fanout limit (design review, DR-5).
+
+The hand-off SPEF files of run r28 equal sign-off's extraction of each
+layout. The timing model of F reads every interface within 0.0027 ns of
+flat timing (``make model-check-f``). The timing models of A and B read the
+scan inputs' hold at the fast corner 0.024 ns easier than flat timing
+(model +0.140 ns, flat +0.116 ns), over the read-back's tolerance of
+0.010 ns, because the model counts the long wire from a scan pin to its
+first cell twice (section 6.5). A chip that times scan_in against these
+models should keep 0.024 ns of hold margin there.
+
+Revision D's islands, rebuilt on the new A, hold no spare flop. Every clock
+leaf of the new A near the spine carries 6 sinks, and a spare flop joins
+only a free-running leaf that keeps at most 6 (specification, section
+11.4), so none was placed. D's spares therefore do not serve ECO 2 as a
+metal-only change (``make spare-reach``: 0 spare flops of 4 needed within
+80 um of the register file, and 14 ``sg13g2_buf_2`` of 16), and D's frozen
+check fails, since its exception for spare flops matches no change. The
+narrowing stage keeps its spares for ECO 1.
+
 7. Make Targets
 ===============
 
@@ -891,6 +945,11 @@ the others.
    ``f-power``            the flow's power estimate of a stage (``STAGE=place``, ``cts`` or
                           ``final``) on the workload's activity
    ``f-skew``             the earliest and latest clk registers of F with their tree branches
+   ``coef-load-bench``    the coefficient loader bench on A at 16 and 8 lanes and on F at 16 lanes
+   ``coef-load-faults``   the loader bench on copies of the loader with each of its faults, each of
+                          which must fail
+   ``coef-load-cases``    the loader bench's cases written again from the reference model
+   ``frozen-except``      the frozen exceptions of B and C written again from each ECO's changes
    =====================  ==============================================================================
 
 With ``make -j4 test``, the test command, the checks run side by side, and

@@ -46,6 +46,8 @@ that the figure was not kept. The records beside this file explain the runs that
    r27  F baseline          8afd2bc  +0.137    0         +0.062     0         0    n/a        r27_f_power.rst
    r27  F gated, trial 1    f13ddfc  +0.099    0         +0.042     0         0    n/a        r27_f_power.rst
    r27  F gated, trial 3    c555117  +0.192    0         +0.106     0         0    2.676      r27_f_power.rst
+   r28  A, loader repair    6fbea9a  +0.284    0         +0.036     1         0    2.478      r28_coef_loader.rst
+   r28  F, loader repair    6fbea9a  +0.211    0         +0.078     0         0    2.714      r28_coef_loader.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -91,4 +93,6 @@ r27 rebuilt F's release layout on a new machine (its row is the flow's own
 report) and took F through three trials of clock gating, port buffers,
 narrowing spares and its own tree step for the bank clocks; the rows of
 trials 1 and 3 are sign-off's, each on the commit whose RTL and flow it ran
-(``r27_f_power.rst``).
+(``r27_f_power.rst``). Run r28 rebuilt all six revisions with the repaired coefficient
+loader from a clean clone and signed each off with ``--record``; its rows
+are the flow's own report of A and F (``r28_coef_loader.rst``).
