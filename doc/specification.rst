@@ -812,9 +812,9 @@ a/b puts a cells into every b-th island of the kind.
 Every spare input is tied low, and a spare flop's reset high so that the flop
 shifts, through tie cells that the island shares, each driving at most eight
 inputs. Spare outputs are left open. A spare flop joins a leaf of the core
-clock ahead of any clock gate, within 80 um, that keeps at most six sinks,
-serves no register of ``u_regs`` (whose free slots are kept for a change that
-adds flops) and whose sinks' paths keep at least 0.5 ns of setup and 0.15 ns
+clock ahead of any clock gate, within 80 um, that keeps at most eight sinks
+with the spare flop (the fanout limit), serves no register of ``u_regs``
+(whose free slots are kept for a change that adds flops) and whose sinks' paths keep at least 0.5 ns of setup and 0.15 ns
 of hold slack, so that the added load does not move a critical path. It is
 spliced into the scan chain ahead of the nearest scan flop on the same leaf,
 and takes that flop's scan enable or the nearest one with a free slot. A flop

@@ -13,10 +13,12 @@
 source [file join [file dirname [file normalize [info script]]] spare_plan.tcl]
 
 # Spare flops join a leaf of the core clock ahead of any clock gate, within
-# this distance, that keeps at most six sinks, serves no register of u_regs, whose free slots are kept for flops
-# that a change adds, and whose sinks' paths hold this much slack.
+# this distance, that keeps at most the fanout limit of sinks with the spare
+# flop (design review, DR-5), serves no register of u_regs, whose free slots
+# are kept for flops that a change adds, and whose sinks' paths hold this much
+# slack.
 set leaf_reach        80.0
-set leaf_sinks_max    6
+set leaf_sinks_max    8
 set leaf_setup_margin 0.5
 set leaf_hold_margin  0.15
 set reserved_units    {u_regs.}
