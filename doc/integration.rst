@@ -810,50 +810,57 @@ ECO scripts on the new A. Placement, the clock tree and every wire differ
 from the layouts of sections 6.1 to 6.6, whose figures belong to those
 layouts. The outline, pins, macro places, grid and pin order are those of
 the scripts and do not change. The table gives sign-off's slack of each
-revision by mode and corner (ns) and other figures of run r28.
+revision by mode and corner (ns) and other figures: A, B, C and F from run
+r28, D and E from run r29, which rebuilt D with spare flops on leaves of up
+to 8 sinks (specification, section 11.4) and E on it.
 
-.. table:: Sign-off figures of run r28
+.. table:: Sign-off figures of runs r28 (A, B, C, F) and r29 (D, E)
 
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.161 / +0.068    +0.161 / +0.068    +0.161 / +0.068    not ended          not run            +0.242 / +0.147
-   func setup / hold, typical    +1.303 / +0.056    +1.304 / +0.056    +1.305 / +0.056    not ended          not run            +1.077 / +0.132
-   func setup / hold, fast       +1.882 / +0.036    +1.883 / +0.036    +1.883 / +0.036    not ended          not run            +1.474 / +0.105
-   shift setup / hold, slow      +0.954 / +0.068    +0.528 / +0.068    +0.521 / +0.068    not ended          not run            +0.992 / +0.147
-   shift setup / hold, typical   +3.162 / +0.056    +2.895 / +0.056    +2.892 / +0.056    not ended          not run            +2.809 / +0.132
-   shift setup / hold, fast      +4.353 / +0.036    +4.214 / +0.036    +4.212 / +0.036    not ended          not run            +3.820 / +0.105
-   power on the workload (mW)    162.2              162.1              162.1              not ended          not run            134.3
-   sign-off clock skew (ns)      0.222              0.220              0.218              not ended          not run            0.208
-   mutants, all / control        90% / 85%          90% / 85%          90% / 85%          not ended          not run            90% / 90%
-   wire length (m)               8.34               8.37               8.38               not ended          not run            8.38
+   func setup / hold, slow       +0.161 / +0.068    +0.161 / +0.068    +0.161 / +0.068    +0.161 / +0.068    +0.160 / +0.068    +0.242 / +0.147
+   func setup / hold, typical    +1.303 / +0.056    +1.304 / +0.056    +1.305 / +0.056    +1.306 / +0.056    +1.308 / +0.056    +1.077 / +0.132
+   func setup / hold, fast       +1.882 / +0.036    +1.883 / +0.036    +1.883 / +0.036    +1.884 / +0.036    +1.885 / +0.036    +1.474 / +0.105
+   shift setup / hold, slow      +0.954 / +0.068    +0.528 / +0.068    +0.521 / +0.068    +0.504 / +0.068    +0.495 / +0.068    +0.992 / +0.147
+   shift setup / hold, typical   +3.162 / +0.056    +2.895 / +0.056    +2.892 / +0.056    +2.882 / +0.056    +2.877 / +0.056    +2.809 / +0.132
+   shift setup / hold, fast      +4.353 / +0.036    +4.214 / +0.036    +4.212 / +0.036    +4.206 / +0.036    +4.203 / +0.036    +3.820 / +0.105
+   power on the workload (mW)    162.2              162.1              162.1              162.2              162.3              134.3
+   sign-off clock skew (ns)      0.222              0.220              0.218              0.217              0.215              0.208
+   mutants, all / control        90% / 85%          90% / 85%          90% / 85%          90% / 85%          90% / 85%          90% / 90%
+   wire length (m)               8.34               8.37               8.38               8.39               8.39               8.38
    ============================  =================  =================  =================  =================  =================  =================
 
-Revisions A, B, C and F passed a whole sign-off run (**SIGNOFF PASS**)
-without the release bars. D's run failed its frozen check alone, and E's
-did not run to its end, so D and E are not signed off on this layout. Every revision passed its own checks: floorplan targets, narrowing
-slack, clock tree, route check, equivalence with its RTL, scan shift through
-20 chains and the reset X check. ECO 2's four flags in B, C, D and E join
-two leaves of A that carry 6 sinks each, so those leaves reach 8, the
-fanout limit (design review, DR-5).
+Every revision passed a whole sign-off run (**SIGNOFF PASS**) without the
+release bars. Every revision passed its own checks: floorplan targets,
+narrowing slack, clock tree, route check, equivalence with its RTL, scan
+shift through 20 chains and the reset X check. ECO 2's four flags in B, C,
+D and E join two leaves of A that carry 6 sinks each, so those leaves reach
+8, the fanout limit (design review, DR-5).
 
-The hand-off SPEF files of run r28 equal sign-off's extraction of each
-layout. The timing model of F reads every interface within 0.0027 ns of
-flat timing (``make model-check-f``). The timing models of A and B read the
-scan inputs' hold at the fast corner 0.024 ns easier than flat timing
+The hand-off SPEF files of runs r28 and r29 equal sign-off's extraction of
+each layout. The timing model of F reads every interface within 0.0027 ns
+of flat timing (``make model-check-f``). The timing models of A to E read
+the scan inputs' hold at the fast corner 0.024 ns easier than flat timing
 (model +0.140 ns, flat +0.116 ns), over the read-back's tolerance of
-0.010 ns, because the model counts the long wire from a scan pin to its
-first cell twice (section 6.5). A chip that times scan_in against these
-models should keep 0.024 ns of hold margin there.
+0.010 ns. The read-back judges each interface by its worst port; port by
+port, the models of A to E read hold easier than flat timing by up to
+0.043 ns at the scan inputs (``scan_in[18]``), 0.026 ns at APB inputs
+(``pwdata[14]``), 0.024 ns at the parameter stream and 0.014 ns at the
+coefficient stream. The model holds a long port wire as a pin capacitance
+(0.316 pF at ``scan_in[18]``): the chip's driving cell is timed into the
+whole wire as one load, whose resistance shields part of it in flat timing,
+and the wire's delay is added again from the pin (section 6.5). A chip that times the inputs of A to E against
+these models should keep 0.043 ns of hold margin there, or time them flat.
 
-Revision D's islands, rebuilt on the new A, hold no spare flop. Every clock
-leaf of the new A near the spine carries 6 sinks, and a spare flop joins
-only a free-running leaf that keeps at most 6 (specification, section
-11.4), so none was placed. D's spares therefore do not serve ECO 2 as a
-metal-only change (``make spare-reach``: 0 spare flops of 4 needed within
-80 um of the register file, and 14 ``sg13g2_buf_2`` of 16), and D's frozen
-check fails, since its exception for spare flops matches no change. The
-narrowing stage keeps its spares for ECO 1.
+Revision D of run r29 holds 17 spare flops, on leaves of ``u_seq``, the
+parameter intake, the narrowing stage and the lanes. Near the register file
+most leaves serve ``u_regs``, whose slots are kept for a change that adds
+flops, so 22 of the 39 planned spare flops found no leaf. For ECO 2 as a
+metal-only change D then has 6 spare flops within 80 um of the register
+file for 4 needed and 14 ``sg13g2_buf_2`` for 8: enough by count, but not
+twice over, so ``make spare-reach`` fails there. The narrowing stage keeps
+every type twice over for ECO 1, on which revision E is built.
 
 7. Make Targets
 ===============

@@ -822,8 +822,8 @@ with no such leaf is left out. The scan shift simulation takes the chain
 lengths from the layout, so it covers the spare flops.
 
 The dense islands are sized from the two changes mapped onto the spare types
-as plain ECOs (``make spare-reach``): ECO 1 needs 88 gates at the narrowing
-stage and ECO 2 108 at the register file. Each type must be found at least
+as plain ECOs (``make spare-reach``): on the layout of run r29 ECO 1 needs
+87 gates at the narrowing stage and ECO 2 117 at the register file. Each type must be found at least
 twice over within a distance that a wire's delay at the slow corner allows. At
 the slow corner the spares drive with 4.5 to 9.4 kohm (the slope of their
 Liberty delay tables) into 0.173 fF of wire per um, so each um of added wire
@@ -835,45 +835,48 @@ narrowing stage is therefore 40 um from one of its registers. ECO 2's deepest
 new path has about six levels and kept +0.45 ns in revision B, so each level
 may take about 75 ps, and the reach at the register file is 80 um. The table
 below gives the count of each needed type within reach, in revision D as
-built.
+built in run r29. At the register file two types are not found twice over:
+``buf_2`` (14 for 8) and ``sdfrbpq_1`` (6 for 4). ECO 2 would still fit on
+D's spares in metal alone, with less choice of place for those types.
 
-.. table:: Spare cells within reach of each change, revision D
+.. table:: Spare cells within reach of each change, revision D (run r29)
 
    ==========  ===========  ============  ===========  ============
    cell type   ECO 1 needs  within 40 um  ECO 2 needs  within 80 um
    ==========  ===========  ============  ===========  ============
-   a21oi_1     -            -             5            14
-   a221oi_1    -            -             5            14
-   a22oi_1     18           48            26           91
-   and2_1      -            -             8            27
-   and3_2      -            -             1            5
-   and4_2      -            -             1            3
-   buf_2       7            24            4            18
-   inv_1       -            -             8            29
-   inv_2       -            -             1            4
-   nand2_1     7            24            11           38
-   nand2b_1    2            6             1            13
-   nand3_1     2            6             5            16
-   nand3b_1    1            3             1            4
-   nand4_1     3            12            3            13
-   nor2_1      2            4             13           41
-   nor2b_1     7            24            5            26
-   nor3_1      1            6             1            12
-   o21ai_1     25           60            4            44
-   or4_1       2            4             1            4
-   sdfrbpq_1   -            -             4            8
-   xnor2_1     1            6             -            -
-   xor2_1      10           24            -            -
-   total       88                         108
+   a21oi_1     1            8             5            15
+   a221oi_1    -            -             5            15
+   a22oi_1     18           54            26           87
+   and2_1      -            -             6            29
+   and3_2      1            3             1            5
+   and4_2      -            -             1            4
+   buf_2       4            25            8            14
+   inv_1       2            6             11           30
+   inv_2       -            -             1            3
+   nand2_1     7            29            16           37
+   nand2b_1    1            6             1            10
+   nand3_1     1            8             5            15
+   nand3b_1    1            3             1            5
+   nand4_1     4            14            3            11
+   nor2_1      2            10            12           44
+   nor2b_1     7            25            6            22
+   nor3_1      2            6             1            10
+   o21ai_1     25           62            3            37
+   or4_1       1            4             1            3
+   sdfrbpq_1   -            -             4            6
+   xnor2_1     2            7             -            -
+   xor2_1      8            25            -            -
+   total       87                         117
    ==========  ===========  ============  ===========  ============
 
-In run r19 revision D held 1,051 spare gates and flops and 379 tie cells,
-15,030 um2 in 51 islands (26 standard, 12 at the narrowing stage and 13 at
-the register file). Of the spare gates and flops 24 are scan flops, since 15
-spare flops found no leaf that the rules allow. D places 158,220 instances
-other than fill, against revision B's 156,790.
+In run r29 revision D holds 1,052 spare gates and flops and 383 tie cells,
+14,680 um2 in 51 islands (25 standard, 12 at the narrowing stage and 14 at
+the register file). Of the spare gates and flops 17 are scan flops, since 22
+spare flops found no leaf that the rules allow: around the register file
+nearly every leaf within 80 um serves ``u_regs``. Sign-off counts 159,058
+placed cells in D, against revision B's 157,623.
 
-The tree builder left eight clock buffers that drive no sink in revision A.
+The tree builder left 15 clock buffers that drive no sink in revision A.
 They stay in revision D. Each loads its parent as the tree was balanced, and
 a trial that removed them (run r19, second trial of revision D) made the
 launch clocks of the address registers of lanes 2 and 5's banks earlier: hold

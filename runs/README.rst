@@ -48,6 +48,8 @@ that the figure was not kept. The records beside this file explain the runs that
    r27  F gated, trial 3    c555117  +0.192    0         +0.106     0         0    2.676      r27_f_power.rst
    r28  A, loader repair    6fbea9a  +0.284    0         +0.036     1         0    2.478      r28_coef_loader.rst
    r28  F, loader repair    6fbea9a  +0.211    0         +0.078     0         0    2.714      r28_coef_loader.rst
+   r29  D, sign-off         807b55b  +0.161    0         +0.036     n/a       0    2.493      r29_spares_d_e.rst
+   r29  E, sign-off         807b55b  +0.160    0         +0.036     n/a       0    2.493      r29_spares_d_e.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -94,5 +96,11 @@ report) and took F through three trials of clock gating, port buffers,
 narrowing spares and its own tree step for the bank clocks; the rows of
 trials 1 and 3 are sign-off's, each on the commit whose RTL and flow it ran
 (``r27_f_power.rst``). Run r28 rebuilt all six revisions with the repaired coefficient
-loader from a clean clone and signed each off with ``--record``; its rows
-are the flow's own report of A and F (``r28_coef_loader.rst``).
+loader from a clean clone and signed A, B, C and F off with ``--record``
+(D's run failed its frozen check, E's did not end); its rows
+are the flow's own report of A and F (``r28_coef_loader.rst``). Run r29
+rebuilt D, whose spare flops may now join leaves of up to 8 sinks, and E on
+it, in r28's clone, and signed both off with ``--record``; its rows are
+sign-off's figures, with TNS 0 since no endpoint failed, and overflow n/a
+since the ECO's incremental global route gives no overflow figure
+(``r29_spares_d_e.rst``).
