@@ -238,6 +238,28 @@ def compare(corner, signoff, model_ports, model_worst):
             failures.append(f"{check} {corner} {name}: model {model:+.4f}, flat {flat:+.4f}, "
                             f"difference {difference:+.4f} ns outside {low:+.3f} to {high:+.3f}")
         rows.append((name, model, flat, difference))
+
+    # Port by port, on the side where the model reads more slack. A port's
+    # flat figure is one of its paths, not always its worst, so the model can
+    # only be easier than this shows: the bound holds, the other side does not.
+    high = TOLERANCE[check][1]
+    easy = {}
+    for (port, port_side), flat in signoff["worst"].items():
+        if port_side != side or port in CLOCKS or (port, side) not in model_worst:
+            continue
+        name = interface_of(port)
+        _, _, has_hold, note = next(entry for entry in INTERFACES if entry[0] == name)
+        if note or (check == "hold" and not has_hold):
+            continue
+        difference = model_worst[(port, side)] - flat
+        if difference > high:
+            easy.setdefault(name, []).append((difference, port, model_worst[(port, side)], flat))
+    for name, _, _, _ in INTERFACES:
+        if name in easy:
+            difference, port, model, flat = max(easy[name])
+            failures.append(f"{check} {corner} {name} ports: {len(easy[name])} read more than {high:.3f} ns "
+                            f"easier in the model than in flat timing, most {port}: model {model:+.4f}, "
+                            f"flat {flat:+.4f}, difference {difference:+.4f} ns")
     return rows, failures, notes
 
 

@@ -175,12 +175,16 @@ which hold the same ``set_max_delay`` lines. The resets have no hold figure,
 since their hold is a false path.
 
 Sign-off keeps only the worst path of each endpoint, so an input port shows
-in its figures only where such a path starts at it, and the check compares
-interfaces rather than ports. Port by port, where sign-off's path is the
-port's own, the models read up to 34 ps more hold slack at the fast corner
-on the long input nets of ``scan_in`` and ``paddr``, the same wire effect as
-at ``psel``. None of these ports sets its interface's worst hold, so the
-check does not see them.
+in its figures only where such a path starts at it. Such a figure is one
+of the port's paths, so the port's own worst slack is at most that, and a
+model that reads more slack than it is at least that much too easy. The
+check therefore also judges each port that shows in sign-off's figures, on
+that side alone: a port whose model slack exceeds sign-off's figure by more
+than 10 ps fails, and the failure line gives the count of such ports of
+each interface and the worst of them. The other side is judged by interface
+only. On the long input nets of A to E the models read up to 43 ps more
+hold slack at the fast corner than flat timing, the same wire effect as at
+``psel`` (section 6.7), and those models fail that way; F's pass.
 
 The check was seen to fail on a changed model, a copy of the slow model
 whose setup arc of ``s_coef_tvalid`` had every value multiplied by 1.5:
@@ -840,18 +844,19 @@ D and E join two leaves of A that carry 6 sinks each, so those leaves reach
 
 The hand-off SPEF files of runs r28 and r29 equal sign-off's extraction of
 each layout. The timing model of F reads every interface within 0.0027 ns
-of flat timing (``make model-check-f``). The timing models of A to E read
-the scan inputs' hold at the fast corner 0.024 ns easier than flat timing
-(model +0.140 ns, flat +0.116 ns), over the read-back's tolerance of
-0.010 ns. The read-back judges each interface by its worst port; port by
-port, the models of A to E read hold easier than flat timing by up to
-0.043 ns at the scan inputs (``scan_in[18]``), 0.026 ns at APB inputs
-(``pwdata[14]``), 0.024 ns at the parameter stream and 0.014 ns at the
-coefficient stream. The model holds a long port wire as a pin capacitance
-(0.316 pF at ``scan_in[18]``): the chip's driving cell is timed into the
-whole wire as one load, whose resistance shields part of it in flat timing,
-and the wire's delay is added again from the pin (section 6.5). A chip that times the inputs of A to E against
-these models should keep 0.043 ns of hold margin there, or time them flat.
+of flat timing (``make model-check-f``). The timing models of A to E fail
+the read-back at the fast corner's hold. The scan interface's worst port
+reads 0.024 ns easier than flat timing (model +0.140 ns, flat +0.116 ns),
+and port by port (section 1.1) the models read hold easier by up to
+0.043 ns at the scan inputs (``scan_in[18]``, 17 ports over 0.010 ns),
+0.026 ns at APB inputs (``pwdata[14]``, every APB port that shows), 0.024 ns
+at the parameter stream and 0.014 ns at the coefficient stream. The model
+holds a long port wire as a pin capacitance (0.316 pF at ``scan_in[18]``):
+the chip's driving cell is timed into the whole wire as one load, whose
+resistance shields part of it in flat timing, and the wire's delay is added
+again from the pin (section 6.5). A chip that times the inputs of A to E
+against these models should keep 0.043 ns of hold margin there, or time
+them flat.
 
 Revision D of run r29 holds 17 spare flops, on leaves of ``u_seq``, the
 parameter intake, the narrowing stage and the lanes. Near the register file
