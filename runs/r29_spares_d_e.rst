@@ -136,18 +136,33 @@ model read-back of C, D and E fails as A's and B's did in r28:
 
    FAIL  hold fast scan: model +0.1401, flat +0.1163, difference +0.0238 ns outside -0.010 to +0.010
 
-The read-back judges each interface by its worst port. Port by port, taking
+The read-back judged each interface by its worst port. Port by port, taking
 sign-off's slack lines of the ports that start a worst path, the models of
 A to E read hold at the fast corner easier than flat timing at many inputs
-(A and B of r28, C to E of r29, alike within 0.002 ns): by up to +0.043 ns at the scan inputs (``scan_in[18]``; 17 of 20
-ports over 0.010 ns), +0.026 ns at APB (``pwdata[14]``; every APB input
-listed), +0.024 ns at the parameter stream (``s_param_tdata[35]``) and
-+0.014 ns at the coefficient stream (``s_coef_tdata[0]``). F's model of r28
-has no port over 0.010 ns. The model holds each port's wire as a pin capacitance
+(A, B and C on the views of r28, D and E of r29, alike within 0.002 ns): by
+up to +0.043 ns at the scan inputs (``scan_in[18]``; 17 of 20 ports over
+0.010 ns), +0.026 ns at APB (``pwdata[14]``; every APB input listed),
++0.024 ns at the parameter stream (``s_param_tdata[35]``) and +0.014 ns at
+the coefficient stream (``s_coef_tdata[0]``). F's model of r28 has no port
+over 0.010 ns. The model holds each port's wire as a pin capacitance
 (0.316 pF at ``scan_in[18]``; the chip's buf_4 then takes 0.121 ns to its
 pin), so the chip's driving cell is timed into the whole wire as one load,
 whose resistance shields part of it in flat timing, and the model's own arc
-from the pin holds the wire's delay again. F has buffers at its pins and so short port wires.
+from the pin holds the wire's delay again. F has buffers at its pins and so
+short port wires.
+
+Commit b12d293 makes the read-back judge each port that shows in sign-off's
+figures on the side where the model reads more slack, where that figure is
+a bound. ``make model-check-a`` to ``-f``, run again in the clone at that
+commit on the views of r28 (A, B, C, F) and r29 (D, E), fail A to E with
+four more lines each, and pass F:
+
+.. code-block:: text
+
+   FAIL  hold fast APB ports: 26 read more than 0.010 ns easier in the model than in flat timing, most pwdata[14]: model +0.3670, flat +0.3413, difference +0.0257 ns
+   FAIL  hold fast scan ports: 17 read more than 0.010 ns easier in the model than in flat timing, most scan_in[18]: model +0.4056, flat +0.3624, difference +0.0432 ns
+   model read-back: failed, 5 failures                  (E)
+   model read-back: passed, 0 failures                  (F)
 
 Spare reach
 -----------
@@ -165,8 +180,9 @@ Misses and what was not run
 ---------------------------
 
 - ``make spare-reach`` fails at the register file (above).
-- The model read-back of A to E fails at the scan inputs, and per port the
-  models read hold up to 0.043 ns easier than flat timing (above).
+- The model read-back of A to E fails at the fast corner's hold: the scan
+  interface's worst port, and port by port coefficient, parameter, APB and
+  scan inputs, up to 0.043 ns easier than flat timing (above).
 - No run with the release bars was made; D and E have their records of
   r29, and A, B, C and F theirs of r28.
 - ``make test`` and continuous integration were not run in r29; no file
