@@ -122,10 +122,11 @@ test: model-test bench bench-event early targets targets-final narrowing clock-t
 
 # The whole sign-off of each revision, followed by the ECO's readings against
 # it: revision A, then B on A's database, C on B's, D on B's, E on D's, and
-# last the speed grade F on its own layout. The runs go one at a time, since
-# one takes up to 22 GB. Under make -j2 the layouts of the later revisions and
-# the project's own checks of each layout are made beside the running
-# sign-off. Runs outside continuous integration.
+# last the speed grade F on its own layout. The runs go one at a time: one
+# used up to 33 GB of the machine with the own checks beside it (runs r28 and
+# r29), and two side by side ran out of memory. Under make -j2 the layouts of
+# the later revisions and the project's own checks of each layout are made
+# beside the running sign-off. Runs outside continuous integration.
 SIGNOFF_CORES ?= 9
 signoff_run    = signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
