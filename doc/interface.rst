@@ -88,9 +88,12 @@ beat a cycle in LOAD and between passes. Beats of the axis being solved, from
 its start to its output beat, are held off with s_coef_tready low. A write of
 that axis already in the queue is held out of the banks until m_sol_tvalid
 rises with the beat of that axis, while beats of other axes go on at the same
-rate (*Darbuka-MPC Block Specification*, section 7.1). Because that beat waits
-until the output beat before it has been taken (section 4), the host must take
-output beats while a coefficient set is under way.
+rate (*Darbuka-MPC Block Specification*, section 7.1). A first beat drops
+every earlier write of its axis that is still waiting, because the new set
+replaces those words, so writes of the axis being solved never hold up other
+axes however often COEF_AXIS returns to it. Because that beat waits until the
+output beat before it has been taken (section 4), the host must take output
+beats while a coefficient set is under way.
 
 With COEF_EN clear, s_coef_tready is low. It follows COEF_EN one clk edge
 after the register is updated, and clearing COEF_EN within a set pauses the
@@ -219,7 +222,8 @@ returns PSLVERR except during a clk-domain reset (section 6).
 BUSY is set from the start of a solve until its last output beat is written.
 FRAME_PENDING is set from a whole frame until its solve starts. COEF_LOADING
 is set from the first beat of a coefficient set until every beat taken has
-been written into the banks, held writes included. AXIS is the axis being
+been written into the banks or dropped by a later first beat of its axis,
+held writes included. AXIS is the axis being
 solved. While BUSY is clear, AXIS keeps the last axis started (0 after
 reset). SOLVES counts up when the beat of axis 3 is written into the output
 register, also for a solve in which every axis was skipped.

@@ -360,6 +360,18 @@ ended, at the edge at which m_sol_tvalid rises with that axis's beat, and are
 then written ahead of the queue. A queued beat never passes a held write of
 its own axis.
 
+A first beat drops every write of its axis that is still waiting, queued or
+held, because the new set replaces those words and the cancelled valid mark
+keeps the axis from being solved on them. A dropped write leaves the queue
+or the held entries in the next cycle without a write slot. The queue holds
+two writes, and s_coef_tready falls for the axis being solved at T + 1, so
+at most two writes of that axis are waiting when its solve starts. After
+that the port takes only first beats of that axis, each after COEF_AXIS has
+been written to it (the last two rows of the first-beat table), and each
+drops the writes before it. The two held entries therefore always have room
+for a waiting write of the axis being solved, however often COEF_AXIS
+returns to it, and sets of other axes go on at the same rate.
+
 Each axis has a coefficient valid flag, cleared by the first beat of its set
 and set when the write of its last beat reaches the bank, if TLAST arrived on
 exactly beat 1,024 (*Darbuka-MPC Interface*, section 2). The sequencer skips
@@ -1041,8 +1053,8 @@ TLAST only select between the two. The ready flag, the set and frame counts,
 the write queue's slot and fill, the loading flag and the error flags follow
 this rule, so a stream input reaches its first register through an AND gate
 and a multiplexer. The held entries of the coefficient loader take their
-writes from the queue alone, and TVALID reaches their last-beat marks, like
-those of the queue, only through the gate that cancels a mark. Hold at these
+writes from the queue alone, and TVALID reaches their last-beat and drop
+marks, like those of the queue, only through the gate that cancels a mark. Hold at these
 registers is met by the clock tree's schedule and by the layout's hold repair,
 as in the block. The placer keeps the coefficient loader under its pins and
 the parameter input beside the parameter bank and the VRF that it writes.

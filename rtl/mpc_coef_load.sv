@@ -50,6 +50,7 @@ module mpc_coef_load (
   logic [7:0]  queue_addr_q [2];
   logic [63:0] queue_data_q [2];
   logic        queue_last_q [2];
+  logic        queue_drop_q [2];
 
   // Held writes of the axis being solved, in order, entry 0 at its head
   logic [1:0]  held_fill_q;
@@ -57,6 +58,7 @@ module mpc_coef_load (
   logic [7:0]  held_addr_q [2];
   logic [63:0] held_data_q [2];
   logic        held_last_q [2];
+  logic        held_drop_q [2];
 
   logic        we_q;
   logic [3:0]  bank_q;
@@ -103,12 +105,20 @@ module mpc_coef_load (
   // so that beats of other axes behind it go on. Held writes are older than
   // every queued one and issue first once their axis is free, and a queued
   // beat never passes a held beat of its own axis.
+  //
+  // A first beat marks every waiting write of its axis as dropped, because
+  // the new set replaces those words. A dropped head leaves without a write
+  // slot, so the writes kept aside for the axis being solved never outnumber
+  // the two held entries, however often COEF_AXIS returns to it.
   logic       head_busy;
   logic       head_after_held;
   logic       held_busy;
   logic       held_issue;
+  logic       held_discard;
+  logic       held_leave;
   logic       issue;
   logic       hold;
+  logic       discard;
   logic       pop;
   logic [1:0] fill_next;
   logic [1:0] held_fill_next;
@@ -119,20 +129,25 @@ module mpc_coef_load (
   assign head_after_held = (held_fill_q != 2'd0 && held_addr_q[0][7:6] == queue_addr_q[0][7:6])
                         || (held_fill_q == 2'd2 && held_addr_q[1][7:6] == queue_addr_q[0][7:6]);
   assign held_busy       = solve_axis_valid && solve_axis == held_addr_q[0][7:6];
-  assign held_issue      = held_fill_q != 2'd0 && write_slot && !held_busy;
-  assign issue           = fill_q != 2'd0 && write_slot && !head_busy && !head_after_held && !held_issue;
-  assign hold            = fill_q != 2'd0 && head_busy && held_fill_q != 2'd2;
-  assign pop             = issue || hold;
+  assign held_discard    = held_fill_q != 2'd0 && held_drop_q[0];
+  assign held_issue      = held_fill_q != 2'd0 && !held_drop_q[0] && write_slot && !held_busy;
+  assign held_leave      = held_issue || held_discard;
+  assign discard         = fill_q != 2'd0 && queue_drop_q[0];
+  assign issue           = fill_q != 2'd0 && !queue_drop_q[0] && write_slot && !head_busy && !head_after_held && !held_issue;
+  assign hold            = fill_q != 2'd0 && !queue_drop_q[0] && head_busy && (held_fill_q != 2'd2 || held_leave);
+  assign pop             = issue || hold || discard;
   assign fill_next       = fill_q + {1'b0, store} - {1'b0, pop};
-  assign held_fill_next  = held_fill_q + {1'b0, hold} - {1'b0, held_issue};
+  assign held_fill_next  = held_fill_q + {1'b0, hold} - {1'b0, held_leave};
   assign slot_index      = fill_q == 2'd2 || (fill_q == 2'd1 && !pop);
-  assign held_slot       = held_fill_q == 2'd1 && !held_issue;
+  assign held_slot       = held_fill_q == 2'd2 || (held_fill_q == 2'd1 && !held_leave);
 
   // A first beat cancels the valid mark of a last beat of its axis that is
   // still waiting, so that the flag stays clear until the new set is whole.
   logic cancel;
   logic queue_mark [2];
   logic held_mark  [2];
+  logic queue_drop [2];
+  logic held_drop  [2];
 
   assign cancel = accept && first_beat;
 
@@ -140,6 +155,8 @@ module mpc_coef_load (
     for (int i = 0; i < 2; i++) begin
       queue_mark[i] = queue_last_q[i] && !(cancel && queue_addr_q[i][7:6] == ctrl_coef_axis);
       held_mark[i]  = held_last_q[i] && !(cancel && held_addr_q[i][7:6] == ctrl_coef_axis);
+      queue_drop[i] = queue_drop_q[i] || (cancel && queue_addr_q[i][7:6] == ctrl_coef_axis);
+      held_drop[i]  = held_drop_q[i] || (cancel && held_addr_q[i][7:6] == ctrl_coef_axis);
     end
   end
 
@@ -183,6 +200,8 @@ module mpc_coef_load (
       queue_addr_q[1] <= '0;
       queue_last_q[0] <= 1'b0;
       queue_last_q[1] <= 1'b0;
+      queue_drop_q[0] <= 1'b0;
+      queue_drop_q[1] <= 1'b0;
       held_fill_q     <= '0;
       held_bank_q[0]  <= '0;
       held_bank_q[1]  <= '0;
@@ -190,6 +209,8 @@ module mpc_coef_load (
       held_addr_q[1]  <= '0;
       held_last_q[0]  <= 1'b0;
       held_last_q[1]  <= 1'b0;
+      held_drop_q[0]  <= 1'b0;
+      held_drop_q[1]  <= 1'b0;
       we_q            <= 1'b0;
       bank_q          <= '0;
       addr_q          <= '0;
@@ -211,29 +232,37 @@ module mpc_coef_load (
       // Queue
       queue_last_q[0] <= queue_mark[0];
       queue_last_q[1] <= queue_mark[1];
+      queue_drop_q[0] <= queue_drop[0];
+      queue_drop_q[1] <= queue_drop[1];
       if (pop) begin
         queue_bank_q[0] <= queue_bank_q[1];
         queue_addr_q[0] <= queue_addr_q[1];
         queue_last_q[0] <= queue_mark[1];
+        queue_drop_q[0] <= queue_drop[1];
       end
       if (store) begin
         queue_bank_q[slot_index] <= beat_bank;
         queue_addr_q[slot_index] <= beat_addr;
         queue_last_q[slot_index] <= beat_whole;
+        queue_drop_q[slot_index] <= 1'b0;
       end
 
       // Held entries
       held_last_q[0] <= held_mark[0];
       held_last_q[1] <= held_mark[1];
-      if (held_issue) begin
+      held_drop_q[0] <= held_drop[0];
+      held_drop_q[1] <= held_drop[1];
+      if (held_leave) begin
         held_bank_q[0] <= held_bank_q[1];
         held_addr_q[0] <= held_addr_q[1];
         held_last_q[0] <= held_mark[1];
+        held_drop_q[0] <= held_drop[1];
       end
       if (hold) begin
         held_bank_q[held_slot] <= queue_bank_q[0];
         held_addr_q[held_slot] <= queue_addr_q[0];
         held_last_q[held_slot] <= queue_mark[0];
+        held_drop_q[held_slot] <= queue_drop[0];
       end
 
       // Bank write
@@ -276,7 +305,7 @@ module mpc_coef_load (
     if (store) begin
       queue_data_q[slot_index] <= s_coef_tdata;
     end
-    if (held_issue) begin
+    if (held_leave) begin
       held_data_q[0] <= held_data_q[1];
     end
     if (hold) begin
@@ -318,7 +347,7 @@ module mpc_coef_load (
 
   a_busy_head_held: assert property (
     @(posedge clk) disable iff (!rst_n)
-    fill_q != 2'd0 && head_busy |-> held_fill_q != 2'd2
+    fill_q != 2'd0 && !queue_drop_q[0] && head_busy |-> hold
   );
 
   a_no_write_to_solved_axis: assert property (
