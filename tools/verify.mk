@@ -58,6 +58,16 @@ define simulate
 	    --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# A failed immediate or concurrent assertion takes two lines of the log, the
+# mark below and then its time in ps and its scope. poppy also exits 1, while
+# a bench that finds nothing wrong itself still ends with BENCH PASS.
+SIM_ASSERT_FAIL = [ProcAssertFail]
+
+# First failed assertion in log $(1), on one line, or nothing
+define sim_assert_failed
+awk -v mark='$(SIM_ASSERT_FAIL)' 'index($$0, mark) { text = $$0; getline; sub(/^ +/, ""); print text " " $$0; exit }' $(1) 2>/dev/null
+endef
+
 # The bench's runs one after another, four states from an unknown start, each
 # with its exit code beside its log. A run is named by its plusargs without
 # the leading + and joined by commas, and its files by that name with _ for /.
