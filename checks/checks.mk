@@ -113,8 +113,9 @@ eco-b-grid eco-c-grid eco-d-grid eco-e-grid: eco-%-grid:
 
 test: model-test bench bench-event early targets targets-final narrowing clock-tree route-check layout-check equiv-layout \
       scan-shift xcheck eco-b-bench eco-c-bench f-bench f-bench-event f-write-slot f-early f-checks f-equiv f-scan \
-      f-extra-bench f-extra-mutants f-gate-enables f-gate-faults f-port-distance coef-load-bench coef-load-faults
-	@echo "test: 29 passed, 0 failed"
+      f-extra-bench f-extra-mutants f-gate-enables f-gate-faults f-port-distance coef-load-bench coef-load-faults \
+      coef-load-proof
+	@echo "test: 30 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Sign-off

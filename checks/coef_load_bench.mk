@@ -2,7 +2,7 @@
 # coef_load_bench.mk - coefficient loader bench and its faults
 # ==============================================================================
 
-.PHONY: coef-load-cases coef-load-bench coef-load-faults
+.PHONY: coef-load-cases coef-load-bench coef-load-faults coef-load-proof
 
 COEF_LOAD_BENCH = tb/darbuka_coef_load_tb.sv
 COEF_LOAD_CASES = tests/cases/coef_load
@@ -18,12 +18,12 @@ COEF_LOAD_RUNS_16 = test=second_set,gap=1,start=275 test=second_set,gap=2,start=
                     test=second_set,gap=3,start=275 test=second_set,gap=3,start=282 \
                     test=second_set,gap=4,start=275 test=second_set,gap=4,start=282 \
                     test=held_last,offset=0 test=held_last,offset=1 test=held_last,offset=0,pair=1 \
-                    test=held_first
+                    test=held_first test=held_new_set test=held_short_sets
 COEF_LOAD_RUNS_8  = test=second_set,gap=1,start=307 test=second_set,gap=2,start=307 \
                     test=second_set,gap=3,start=100 test=second_set,gap=3,start=307 \
                     test=second_set,gap=4,start=100 test=second_set,gap=4,start=307 \
                     test=held_last,offset=0 test=held_last,offset=1 test=held_last,offset=0,pair=1 \
-                    test=held_first
+                    test=held_first test=held_new_set test=held_short_sets
 COEF_LOAD_RUNS_F  = test=second_set,gap=1,start=296 $(wordlist 2,$(words $(COEF_LOAD_RUNS_16)),$(COEF_LOAD_RUNS_16))
 
 # Revision A truncates and revision F rounds, each with its own clk period
@@ -43,17 +43,22 @@ coef-load-cases:
 
 # Runs $(3) of top $(2) on the RTL files $(1) with plusargs $(4), logs in
 # $(5). A run passes as in sign-off: exit 0, BENCH PASS as its last line and
-# no BENCH FAIL. Each result goes to $(5)/runs.txt, named by $(6).
+# no BENCH FAIL. No assertion of the RTL may fail either, and a failed one is
+# named beside the run. Each result goes to $(5)/runs.txt, named by $(6).
 define coef_load_runs
 	rm -rf $(5)
 	@mkdir -p $(5)
 	$(call simulate_runs,$(KIT_MODELS) $(1) $(COEF_LOAD_BENCH),$(2),$(3),$(4),$(5))
 	@for run in $(3); do \
 	    log=$(5)/$$(echo "$$run" | tr / _).log; status=$$(cat $${log%.log}.exit 2>/dev/null); \
-	    if test "$$status" = 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log; then \
+	    assertion=$$($(call sim_assert_failed,$$log)); \
+	    if test "$$status" = 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log \
+	        && test -z "$$assertion"; then \
 	        echo "passed $(6) $$run"; \
 	    else \
-	        echo "failed $(6) $$run, exit $${status:-none}: $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log 2>/dev/null)"; \
+	        reason=$$(grep -m 1 'BENCH FAIL' $$log 2>/dev/null); \
+	        test -z "$$assertion" || reason="$${reason:+$$reason; }$$assertion"; \
+	        echo "failed $(6) $$run, exit $${status:-none}: $${reason:-$$(tail -n 1 $$log 2>/dev/null)}"; \
 	    fi; \
 	done > $(5)/runs.txt
 endef
@@ -78,9 +83,11 @@ coef-load-bench: $(F_SRC)/done $(KIT_MODELS) $(RTL_FILES) $(COEF_LOAD_BENCH) des
 # Each fault goes into a copy of the loader, base or F, and the run named
 # beside it must end in the bench's own BENCH FAIL. A build error or a crash
 # has no such line, so it is no catch. The cancel faults keep a pending
-# last-beat mark of an axis past the first beat of its next set, the block
-# and divert faults let a held write at the head stop the queue, and the
-# shift faults send the second of two held writes to the wrong bank.
+# last beat of an axis, and its mark, past the first beat of its next set,
+# the block and divert faults let a held write at the head stop the queue,
+# and the shift faults send the second of two held writes to the wrong
+# bank. The drop faults keep the writes that a first beat of their axis
+# replaces, so a third write of the solved axis stops the queue.
 COEF_LOAD_FAULTS = coef_load_cancel:a16:test=second_set,gap=1,start=275 \
                    coef_load_cancel:a16:test=second_set,gap=2,start=282 \
                    coef_load_cancel:a8:test=second_set,gap=1,start=307 \
@@ -93,7 +100,10 @@ COEF_LOAD_FAULTS = coef_load_cancel:a16:test=second_set,gap=1,start=275 \
                    coef_load_shift_f:f16:test=held_last,offset=0,pair=1 \
                    coef_load_divert:a16:test=held_last,offset=0 \
                    coef_load_divert:a8:test=held_first \
-                   coef_load_divert_f:f16:test=held_last,offset=0
+                   coef_load_divert_f:f16:test=held_last,offset=0 \
+                   coef_load_drop:a16:test=held_short_sets \
+                   coef_load_drop:a8:test=held_short_sets \
+                   coef_load_drop_f:f16:test=held_short_sets
 
 fault_name   = $(word 1,$(subst :, ,$(1)))
 fault_config = $(word 2,$(subst :, ,$(1)))
@@ -122,3 +132,59 @@ coef-load-faults: $(F_SRC)/done $(KIT_MODELS) $(RTL_FILES) $(COEF_LOAD_BENCH)
 	@echo "coef-load-faults: $$(grep -c '^caught' $(COEF_LOAD_DIR)/faults.txt) caught, $$(grep -c '^missed' $(COEF_LOAD_DIR)/faults.txt) missed" \
 	    | tee -a $(COEF_LOAD_DIR)/faults.txt
 	@grep -qx "coef-load-faults: $(words $(COEF_LOAD_FAULTS)) caught, 0 missed" $(COEF_LOAD_DIR)/faults.txt
+
+# ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+COEF_PROOF       = checks/coef_load_proof.sby
+COEF_PROOF_SV    = checks/coef_load_env.sv checks/coef_load_invariants.sv
+COEF_PROOF_DIR   = $(COEF_LOAD_DIR)/proof
+COEF_PROOF_DEPTH = $(shell sed -n 's/^prove: *depth //p' $(COEF_PROOF))
+COEF_PROOF_FILES = mpc_pkg.sv mpc_seq.sv mpc_coef_load.sv
+
+# RTL folders of the two loaders
+COEF_PROOF_A = rtl
+COEF_PROOF_F = $(F_SRC)/rtl
+
+# The front end reads no implication in a concurrent assertion, so the proof
+# reads copies with A |-> B written as !(A) || (B), which is the same
+# property for a Boolean A. A copy that keeps an implication or lacks
+# a_busy_head_held stops the target. The sby file reads the copies from
+# $(COEF_PROOF_DIR).
+define coef_proof_copy
+	@mkdir -p $(COEF_PROOF_DIR)/$(1)
+	for file in $(COEF_PROOF_FILES); do \
+	    sed 's/^\( *\)\(.*[^ ]\) |-> \(.*\)$$/\1!(\2) || (\3)/' $(2)/$$file > $(COEF_PROOF_DIR)/$(1)/$$file || exit 1; done
+	@! grep -n -e '|->' $(addprefix $(COEF_PROOF_DIR)/$(1)/,$(COEF_PROOF_FILES))
+	@grep -q '^ *a_busy_head_held: assert property' $(COEF_PROOF_DIR)/$(1)/mpc_coef_load.sv
+endef
+
+# Loader $(1) passes when its proof, its cover and the sequencer's check at
+# each lane count of $(2) all end in PASS, and the proof's model holds
+# a_busy_head_held. A task that errs, times out or leaves no status fails.
+define coef_proof_result
+	@run=$(COEF_PROOF_DIR)/run_$(1); model=$$run/model/design_smt2.smt2; \
+	status() { cut -d ' ' -f 1 $(COEF_PROOF_DIR)/run_$$1/status 2>/dev/null | grep . || echo none; }; \
+	asserts=$$(grep -c '^; yosys-smt2-assert ' $$model 2>/dev/null); \
+	step=$$(grep -o 'reached cover statement .* step [0-9]*' $${run}_cover/logfile.txt 2>/dev/null | grep -o '[0-9]*$$'); \
+	tasks="proof $$(status $(1)), cover $$(status $(1)_cover)"; \
+	for lanes in $(2); do tasks="$$tasks, sequencer at $$lanes lanes $$(status $(1)_seq$$lanes)"; done; \
+	if test -z "$$(echo "$$tasks" | tr ',' '\n' | grep -v ' PASS$$')" && grep -q '^; yosys-smt2-assert [0-9]* a_busy_head_held$$' $$model; then \
+	    echo "$(1) PASS: $$asserts assertions of the loader proved at depth $(COEF_PROOF_DEPTH) with a_busy_head_held," \
+	        "cover reached in step $$step, environment kept by the sequencer at $$(echo $(2) | sed "s/ / and /g") lanes"; \
+	else \
+	    echo "$(1) FAIL: $$tasks, $${asserts:-0} assertions in the loader's model"; \
+	fi >> $(COEF_LOAD_DIR)/proof.txt
+endef
+
+coef-load-proof: $(F_SRC)/done $(addprefix $(COEF_PROOF_A)/,$(COEF_PROOF_FILES)) $(COEF_PROOF) $(COEF_PROOF_SV)
+	rm -rf $(COEF_PROOF_DIR) $(COEF_LOAD_DIR)/proof.txt
+	$(call coef_proof_copy,base,$(COEF_PROOF_A))
+	$(call coef_proof_copy,f,$(COEF_PROOF_F))
+	timeout 600 sby -f -j 4 --prefix $(COEF_PROOF_DIR)/run $(COEF_PROOF) \
+	    base base_cover base_seq16 base_seq8 f f_cover f_seq16 > $(COEF_PROOF_DIR)/sby.log 2>&1 || true
+	$(call coef_proof_result,base,16 8)
+	$(call coef_proof_result,f,16)
+	@cat $(COEF_LOAD_DIR)/proof.txt
+	@test "$$(grep -c '^[a-z]* PASS: ' $(COEF_LOAD_DIR)/proof.txt)" = 2

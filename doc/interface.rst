@@ -131,7 +131,8 @@ axis n is taken.
    T + 2, COEF_AXIS updated   solved with the set before it, from  first beat kept out of the banks and later beats held off
    to n at T + 1              the start state it would have had    until m_sol_tvalid rises with the beat of axis n. COEF_VALID
                               without the new set                  of axis n reads clear from the first beat until the set is
-                                                                   whole, SOL_VALID until STORE_L of axis n ends
+                                                                   whole, SOL_VALID until STORE_L of axis n ends. Earlier
+                                                                   writes of axis n still waiting are dropped
    T + 3, COEF_AXIS updated   as for T + 2                         as for T + 2
    to n at T + 2
    =========================  ===================================  ===========================================================

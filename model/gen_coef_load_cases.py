@@ -202,6 +202,87 @@ def held_first_case(rounding):
     return case
 
 # ---------------------------------------------------------------------------
+# Held new set: a whole set for axis 2 behind two held writes
+# ---------------------------------------------------------------------------
+# Stream order: S0 to S3, M2 up to beat 1,022 before the frame, its last
+# two beats at T and T + 1 of axis 2 and N2 from T + 2. Axis 2 is skipped in
+# period 0, and N2, whose first beat replaces the held words of M2, is
+# solved from a cold start in period 1.
+
+
+def held_new_set_case(rounding):
+    styles = dict(BASE_STYLES)
+    styles["M2"] = gen_cases.AxisStyle(seed=7341, active=5)
+    styles["N2"] = gen_cases.AxisStyle(seed=7342, active=4, coupling=0.7)
+    problems, beats = build(styles)
+    differ(beats, "M2", "S2")
+    differ(beats, "N2", "S2")
+    differ(beats, "N2", "M2")
+
+    ctrl = dm.CTRL_RUN | dm.CTRL_EARLY_EXIT
+    case = LoadCase("held_new_set", 0, ctrl, [beats[name] for name in BASE + ["M2", "N2"]])
+    model = dm.Darbuka(rounding)
+    for axis, name in enumerate(BASE):
+        model.load_coef_set(axis, beats[name])
+
+    model.coef_valid[2] = False
+    model.sol_valid[2] = False
+    first = solve(case, model, [problems[name] for name in BASE], 0)
+    model.load_coef_set(2, beats["N2"])
+    case.flags.append(flags(model))
+    second = solve(case, model, [problems[name] for name in ["S0", "S1", "N2", "S3"]], 1)
+    case.flags.append(flags(model))
+
+    require([axis.skipped for axis in first.axes] == [False, False, True, False], "period 0: not axis 2 alone skipped")
+    require(not any(axis.skipped for axis in second.axes), "period 1: an axis skipped")
+
+    # The held words of M2 written over N2 must give another beat
+    late = dm.Darbuka(rounding)
+    late.load_coef_set(2, beats["N2"][:-2] + beats["M2"][-2:])
+    program(late, case.regs[2 * dm.AXES:], 0, ctrl)
+    late_beat = late.solve(case.frames[dm.FRAME_BEATS:]).beats[2]
+    require(late_beat != second.beats[2], "N2 with the last words of M2 gives the beat of N2")
+    return case
+
+# ---------------------------------------------------------------------------
+# Held short sets: one-beat sets for axis 2 behind two held writes
+# ---------------------------------------------------------------------------
+# Stream order: S0 to S3, M2 as in the held new set case, a one-beat set
+# (word 0 of M2) at T + 2 of axis 2, a second one while the beat of axis 1
+# waits, and Z0 for axis 0 behind them. Axis 2 is skipped in both periods,
+# and period 1 solves Z0 from a cold start.
+
+
+def held_short_sets_case(rounding):
+    styles = dict(BASE_STYLES)
+    styles["M2"] = gen_cases.AxisStyle(seed=7351, active=5)
+    styles["Z0"] = gen_cases.AxisStyle(seed=7352, active=4, coupling=0.7)
+    problems, beats = build(styles)
+    differ(beats, "M2", "S2")
+    differ(beats, "Z0", "S0")
+
+    ctrl = dm.CTRL_RUN | dm.CTRL_EARLY_EXIT
+    case = LoadCase("held_short_sets", 0, ctrl, [beats[name] for name in BASE + ["M2", "Z0"]])
+    model = dm.Darbuka(rounding)
+    for axis, name in enumerate(BASE):
+        model.load_coef_set(axis, beats[name])
+
+    model.coef_valid[2] = False
+    model.sol_valid[2] = False
+    first = solve(case, model, [problems[name] for name in BASE], 0)
+    model.load_coef_set(2, beats["M2"][:1])
+    model.load_coef_set(2, beats["M2"][:1])
+    model.load_coef_set(0, beats["Z0"])
+    case.flags.append(flags(model))
+    second = solve(case, model, [problems[name] for name in ["Z0", "S1", "S2", "S3"]], 1)
+    case.flags.append(flags(model))
+
+    skipped = [False, False, True, False]
+    require([axis.skipped for axis in first.axes] == skipped, "period 0: not axis 2 alone skipped")
+    require([axis.skipped for axis in second.axes] == skipped, "period 1: not axis 2 alone skipped")
+    return case
+
+# ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
@@ -219,7 +300,7 @@ def write_case(case, folder, option):
 def generate(out):
     written = []
     for option, rounding in ROUNDINGS.items():
-        for make in (second_set_case, held_last_case, held_first_case):
+        for make in (second_set_case, held_last_case, held_first_case, held_new_set_case, held_short_sets_case):
             case = make(rounding)
             write_case(case, Path(out) / option / case.name, option)
             written.append((option, case))

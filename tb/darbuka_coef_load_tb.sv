@@ -48,7 +48,7 @@ module darbuka_coef_load_tb #(
   localparam int IDLE_SLOT = 1;
 
   // Cycles of a full axis with margin, and the output hold of the held
-  // last beat case
+  // last beat and held short sets cases
   localparam int AXIS_CYCLES = LANES == 8 ? 4500 : 2600;
   localparam int SOLVE_LIMIT = 6 * AXIS_CYCLES + 12000;
   localparam int SINK_HOLD   = 6000;
@@ -466,26 +466,27 @@ module darbuka_coef_load_tb #(
     reg_check(A_ERROR, 32'd0, 32'hF, $sformatf("after period %0d", period));
   endtask
 
-  // Set of beats first to first + 1023 in take order, against the bound of
-  // its write slot period: each beat waits at most one slot, and the queue
+  // Beats first to first + count - 1 in take order, against the bound of
+  // their write slot period: each beat waits at most one slot, and the queue
   // in front of it at most one more, so no run of s_coef_tready low while a
-  // beat is offered is longer than two slot periods, and the set takes at
-  // most one slot period a beat plus that wait once.
-  task automatic check_set_rate(int first, int slot, string what);
-    longint span  = coef_take[first + SET_BEATS - 1] - coef_offer[first];
-    longint bound = longint'(SET_BEATS) * slot + 2 * slot;
-    $display("%s: offered at edge %0d, beats taken from %0d to %0d (%0d edges, bound %0d), longest ready low %0d edges (bound %0d)",
-             what, coef_offer[first], coef_take[first], coef_take[first + SET_BEATS - 1], span, bound,
-             low_longest, 2 * slot);
+  // beat is offered is longer than two slot periods, and the beats take at
+  // most one slot period each plus that wait once. The span runs from the
+  // first offer, or from edge start where a hold ends there.
+  task automatic check_set_rate(int first, int slot, string what, int count = SET_BEATS, longint start = -1);
+    longint from  = start < 0 ? coef_offer[first] : start;
+    longint span  = coef_take[first + count - 1] - from;
+    longint bound = longint'(count) * slot + 2 * slot;
+    $display("%s: from edge %0d, beats taken from %0d to %0d (%0d edges, bound %0d), longest ready low %0d edges (bound %0d)",
+             what, from, coef_take[first], coef_take[first + count - 1], span, bound, low_longest, 2 * slot);
     if (span > bound)
-      fail($sformatf("%s: 1024 beats take %0d edges from the first offer, bound %0d", what, span, bound));
+      fail($sformatf("%s: %0d beats take %0d edges from edge %0d, bound %0d", what, count, span, from, bound));
     if (low_longest > 2 * slot)
       fail($sformatf("%s: s_coef_tready low for %0d edges with a beat offered, bound %0d", what, low_longest, 2 * slot));
   endtask
 
-  task automatic watch_set(int first);
+  task automatic watch_set(int first, int count = SET_BEATS);
     watch_first = first;
-    watch_last  = first + SET_BEATS - 1;
+    watch_last  = first + count - 1;
     low_run     = 0;
     low_longest = 0;
   endtask
@@ -691,6 +692,162 @@ module darbuka_coef_load_tb #(
   endtask
 
   // ==========================================================================
+  // Runs: first beat behind two held writes
+  // ==========================================================================
+
+  // M2 for axis 2 is taken up to beat 1,022 before the frame, and COEF_AXIS
+  // moves to 1 with M2 still open. The beat of axis 0 waits until axis 1 has
+  // finished, and the sink takes it two edges before the T of axis 2. Beats
+  // 1,023 and 1,024 of M2 are taken at T and T + 1 and fill both held
+  // entries. COEF_AXIS returns to 2 at T + 1 while s_coef_tready is still
+  // high for a set of axis 1, so the beat behind them is taken at T + 2 as
+  // the first beat of a set of axis 2, with TLAST where one_beat is set. The
+  // sink takes the beat of axis 1 at T + hold.
+  task automatic held_pair_first(bit one_beat, int hold, output longint t_axis2);
+    longint landing;
+    longint take_edge;
+    int     m2_held = AXES * SET_BEATS + SET_BEATS - 2;
+
+    program_period(0);
+    load_sets(2);
+    push_set(SET_NEW, 0, SET_BEATS - 2);
+    wait_coef_taken(m2_held, "M2 up to beat 1,022");
+    reg_check(A_STATUS, 32'h0B4, 32'h0F7, "M2 up to beat 1,022");
+    reg_write(A_CTRL, coef_ctrl(1));
+
+    // Beat of axis 0 held until axis 1 waits behind it
+    sink_open = NEVER;
+    expect_period(0);
+    push_frame(0, 0, FRAME_BEATS);
+    wait_written(1, "beat of axis 0");
+    wait_clk(2 * AXIS_CYCLES);
+    if (beat_write.size() != 1) fail("the beat of axis 1 did not wait");
+
+    // T of axis 2 one edge before the CTRL write lands
+    @(posedge pclk);
+    #1.0;
+    landing    = ctrl_landing(CTRL_LEAD);
+    t_axis2    = landing - 1;
+    take_edge  = t_axis2 - 2;
+    if (take_edge <= cycle + 1) fail("T of axis 2 too close");
+    sink_pulse = take_edge;
+    sink_open  = t_axis2 + hold;
+    coef_at    = t_axis2;
+    push_set(SET_NEW, SET_BEATS - 2, 2);
+    if (one_beat)
+      coef_queue.push_back('{gap: 0, last: 1'b1, data: coef_words[SET_BEATS * SET_NEW]});
+    else
+      push_set(SET_OTHER, 0, SET_BEATS);
+    repeat (CTRL_LEAD) @(posedge pclk);
+    #1.0;
+    reg_write(A_CTRL, coef_ctrl(2));
+
+    wait_written(2, "beat of axis 1");
+    if (beat_take.size() < 1 || beat_take[0] != take_edge || beat_write[1] != t_axis2)
+      fail($sformatf("beat of axis 1 written at edge %0d, planned at T = %0d", beat_write[1], t_axis2));
+    wait_coef_taken(m2_held + 3, "first beat behind M2");
+    for (int index = 0; index < 3; index++)
+      if (coef_take[m2_held + index] != t_axis2 + index)
+        fail($sformatf("%s taken at T + %0d, planned at T + %0d",
+                       index < 2 ? $sformatf("beat %0d of M2", SET_BEATS - 1 + index) : "first beat behind M2",
+                       coef_take[m2_held + index] - t_axis2, index));
+  endtask
+
+  // N2 follows M2 at once. Its later beats wait for the SKIPPED beat of
+  // axis 2 and then load at the pass rate during axis 3, and period 1
+  // solves N2 from a cold start.
+  task automatic run_held_new_set();
+    longint t_axis2;
+    int     n2_first = AXES * SET_BEATS + SET_BEATS;
+
+    read_case("held_new_set");
+    held_pair_first(1'b0, 0, t_axis2);
+    $display("held_new_set: T of axis 2 at edge %0d, first beat of N2 taken at T + %0d",
+             t_axis2, coef_take[n2_first] - t_axis2);
+
+    // Later beats of N2 after the beat of axis 2
+    wait_written(3, "beat of axis 2");
+    watch_set(n2_first + 1, SET_BEATS - 1);
+    wait_coef_taken(n2_first + 2, "second beat of N2");
+    $display("held_new_set: beat of axis 2 written at T + %0d, second beat of N2 taken at T + %0d",
+             beat_write[2] - t_axis2, coef_take[n2_first + 1] - t_axis2);
+    if (coef_take[n2_first + 1] <= beat_write[2])
+      fail($sformatf("second beat of N2 taken at T + %0d, before the beat of axis 2 at T + %0d",
+                     coef_take[n2_first + 1] - t_axis2, beat_write[2] - t_axis2));
+    reg_check(A_STATUS, 32'h0B5, 32'h4F5, "N2 open after the beat of axis 2");
+
+    wait_coef_taken(n2_first + SET_BEATS, "N2");
+    check_set_rate(n2_first + 1, PASS_SLOT, "held_new_set, N2", SET_BEATS - 1, beat_write[2]);
+    check_period(0);
+
+    // N2 from a cold start
+    program_period(1);
+    expect_period(1);
+    push_frame(1, 0, FRAME_BEATS);
+    check_period(1);
+  endtask
+
+  // A one-beat set follows M2 at once, and the sink holds the beat of axis
+  // 1 for 6,000 cycles, so the writes of axis 2 wait that long. COEF_AXIS
+  // moves to 1 and back to 2, and a second one-beat set is taken at the
+  // edge after the return, the fourth write of axis 2. Z0 for axis 0 must
+  // then load at one beat a cycle while those writes wait.
+  task automatic run_held_short_sets();
+    longint t_axis2;
+    longint landing;
+    int     short_first = AXES * SET_BEATS + SET_BEATS;
+    int     z0_first = short_first + 2;
+
+    read_case("held_short_sets");
+    held_pair_first(1'b1, SINK_HOLD, t_axis2);
+
+    // Second one-beat set at the edge after COEF_AXIS returns to 2
+    reg_write(A_CTRL, coef_ctrl(1));
+    @(posedge pclk);
+    #1.0;
+    landing = ctrl_landing(CTRL_LEAD);
+    coef_at = landing + 1;
+    coef_queue.push_back('{gap: 0, last: 1'b1, data: coef_words[SET_BEATS * SET_NEW]});
+    repeat (CTRL_LEAD) @(posedge pclk);
+    #1.0;
+    reg_write(A_CTRL, coef_ctrl(2));
+    wait_coef_taken(short_first + 2, "second one-beat set");
+    if (coef_take[short_first + 1] != landing + 1)
+      fail($sformatf("second one-beat set taken at T + %0d, planned at T + %0d", coef_take[short_first + 1] - t_axis2,
+                     landing + 1 - t_axis2));
+
+    // Z0 while the writes of axis 2 wait
+    reg_write(A_CTRL, coef_ctrl(0));
+    push_set(SET_OTHER, 0, SET_BEATS);
+    watch_set(z0_first);
+    wait_coef_taken(z0_first + 1, "first beat of Z0");
+    $display("held_short_sets: T of axis 2 at edge %0d, one-beat sets taken at T + %0d and T + %0d, Z0 offered at T + %0d, first beat taken at T + %0d",
+             t_axis2, coef_take[short_first] - t_axis2, coef_take[short_first + 1] - t_axis2,
+             coef_offer[z0_first] - t_axis2, coef_take[z0_first] - t_axis2);
+    wait_coef_taken(z0_first + SET_BEATS, "Z0");
+    check_set_rate(z0_first, IDLE_SLOT, "held_short_sets, Z0");
+    if (beat_write.size() != 2) fail("the output stopped waiting before Z0 was whole");
+    wait_clk(20);
+    reg_check(A_STATUS, 32'h0B5, 32'h5F5, "Z0 whole, writes of axis 2 held");
+    reg_check(A_ERROR, ERROR_SHORT, 32'hF, "after the one-beat sets");
+    if (beat_write.size() != 2) fail("the output stopped waiting before STATUS and ERROR were read");
+
+    // The SKIPPED beat of axis 2 lets its last write into the bank
+    wait_written(3, "beat of axis 2");
+    if (beat_write[2] < sink_open) fail("beat of axis 2 written while the beat of axis 1 waited");
+    wait_clk(10);
+    reg_check(A_STATUS, 32'h0B0, 32'h0F4, "after the beat of axis 2");
+    reg_write(A_ERROR, ERROR_SHORT);
+    check_period(0);
+
+    // Z0 from a cold start, axis 2 skipped again
+    program_period(1);
+    expect_period(1);
+    push_frame(1, 0, FRAME_BEATS);
+    check_period(1);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -718,10 +875,12 @@ module darbuka_coef_load_tb #(
 
     reset_block();
     case (test_name)
-      "second_set": run_second_set(gap, start);
-      "held_last":  run_held_last(offset, pair != 0);
-      "held_first": run_held_first();
-      default:      fail("unknown test");
+      "second_set":      run_second_set(gap, start);
+      "held_last":       run_held_last(offset, pair != 0);
+      "held_first":      run_held_first();
+      "held_new_set":    run_held_new_set();
+      "held_short_sets": run_held_short_sets();
+      default:           fail("unknown test");
     endcase
 
     wait_clk(10);
