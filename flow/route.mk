@@ -32,8 +32,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # routing.
 export SRAM_CLOCK_LEAD = 0.40
 
-# Hold into the SRAMs needs the margin.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs needs the margin. Setup is repaired behind the tree
+# with a margin as well, because sign-off's reading of the routed layout
+# fell 0.118 ns below the flow's on the worst path (run r30).
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.10
 
 # Percent of the paths with slack that a power recovery step behind the tree
 # may downsize (revision F's tree step only). The flow's own RECOVER_POWER
