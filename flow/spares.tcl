@@ -16,7 +16,9 @@ source [file join [file dirname [file normalize [info script]]] spare_plan.tcl]
 # this distance, that keeps at most the fanout limit of sinks with the spare
 # flop (design review, DR-5), serves no register of u_regs, whose free slots
 # are kept for flops that a change adds, and whose sinks' paths hold this much
-# slack.
+# slack. The scan input of a spare flop loads the scan-in net of the flop it
+# goes ahead of, which is often a functional output, so that net's driver
+# must hold the same setup slack.
 set leaf_reach        80.0
 set leaf_sinks_max    8
 set leaf_setup_margin 0.5
@@ -290,6 +292,34 @@ foreach net [$block getNets] {
     dict set leaves [$net getName] [list [center $driver] $sinks]
 }
 
+proc setup_slack {inst pin_name} {
+    set pin [get_pins -quiet [sta_name [$inst getName]]/$pin_name]
+    if {![llength $pin]} { return 1e9 }
+    set value [get_property $pin slack_max]
+    if {$value eq "" || $value eq "INF"} { return 1e9 }
+    return $value
+}
+
+# Sinks of a leaf whose scan-in net is driven with the setup margin. The
+# added load only slows that net, so its hold is not read.
+proc scan_neighbours {sinks} {
+    set neighbours {}
+    foreach sink $sinks {
+        set iterm [$sink findITerm SCD]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver ""
+        foreach net_iterm [[$iterm getNet] getITerms] {
+            if {[$net_iterm isOutputSignal]} { set driver $net_iterm }
+        }
+        if {$driver ne ""} {
+            set slack [setup_slack [$driver getInst] [[$driver getMTerm] getName]]
+            if {$slack < $::leaf_setup_margin} continue
+        }
+        lappend neighbours $sink
+    }
+    return $neighbours
+}
+
 proc leaf_slack {sinks} {
     set setup 1e9
     set hold 1e9
@@ -335,6 +365,7 @@ foreach entry $spare_flops {
         if {[llength $best] && $distance >= [lindex $best 0]} continue
         lassign [leaf_slack $sinks] setup hold
         if {$setup < $leaf_setup_margin || $hold < $leaf_hold_margin} continue
+        if {![llength [scan_neighbours $sinks]]} continue
         set best [list $distance $leaf]
     }
     if {![llength $best]} {
@@ -350,9 +381,9 @@ foreach entry $spare_flops {
     lappend eco_nets $leaf
 
     # Spliced into the chain ahead of the nearest scan flop on the same leaf
+    # whose scan-in net keeps the setup margin
     set neighbour {}
-    foreach sink $sinks {
-        if {[$sink findITerm SCD] eq "NULL" || [[$sink findITerm SCD] getNet] eq "NULL"} continue
+    foreach sink [scan_neighbours $sinks] {
         lassign [center $sink] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {![llength $neighbour] || $distance < [lindex $neighbour 0]} { set neighbour [list $distance $sink] }
