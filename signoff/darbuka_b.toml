@@ -26,15 +26,15 @@ layers = ["TopMetal1", "TopVia1"]
 # New flops and the cells that the ECO removed, written by make frozen-except
 # from build/eco/b/final/changes.txt
 except = [
-    "u_regs.axis_flags_q[0]$_DFF_PN0_", "u_regs.axis_flags_q[1]$_DFF_PN0_", "u_regs.axis_flags_q[2]$_DFF_PN0_", "u_regs.axis_flags_q[3]$_DFF_PN0_", "_133907_", "_153769_",
-    "_153778_", "_153785_", "_153788_", "_153789_", "_153790_", "_153791_",
-    "_153792_", "_153793_", "_153794_", "_153795_", "_153796_", "_153797_",
-    "_153798_", "_153799_", "_153800_", "_153801_", "_153802_", "_153803_",
-    "_153804_", "_153871_", "_153872_", "_153873_", "_168891_", "_168892_",
-    "_173699_", "_174948_", "_188608_", "_188609_", "_188610_", "_191908_",
-    "_191909_", "_192190_", "_206021_", "_206046_", "_206047_", "_206048_",
-    "_206049_", "_206050_", "_206101_", "_206102_", "_206103_", "_216855_",
-    "_216856_", "_216967_", "rebuffer32573", "rebuffer32574"
+    "u_regs.axis_flags_q[0]$_DFF_PN0_", "u_regs.axis_flags_q[1]$_DFF_PN0_", "u_regs.axis_flags_q[2]$_DFF_PN0_", "u_regs.axis_flags_q[3]$_DFF_PN0_", "_128559_", "_128564_",
+    "_128573_", "_128576_", "_128577_", "_128578_", "_128579_", "_128580_",
+    "_129036_", "_129053_", "_129054_", "_129055_", "_141280_", "_141281_",
+    "_141282_", "_141283_", "_141284_", "_142749_", "_142755_", "_142756_",
+    "_142757_", "_142758_", "_142759_", "_142760_", "_142761_", "_142762_",
+    "_142763_", "_142764_", "_142765_", "_146404_", "_146405_", "_147690_",
+    "_164299_", "_164986_", "_164987_", "_168941_", "_184308_", "_187442_",
+    "_187443_", "_187472_", "_187473_", "_187474_", "_187475_", "_187481_",
+    "_187482_", "_201164_", "_201299_", "_201300_"
 ]
 reason = "The four AXIS_FLAGS flops are new sinks on clock leaves with free slots. The removed cells are the old fan-in logic of u_regs.rdata_q[3:0], which drives nothing once the new logic feeds those registers."
 

@@ -26,16 +26,16 @@ layers = ["TopMetal1", "TopVia1"]
 # Cells that the ECO removed, written by make frozen-except from
 # build/eco/c/final/changes.txt
 except = [
-    "_133167_", "_133171_", "_133287_", "_133288_", "_133289_", "_133290_",
-    "_133291_", "_133292_", "_133293_", "_133294_", "_133295_", "_133383_",
-    "_133384_", "_138059_", "_152586_", "_152587_", "_152588_", "_152589_",
-    "_152590_", "_152591_", "_152592_", "_152593_", "_152594_", "_152595_",
-    "_152596_", "_152597_", "_152598_", "_152599_", "_152600_", "_152601_",
-    "_152602_", "_152603_", "_152604_", "_152605_", "_152660_", "_153815_",
-    "_153899_", "_153900_", "_153901_", "_153902_", "_153903_", "_153904_",
-    "_153905_", "_153906_", "_159114_", "_159115_", "_159116_", "_159529_",
-    "_179772_", "_179773_", "_180151_", "_180152_", "_180941_", "rebuffer23437",
-    "rebuffer23438"
+    "_121686_", "_121969_", "_123422_", "_128452_", "_128454_", "_128455_",
+    "_128457_", "_128464_", "_128465_", "_128466_", "_128467_", "_128468_",
+    "_128469_", "_128470_", "_128471_", "_128472_", "_128484_", "_139915_",
+    "_139916_", "_139917_", "_144753_", "_144754_", "_144755_", "_144756_",
+    "_144757_", "_144758_", "_144759_", "_144760_", "_144761_", "_144762_",
+    "_144763_", "_144764_", "_144765_", "_144766_", "_144767_", "_144768_",
+    "_144769_", "_146335_", "_146336_", "_146537_", "_146538_", "_146539_",
+    "_146540_", "_146541_", "_146542_", "_146543_", "_146544_", "_146545_",
+    "_147106_", "_147493_", "_147494_", "_147666_", "_161100_", "_162446_",
+    "_167861_", "_169304_", "rebuffer29808", "rebuffer39576"
 ]
 reason = "The removed cells are the old fan-in logic of u_vrf.bcast_q, which drives nothing once the rounding logic feeds those registers. No flop is added."
 
