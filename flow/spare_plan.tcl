@@ -35,7 +35,7 @@ set narrowing_island {
     sg13g2_nor2b_1    2
     sg13g2_nand2_1    2
     sg13g2_nand4_1    1
-    sg13g2_xnor2_1    1/2
+    sg13g2_xnor2_1    1
     sg13g2_nand3_1    1/2
     sg13g2_nor3_1     1/2
     sg13g2_a21oi_1    1/2
@@ -48,6 +48,7 @@ set narrowing_island {
     sg13g2_and2_1     1/4
     sg13g2_a221oi_1   1/4
     sg13g2_nor2b_2    1/4
+    sg13g2_buf_4      1/4
 }
 
 # Register file and APB read path, sized from the status flag change mapped
@@ -64,12 +65,12 @@ set regs_island {
     sg13g2_a221oi_1   1
     sg13g2_a21oi_1    1
     sg13g2_o21ai_1    1
+    sg13g2_buf_2      1
     sg13g2_nor3_1     1/2
     sg13g2_nand4_1    1/2
     sg13g2_nand2b_1   1/2
     sg13g2_buf_4      1/2
     sg13g2_nand3b_1   1/3
-    sg13g2_buf_2      1/3
     sg13g2_or4_1      1/4
     sg13g2_and4_2     1/4
     sg13g2_and3_2     1/4
