@@ -40,7 +40,7 @@ set narrowing_island {
     sg13g2_nor3_1     1/2
     sg13g2_a21oi_1    1/2
     sg13g2_nand2b_1   1/2
-    sg13g2_or4_1      1/3
+    sg13g2_or4_1      1/2
     sg13g2_nor2_1     1/3
     sg13g2_nand3b_1   1/4
     sg13g2_inv_1      1/4
