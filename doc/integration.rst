@@ -961,6 +961,8 @@ the others.
    ``coef-load-faults``   the loader bench on copies of the loader with each of its faults, each of
                           which must fail
    ``coef-load-cases``    the loader bench's cases written again from the reference model
+   ``coef-load-proof``    proof of the loader's assertions on A's and F's loader, with its
+                          sequencer assumptions proved on the sequencer
    ``frozen-except``      the frozen exceptions of B and C written again from each ECO's changes
    =====================  ==============================================================================
 
