@@ -64,6 +64,17 @@ stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # ---------------------------------------------------------------------------
+# Registers that synthesis recodes
+# ---------------------------------------------------------------------------
+# The loader's queue and held entries share state that synthesis recodes, so
+# the register-by-register comparison finds no partner for 60 of them (run
+# r30, revision F). Each final netlist is proved equal to its RTL from power-up
+# with registers free by the project's own equivalence check.
+[[retimed]]
+registers = ["u_coef.*"]
+reason    = "synthesis recodes the coefficient loader's write queue and held entries; each final netlist is proved equal to its RTL from power-up by the project's own equivalence check (make equiv-layout, eco-R-equiv, f-equiv), and what these registers feed rests on the random runs"
+
+# ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
