@@ -977,4 +977,7 @@ commit a92a12c on an otherwise idle machine (run r23). With F's extra bench
 and its three faults it runs 24 checks, and from a clean clone with an empty
 home folder it passed 24 of 24 in 675 s at commit 9a12015 (run r24), and
 in 679 s at commit 5064e00, with F's channel mouth blockages, on an
-otherwise idle machine (run r26).
+otherwise idle machine (run r26). With the coefficient loader's bench,
+faults and proof it runs 30 checks, and from a clean clone with an empty
+home folder it passed 30 of 30 in 1,803 s at commit 27c73ff, beside a whole
+sign-off run on 13 cores (run r30).

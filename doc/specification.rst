@@ -828,14 +828,16 @@ clock ahead of any clock gate, within 80 um, that keeps at most eight sinks
 with the spare flop (the fanout limit), serves no register of ``u_regs``
 (whose free slots are kept for a change that adds flops) and whose sinks' paths keep at least 0.5 ns of setup and 0.15 ns
 of hold slack, so that the added load does not move a critical path. It is
-spliced into the scan chain ahead of the nearest scan flop on the same leaf,
-and takes that flop's scan enable or the nearest one with a free slot. A flop
+spliced into the scan chain ahead of the nearest scan flop on the same leaf
+whose scan-in net is driven with 0.5 ns of setup slack, because that net,
+often a functional output, takes the spare flop's scan input as a further
+load. It takes that flop's scan enable or the nearest one with a free slot. A flop
 with no such leaf is left out. The scan shift simulation takes the chain
 lengths from the layout, so it covers the spare flops.
 
 The dense islands are sized from the two changes mapped onto the spare types
-as plain ECOs (``make spare-reach``): on the layout of run r29 ECO 1 needs
-87 gates at the narrowing stage and ECO 2 117 at the register file. Each type must be found at least
+as plain ECOs (``make spare-reach``): on the layout of run r30 ECO 1 needs
+91 gates at the narrowing stage and ECO 2 120 at the register file. Each type must be found at least
 twice over within a distance that a wire's delay at the slow corner allows. At
 the slow corner the spares drive with 4.5 to 9.4 kohm (the slope of their
 Liberty delay tables) into 0.173 fF of wire per um, so each um of added wire
@@ -847,46 +849,47 @@ narrowing stage is therefore 40 um from one of its registers. ECO 2's deepest
 new path has about six levels and kept +0.45 ns in revision B, so each level
 may take about 75 ps, and the reach at the register file is 80 um. The table
 below gives the count of each needed type within reach, in revision D as
-built in run r29. At the register file two types are not found twice over:
-``buf_2`` (14 for 8) and ``sdfrbpq_1`` (6 for 4). ECO 2 would still fit on
-D's spares in metal alone, with less choice of place for those types.
+built in run r30. At the register file three types are not found twice
+over: ``inv_1`` (30 for 17), ``inv_2`` (3 for 3) and ``sdfrbpq_1`` (4 for
+4). ECO 2 would still fit on D's spares in metal alone, with less choice of
+place for those types.
 
-.. table:: Spare cells within reach of each change, revision D (run r29)
+.. table:: Spare cells within reach of each change, revision D (run r30)
 
    ==========  ===========  ============  ===========  ============
    cell type   ECO 1 needs  within 40 um  ECO 2 needs  within 80 um
    ==========  ===========  ============  ===========  ============
-   a21oi_1     1            8             5            15
-   a221oi_1    -            -             5            15
-   a22oi_1     18           54            26           87
-   and2_1      -            -             6            29
-   and3_2      1            3             1            5
-   and4_2      -            -             1            4
-   buf_2       4            25            8            14
-   inv_1       2            6             11           30
-   inv_2       -            -             1            3
-   nand2_1     7            29            16           37
-   nand2b_1    1            6             1            10
-   nand3_1     1            8             5            15
-   nand3b_1    1            3             1            5
-   nand4_1     4            14            3            11
-   nor2_1      2            10            12           44
-   nor2b_1     7            25            6            22
-   nor3_1      2            6             1            10
-   o21ai_1     25           62            3            37
-   or4_1       1            4             1            3
-   sdfrbpq_1   -            -             4            6
-   xnor2_1     2            7             -            -
-   xor2_1      8            25            -            -
-   total       87                         117
+   a21oi_1     -            -             5            15
+   a221oi_1    -            -             5            14
+   a22oi_1     18           45            26           82
+   and2_1      1            4             9            29
+   and3_2      -            -             1            5
+   and4_2      -            -             1            3
+   buf_2       7            22            1            20
+   buf_4       1            4             -            -
+   inv_1       1            4             17           30
+   inv_2       -            -             3            3
+   nand2_1     7            23            15           34
+   nand2b_1    2            5             1            9
+   nand3_1     -            -             4            15
+   nand3b_1    1            3             2            4
+   nand4_1     4            12            3            10
+   nor2_1      1            6             9            43
+   nor2b_1     9            22            9            19
+   nor3_1      1            5             1            9
+   o21ai_1     21           56            4            30
+   or4_1       2            6             -            -
+   sdfrbpq_1   -            -             4            4
+   xnor2_1     5            11            -            -
+   xor2_1      10           22            -            -
+   total       91                         120
    ==========  ===========  ============  ===========  ============
 
-In run r29 revision D holds 1,052 spare gates and flops and 383 tie cells,
-14,680 um2 in 51 islands (25 standard, 12 at the narrowing stage and 14 at
-the register file). Of the spare gates and flops 17 are scan flops, since 22
+In run r30 revision D holds 1,054 spare gates and flops and 379 tie cells,
+14,958 um2 in 50 islands (25 standard, 11 at the narrowing stage and 14 at
+the register file). Of the spare gates and flops 22 are scan flops, since 17
 spare flops found no leaf that the rules allow: around the register file
-nearly every leaf within 80 um serves ``u_regs``. Sign-off counts 159,058
-placed cells in D, against revision B's 157,623.
+nearly every leaf within 80 um serves ``u_regs``.
 
 The tree builder left 15 clock buffers that drive no sink in revision A.
 They stay in revision D. Each loads its parent as the tree was balanced, and
