@@ -805,67 +805,74 @@ most), scan_in (673 um median to the first cell, 2,100 um to the farthest),
 s_param_tdata (464 um median, 1,106 um at most) and paddr (676 um median,
 1,336 um at most).
 
-6.7 Layouts with the Repaired Coefficient Loader
-------------------------------------------------
+6.7 Layouts with the Loader of Run r30
+--------------------------------------
 
-Run r28 made every layout anew with the repaired coefficient loader
-(specification, section 7.1): A and F from their RTL, and B to E by their
-ECO scripts on the new A. Placement, the clock tree and every wire differ
-from the layouts of sections 6.1 to 6.6, whose figures belong to those
-layouts. The outline, pins, macro places, grid and pin order are those of
-the scripts and do not change. The table gives sign-off's slack of each
-revision by mode and corner (ns) and other figures: A, B, C and F from run
-r28, D and E from run r29, which rebuilt D with spare flops on leaves of up
-to 8 sinks (specification, section 11.4) and E on it.
+Run r30 made every layout anew with the coefficient loader that drops
+replaced writes (specification, section 7.1): A and F from their RTL, and B
+to E by their ECO scripts on the new A. Placement, the clock tree and every
+wire differ from the layouts of sections 6.1 to 6.6 and of runs r28 and r29,
+whose figures belong to those layouts. The outline, pins, macro places,
+grid and pin order are those of the scripts and do not change. Revision A's
+repair behind the clock tree keeps 0.10 ns of setup margin from run r30 on.
+The table gives sign-off's slack of each revision by mode and corner (ns)
+and other figures, from the whole sign-off runs of run r30 that passed.
 
-.. table:: Sign-off figures of runs r28 (A, B, C, F) and r29 (D, E)
+.. table:: Sign-off figures of run r30
 
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.161 / +0.068    +0.161 / +0.068    +0.161 / +0.068    +0.161 / +0.068    +0.160 / +0.068    +0.242 / +0.147
-   func setup / hold, typical    +1.303 / +0.056    +1.304 / +0.056    +1.305 / +0.056    +1.306 / +0.056    +1.308 / +0.056    +1.077 / +0.132
-   func setup / hold, fast       +1.882 / +0.036    +1.883 / +0.036    +1.883 / +0.036    +1.884 / +0.036    +1.885 / +0.036    +1.474 / +0.105
-   shift setup / hold, slow      +0.954 / +0.068    +0.528 / +0.068    +0.521 / +0.068    +0.504 / +0.068    +0.495 / +0.068    +0.992 / +0.147
-   shift setup / hold, typical   +3.162 / +0.056    +2.895 / +0.056    +2.892 / +0.056    +2.882 / +0.056    +2.877 / +0.056    +2.809 / +0.132
-   shift setup / hold, fast      +4.353 / +0.036    +4.214 / +0.036    +4.212 / +0.036    +4.206 / +0.036    +4.203 / +0.036    +3.820 / +0.105
-   power on the workload (mW)    162.2              162.1              162.1              162.2              162.3              134.3
-   sign-off clock skew (ns)      0.222              0.220              0.218              0.217              0.215              0.208
-   mutants, all / control        90% / 85%          90% / 85%          90% / 85%          90% / 85%          90% / 85%          90% / 90%
-   wire length (m)               8.34               8.37               8.38               8.39               8.39               8.38
+   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off     not signed off
+   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    not signed off     not signed off     not signed off     not signed off
+   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off     not signed off
+   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    not signed off     not signed off     not signed off     not signed off
+   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    not signed off     not signed off     not signed off     not signed off
+   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    not signed off     not signed off     not signed off     not signed off
+   power on the workload (mW)    165.0              164.8              not signed off     not signed off     not signed off     not signed off
+   sign-off clock skew (ns)      0.255              0.255              not signed off     not signed off     not signed off     not signed off
+   mutants, all / control        97% / 80%          93% / 80%          not signed off     not signed off     not signed off     not signed off
+   wire length (m)               8.17               8.20               not signed off     not signed off     not signed off     not signed off
    ============================  =================  =================  =================  =================  =================  =================
 
-Every revision passed a whole sign-off run (**SIGNOFF PASS**) without the
-release bars. Every revision passed its own checks: floorplan targets,
-narrowing slack, clock tree, route check, equivalence with its RTL, scan
-shift through 20 chains and the reset X check. ECO 2's four flags in B, C,
-D and E join two leaves of A that carry 6 sinks each, so those leaves reach
-8, the fanout limit (design review, DR-5).
+Revisions A and B passed a whole sign-off run (**SIGNOFF PASS**) without the
+release bars. F's whole run passed 28 checks and failed its rtl check on 60
+registers of the loader that synthesis recodes; with ``u_coef.*`` under
+``[[retimed]]`` that check passed in a run of its own, and F's other figures
+of that run were func setup +0.227 ns at slow and hold +0.114 ns at fast,
+shift setup +1.089 ns, 132.5 mW and 6,613 nJ a control period. C, D and E
+were not signed off in run r30. ECO 2's four flags in B join clock leaves of
+A with free slots, so those leaves reach at most 8 sinks, the fanout limit
+(design review, DR-5).
 
-The hand-off SPEF files of runs r28 and r29 equal sign-off's extraction of
-each layout. The timing model of F reads every interface within 0.0027 ns
-of flat timing (``make model-check-f``). The timing models of A to E fail
-the read-back at the fast corner's hold. The scan interface's worst port
-reads 0.024 ns easier than flat timing (model +0.140 ns, flat +0.116 ns),
-and port by port (section 1.1) the models read hold easier by up to
-0.043 ns at the scan inputs (``scan_in[18]``, 17 ports over 0.010 ns),
-0.026 ns at APB inputs (``pwdata[14]``, every APB port that shows), 0.024 ns
-at the parameter stream and 0.014 ns at the coefficient stream. The model
-holds a long port wire as a pin capacitance (0.316 pF at ``scan_in[18]``):
-the chip's driving cell is timed into the whole wire as one load, whose
+Every revision passed its own checks on the layouts of run r30: floorplan
+targets, narrowing slack, clock tree, route check, equivalence with its RTL,
+scan shift through 20 chains and the reset X check. Revision C's narrowing
+stage keeps 1.028 ns and E's 0.169 ns. The hand-off views of run r30 have
+not been written, so the SPEF comparison and the model read-back of
+section 1.1 have not been run on these layouts.
+
+On the views of runs r28 and r29 the timing models of A to E failed the
+read-back at the fast corner's hold. Port by port they read hold easier
+than flat timing by up to 0.043 ns at the scan inputs (``scan_in[18]``),
+0.026 ns at APB inputs (``pwdata[14]``, ``psel`` alike), 0.024 ns at the
+parameter stream and 0.014 ns at the coefficient stream. The model holds a
+long port wire as a pin capacitance (0.316 pF at ``scan_in[18]``): the
+chip's driving cell is timed into the whole wire as one load, whose
 resistance shields part of it in flat timing, and the wire's delay is added
-again from the pin (section 6.5). A chip that times the inputs of A to E
-against these models should keep 0.043 ns of hold margin there, or time
-them flat.
+again from the pin. The layouts of run r30 keep the same pins and port
+wiring rules, so a chip that times the inputs of A to E against such models
+should keep 0.043 ns of hold margin there, or time them flat. F buffers its
+ports at their pins, and its model passed.
 
-Revision D of run r29 holds 17 spare flops, on leaves of ``u_seq``, the
-parameter intake, the narrowing stage and the lanes. Near the register file
-most leaves serve ``u_regs``, whose slots are kept for a change that adds
-flops, so 22 of the 39 planned spare flops found no leaf. For ECO 2 as a
-metal-only change D then has 6 spare flops within 80 um of the register
-file for 4 needed and 14 ``sg13g2_buf_2`` for 8: enough by count, but not
-twice over, so ``make spare-reach`` fails there. The narrowing stage keeps
-every type twice over for ECO 1, on which revision E is built.
+Revision D of run r30 holds 22 spare flops. Near the register file most
+leaves serve ``u_regs``, whose slots are kept for a change that adds flops,
+so 17 of the 39 planned spare flops found no leaf. For ECO 2 as a
+metal-only change D then has 4 spare flops within 80 um of the register
+file for 4 needed, 30 ``inv_1`` for 17 and 3 ``inv_2`` for 3: enough by
+count, but not twice over, so ``make spare-reach`` fails there. The
+narrowing stage keeps every type twice over for ECO 1, on which revision E
+is built.
 
 7. Make Targets
 ===============

@@ -50,6 +50,9 @@ that the figure was not kept. The records beside this file explain the runs that
    r28  F, loader repair    6fbea9a  +0.211    0         +0.078     0         0    2.714      r28_coef_loader.rst
    r29  D, sign-off         807b55b  +0.161    0         +0.036     n/a       0    2.493      r29_spares_d_e.rst
    r29  E, sign-off         807b55b  +0.160    0         +0.036     n/a       0    2.493      r29_spares_d_e.rst
+   r30  A, first pass       95481f9  +0.114    0         +0.060     3         0    2.499      r30_coef_loader_drop.rst
+   r30  A, repair margin    e8afef8  +0.359    0         +0.065     1         0    2.491      r30_coef_loader_drop.rst
+   r30  F, loader drop      e8afef8  +0.205    0         +0.108     1         0    2.709      r30_coef_loader_drop.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -103,4 +106,7 @@ rebuilt D, whose spare flops may now join leaves of up to 8 sinks, and E on
 it, in r28's clone, and signed both off with ``--record``; its rows are
 sign-off's figures, with TNS 0 since no endpoint failed, and overflow n/a
 since the ECO's incremental global route gives no overflow figure
-(``r29_spares_d_e.rst``).
+(``r29_spares_d_e.rst``). Run r30 made every layout anew with the loader
+that drops replaced writes; its rows are the flow's own reports of A, in
+its first pass and with the setup repair margin, and of F
+(``r30_coef_loader_drop.rst``).

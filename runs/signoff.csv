@@ -3,37 +3,37 @@ darbuka,bench_axis_overhead_cycles,105
 darbuka,bench_intake_cycles,159
 darbuka,bench_iteration_cycles,41
 darbuka,bench_period_cycles,8786
-darbuka,cell_area_um2,2.47802e+06
+darbuka,cell_area_um2,2.49102e+06
 darbuka,core_area_um2,6.48424e+06
 darbuka,die_area_um2,6.56408e+06
 darbuka,excepted_endpoints,940
 darbuka,exceptions,14
-darbuka,hold_slack_ns,0.036227
+darbuka,hold_slack_ns,0.062534
 darbuka,max_delays_ns,6.25
 darbuka,period_ns,6.25
-darbuka,power_mw,162.245
-darbuka,setup_slack_ns,0.160586
-darbuka,synth_cells,136817
-darbuka,timed_endpoints,80174
-darbuka,wire_length_um,8.34294e+06
+darbuka,power_mw,164.992
+darbuka,setup_slack_ns,0.298314
+darbuka,synth_cells,136209
+darbuka,timed_endpoints,80198
+darbuka,wire_length_um,8.17193e+06
 darbuka_b,bench_axis_overhead_cycles,105
 darbuka_b,bench_intake_cycles,159
 darbuka_b,bench_iteration_cycles,41
 darbuka_b,bench_period_cycles,8786
-darbuka_b,cell_area_um2,2.47876e+06
+darbuka_b,cell_area_um2,2.49174e+06
 darbuka_b,core_area_um2,6.48424e+06
 darbuka_b,die_area_um2,6.56408e+06
-darbuka_b,eco_cells,107
+darbuka_b,eco_cells,112
 darbuka_b,excepted_endpoints,956
 darbuka_b,exceptions,14
-darbuka_b,hold_slack_ns,0.036228
+darbuka_b,hold_slack_ns,0.062534
 darbuka_b,max_delays_ns,6.25
 darbuka_b,period_ns,6.25
-darbuka_b,power_mw,162.092
-darbuka_b,setup_slack_ns,0.160878
-darbuka_b,synth_cells,137420
-darbuka_b,timed_endpoints,80198
-darbuka_b,wire_length_um,8.3679e+06
+darbuka_b,power_mw,164.84
+darbuka_b,setup_slack_ns,0.298306
+darbuka_b,synth_cells,135909
+darbuka_b,timed_endpoints,80222
+darbuka_b,wire_length_um,8.19559e+06
 darbuka_c,bench_axis_overhead_cycles,105
 darbuka_c,bench_intake_cycles,159
 darbuka_c,bench_iteration_cycles,41
@@ -91,18 +91,18 @@ darbuka_f,bench_axis_overhead_cycles,105
 darbuka_f,bench_intake_cycles,159
 darbuka_f,bench_iteration_cycles,42
 darbuka_f,bench_period_cycles,8990
-darbuka_f,cell_area_um2,2.71441e+06
+darbuka_f,cell_area_um2,2.70909e+06
 darbuka_f,core_area_um2,6.73972e+06
 darbuka_f,die_area_um2,6.82078e+06
 darbuka_f,excepted_endpoints,956
 darbuka_f,exceptions,14
-darbuka_f,hold_slack_ns,0.10453
+darbuka_f,hold_slack_ns,0.113978
 darbuka_f,max_delays_ns,5.55
-darbuka_f,period_energy_nj,6699.89
+darbuka_f,period_energy_nj,6613.43
 darbuka_f,period_ns,5.55
 darbuka_f,period_time_us,49.8945
-darbuka_f,power_mw,134.281
-darbuka_f,setup_slack_ns,0.241694
-darbuka_f,synth_cells,136288
-darbuka_f,timed_endpoints,91486
-darbuka_f,wire_length_um,8.38363e+06
+darbuka_f,power_mw,132.548
+darbuka_f,setup_slack_ns,0.226958
+darbuka_f,synth_cells,135605
+darbuka_f,timed_endpoints,91508
+darbuka_f,wire_length_um,8.30397e+06
