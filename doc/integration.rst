@@ -823,26 +823,26 @@ and other figures, from the whole sign-off runs of run r30 that passed.
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off     not signed off
-   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    not signed off     not signed off     not signed off     not signed off
-   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off     not signed off
-   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    not signed off     not signed off     not signed off     not signed off
-   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    not signed off     not signed off     not signed off     not signed off
-   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    not signed off     not signed off     not signed off     not signed off
-   power on the workload (mW)    165.0              164.8              not signed off     not signed off     not signed off     not signed off
-   sign-off clock skew (ns)      0.255              0.255              not signed off     not signed off     not signed off     not signed off
-   mutants, all / control        97% / 80%          93% / 80%          not signed off     not signed off     not signed off     not signed off
-   wire length (m)               8.17               8.20               not signed off     not signed off     not signed off     not signed off
+   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off
+   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    not signed off     not signed off     not signed off
+   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off
+   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    not signed off     not signed off     not signed off
+   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    not signed off     not signed off     not signed off
+   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    not signed off     not signed off     not signed off
+   power on the workload (mW)    165.0              164.8              164.9              not signed off     not signed off     not signed off
+   sign-off clock skew (ns)      0.255              0.255              0.255              not signed off     not signed off     not signed off
+   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          not signed off     not signed off     not signed off
+   wire length (m)               8.17               8.20               8.20               not signed off     not signed off     not signed off
    ============================  =================  =================  =================  =================  =================  =================
 
-Revisions A and B passed a whole sign-off run (**SIGNOFF PASS**) without the
-release bars. F's whole run passed 28 checks and failed its rtl check on 60
-registers of the loader that synthesis recodes; with ``u_coef.*`` under
+Revisions A, B and C passed a whole sign-off run (**SIGNOFF PASS**) without
+the release bars. F's whole run passed 28 checks and failed its rtl check on
+60 registers of the loader that synthesis recodes; with ``u_coef.*`` under
 ``[[retimed]]`` that check passed in a run of its own, and F's other figures
 of that run were func setup +0.227 ns at slow and hold +0.114 ns at fast,
-shift setup +1.089 ns, 132.5 mW and 6,613 nJ a control period. C, D and E
-were not signed off in run r30. ECO 2's four flags in B join clock leaves of
-A with free slots, so those leaves reach at most 8 sinks, the fanout limit
+shift setup +1.089 ns, 132.5 mW and 6,613 nJ a control period. D and E were
+not signed off in run r30. ECO 2's four flags in B join clock leaves of A
+with free slots, so those leaves reach at most 8 sinks, the fanout limit
 (design review, DR-5).
 
 Every revision passed its own checks on the layouts of run r30: floorplan

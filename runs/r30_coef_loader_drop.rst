@@ -8,10 +8,11 @@ r30 Coefficient Loader Drop, A to F
 
 Run r30 rebuilt all six revisions with a coefficient loader that drops the
 waiting writes of an axis at the next first beat of that axis, and signed
-them off again. The change is in the frozen RTL, which every revision
-carries, so A and F were made anew from their RTL and scripts and B to E by
-their ECO scripts on the new A, as in run r28. No ECO on the databases of
-runs r28 and r29 was written.
+off A, B and C again, one at a time, in the time the session allowed. The
+change is in the frozen RTL, which every revision carries, so A and F were
+made anew from their RTL and scripts and B to E by their ECO scripts on the
+new A, as in run r28. No ECO on the databases of runs r28 and r29 was
+written.
 
 Fault and mend
 --------------
@@ -153,29 +154,30 @@ The table gives sign-off's figures of the runs that passed (ns, mW).
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off     not signed off
-   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    not signed off     not signed off     not signed off     not signed off
-   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off     not signed off
-   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    not signed off     not signed off     not signed off     not signed off
-   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    not signed off     not signed off     not signed off     not signed off
-   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    not signed off     not signed off     not signed off     not signed off
-   power on the workload (mW)    165.0              164.8              not signed off     not signed off     not signed off     not signed off
-   sign-off clock skew (ns)      0.255              0.255              not signed off     not signed off     not signed off     not signed off
-   mutants, all / control        97% / 80%          93% / 80%          not signed off     not signed off     not signed off     not signed off
-   wire length (m)               8.17               8.20               not signed off     not signed off     not signed off     not signed off
+   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off
+   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    not signed off     not signed off     not signed off
+   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off
+   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    not signed off     not signed off     not signed off
+   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    not signed off     not signed off     not signed off
+   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    not signed off     not signed off     not signed off
+   power on the workload (mW)    165.0              164.8              164.9              not signed off     not signed off     not signed off
+   sign-off clock skew (ns)      0.255              0.255              0.255              not signed off     not signed off     not signed off
+   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          not signed off     not signed off     not signed off
+   wire length (m)               8.17               8.20               8.20               not signed off     not signed off     not signed off
    ============================  =================  =================  =================  =================  =================  =================
 
 .. code-block:: text
 
    SIGNOFF PASS darbuka: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS darbuka_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS darbuka_c: 30 passed; not applicable: rebuilt, levels, faults, record
    PASS  rtl          7 of 7 items passed, 992 s     (F, signoff run --only rtl, after the fix)
 
 A's run took 64 minutes beside the test command, B's 67 minutes beside
-F's rtl check. Each run wrote its figures into ``runs/signoff.csv``, F's
-first run too, so F's rows there are of that run; the rows of C, D and E
-other than their instance counts (``make instance-counts``) are still
-those of runs r28 and r29.
+F's rtl check and C's 58 minutes alone. Each run wrote its figures into
+``runs/signoff.csv``, F's first run too, so F's rows there are of that
+run; the rows of D and E other than their instance counts (``make
+instance-counts``) are still those of run r29.
 
 The own checks of every layout passed (``targets-final``, ``narrowing``,
 ``clock-tree``, ``route-check``, ``scan-shift``, ``xcheck``, and
@@ -192,7 +194,7 @@ machine's used memory peaked at 27.6 GB; A's sign-off process took 13.0 GB.
 Not run
 -------
 
-- C, D and E were not signed off, and F's whole sign-off was not run
+- D and E were not signed off, and F's whole sign-off was not run
   again after the ``[[retimed]]`` entry; each takes about an hour, one at a
   time, and the session's time ran out.
 - The hand-off views of run r30 were not written, so the SPEF comparison

@@ -38,20 +38,20 @@ darbuka_c,bench_axis_overhead_cycles,105
 darbuka_c,bench_intake_cycles,159
 darbuka_c,bench_iteration_cycles,41
 darbuka_c,bench_period_cycles,8786
-darbuka_c,cell_area_um2,2.47918e+06
+darbuka_c,cell_area_um2,2.49214e+06
 darbuka_c,core_area_um2,6.48424e+06
 darbuka_c,die_area_um2,6.56408e+06
-darbuka_c,eco_cells,87
+darbuka_c,eco_cells,89
 darbuka_c,excepted_endpoints,956
 darbuka_c,exceptions,14
-darbuka_c,hold_slack_ns,0.036228
+darbuka_c,hold_slack_ns,0.062534
 darbuka_c,max_delays_ns,6.25
 darbuka_c,period_ns,6.25
-darbuka_c,power_mw,162.133
-darbuka_c,setup_slack_ns,0.161357
-darbuka_c,synth_cells,135524
-darbuka_c,timed_endpoints,80198
-darbuka_c,wire_length_um,8.37623e+06
+darbuka_c,power_mw,164.897
+darbuka_c,setup_slack_ns,0.298305
+darbuka_c,synth_cells,135602
+darbuka_c,timed_endpoints,80222
+darbuka_c,wire_length_um,8.20333e+06
 darbuka_d,bench_axis_overhead_cycles,105
 darbuka_d,bench_intake_cycles,159
 darbuka_d,bench_iteration_cycles,41
