@@ -182,9 +182,10 @@ check therefore also judges each port that shows in sign-off's figures, on
 that side alone: a port whose model slack exceeds sign-off's figure by more
 than 10 ps fails, and the failure line gives the count of such ports of
 each interface and the worst of them. The other side is judged by interface
-only. On the long input nets of A to E the models read up to 43 ps more
-hold slack at the fast corner than flat timing, the same wire effect as at
-``psel`` (section 6.7), and those models fail that way; F's pass.
+only. On the long input nets of A to E the models read up to 34 ps more
+hold slack at the fast corner than flat timing (run r30), the same wire
+effect as at ``psel`` (section 6.7), and those models fail that way; F's
+pass.
 
 The check was seen to fail on a changed model, a copy of the slow model
 whose setup arc of ``s_coef_tvalid`` had every value multiplied by 1.5:
@@ -823,47 +824,47 @@ and other figures, from the whole sign-off runs of run r30 that passed.
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off
-   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    not signed off     not signed off     not signed off
-   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off
-   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    not signed off     not signed off     not signed off
-   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    not signed off     not signed off     not signed off
-   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    not signed off     not signed off     not signed off
-   power on the workload (mW)    165.0              164.8              164.9              not signed off     not signed off     not signed off
-   sign-off clock skew (ns)      0.255              0.255              0.255              not signed off     not signed off     not signed off
-   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          not signed off     not signed off     not signed off
-   wire length (m)               8.17               8.20               8.20               not signed off     not signed off     not signed off
+   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    +0.280 / +0.112    +0.227 / +0.273
+   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    +1.416 / +0.094    +1.417 / +0.094    +1.043 / +0.200
+   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.459 / +0.114
+   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    +0.489 / +0.112    +0.413 / +0.112    +1.089 / +0.273
+   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    +2.888 / +0.094    +2.848 / +0.094    +2.900 / +0.200
+   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    +4.228 / +0.063    +4.204 / +0.063    +3.892 / +0.114
+   power on the workload (mW)    165.0              164.8              164.9              165.0              165.1              132.5
+   sign-off clock skew (ns)      0.255              0.255              0.255              0.255              0.255              0.251
+   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          93% / 80%          97% / 80%          93% / 85%
+   wire length (m)               8.17               8.20               8.20               8.21               8.23               8.30
    ============================  =================  =================  =================  =================  =================  =================
 
-Revisions A, B and C passed a whole sign-off run (**SIGNOFF PASS**) without
-the release bars. F's whole run passed 28 checks and failed its rtl check on
-60 registers of the loader that synthesis recodes; with ``u_coef.*`` under
-``[[retimed]]`` that check passed in a run of its own, and F's other figures
-of that run were func setup +0.227 ns at slow and hold +0.114 ns at fast,
-shift setup +1.089 ns, 132.5 mW and 6,613 nJ a control period. D and E were
-not signed off in run r30. ECO 2's four flags in B join clock leaves of A
-with free slots, so those leaves reach at most 8 sinks, the fanout limit
-(design review, DR-5).
+Every revision passed a whole sign-off run (**SIGNOFF PASS**) without the
+release bars. F's first run failed its rtl check on 60 registers of the
+loader that synthesis recodes, and its second passed with ``u_coef.*`` under
+``[[retimed]]``. F's figures were func setup +0.227 ns at slow and hold
++0.114 ns at fast, shift setup +1.089 ns, 132.5 mW and 6,613 nJ a control
+period. ECO 2's four flags in B join clock leaves of A with free slots, so
+those leaves reach at most 8 sinks, the fanout limit (design review, DR-5).
 
 Every revision passed its own checks on the layouts of run r30: floorplan
 targets, narrowing slack, clock tree, route check, equivalence with its RTL,
 scan shift through 20 chains and the reset X check. Revision C's narrowing
-stage keeps 1.028 ns and E's 0.169 ns. The hand-off views of run r30 have
-not been written, so the SPEF comparison and the model read-back of
-section 1.1 have not been run on these layouts.
+stage keeps 1.028 ns and E's 0.169 ns. The hand-off views of all six layouts
+were written from run r30. Their SPEF files match sign-off's extraction,
+with a largest relative difference of 4.4e-16, and F's timing models passed
+the read-back of section 1.1, every interface within 0.0041 ns.
 
-On the views of runs r28 and r29 the timing models of A to E failed the
-read-back at the fast corner's hold. Port by port they read hold easier
-than flat timing by up to 0.043 ns at the scan inputs (``scan_in[18]``),
-0.026 ns at APB inputs (``pwdata[14]``, ``psel`` alike), 0.024 ns at the
-parameter stream and 0.014 ns at the coefficient stream. The model holds a
-long port wire as a pin capacitance (0.316 pF at ``scan_in[18]``): the
-chip's driving cell is timed into the whole wire as one load, whose
-resistance shields part of it in flat timing, and the wire's delay is added
-again from the pin. The layouts of run r30 keep the same pins and port
-wiring rules, so a chip that times the inputs of A to E against such models
-should keep 0.043 ns of hold margin there, or time them flat. F buffers its
-ports at their pins, and its model passed.
+The timing models of A to E fail the read-back at the fast corner's hold. On
+run r30's views they read hold easier than flat timing, port by port, by up
+to 0.034 ns at the scan inputs (``scan_in[6]``) and 0.026 ns at APB inputs
+(``paddr[10]``), and the scan interface's worst hold by 0.011 ns. The views
+of runs r28 and r29 read up to 0.043 ns at ``scan_in[18]``, and also 0.024
+ns at the parameter stream and 0.014 ns at the coefficient stream, where run
+r30's stay within 0.010 ns. The model holds a long port wire as a pin
+capacitance (0.316 pF at ``scan_in[18]`` in run r29): the chip's driving
+cell is timed into the whole wire as one load, whose resistance shields part
+of it in flat timing, and the wire's delay is added again from the pin. A
+chip that times the inputs of A to E against these models should therefore
+keep 0.034 ns of hold margin there, or time them flat. F buffers its ports
+at their pins, and its models passed.
 
 Revision D of run r30 holds 22 spare flops. Near the register file most
 leaves serve ``u_regs``, whose slots are kept for a change that adds flops,

@@ -8,11 +8,10 @@ r30 Coefficient Loader Drop, A to F
 
 Run r30 rebuilt all six revisions with a coefficient loader that drops the
 waiting writes of an axis at the next first beat of that axis, and signed
-off A, B and C again, one at a time, in the time the session allowed. The
-change is in the frozen RTL, which every revision carries, so A and F were
-made anew from their RTL and scripts and B to E by their ECO scripts on the
-new A, as in run r28. No ECO on the databases of runs r28 and r29 was
-written.
+off all six again, one at a time. The change is in the frozen RTL, which
+every revision carries, so A and F were made anew from their RTL and scripts
+and B to E by their ECO scripts on the new A, as in run r28. No ECO on the
+databases of runs r28 and r29 was written.
 
 Fault and mend
 --------------
@@ -124,8 +123,10 @@ scripts' reports, whose worst paths are A's.
 Sign-off
 --------
 
-The runs went one at a time with ``--record``, on 13 or 14 cores. F's first
-run failed one check:
+The runs went one at a time with ``--record``. A to C ran on 13 or 14
+cores in a clone at commit 27c73ff, and F, D and E on 11 cores in a clone
+at commit f62933b, which adds documents only, so that every stage of the
+layouts was taken from the cache unchanged. F's first run failed one check:
 
 .. code-block:: text
 
@@ -143,27 +144,27 @@ equivalence check proved A's final netlist equal to its RTL from power-up
 with registers free (``make equiv-layout``, EQUIVALENT, exit 0). Synthesis
 recodes these registers beyond what the register-by-register comparison
 follows, so commit 27c73ff lists ``u_coef.*`` under ``[[retimed]]`` in the
-configuration shared by A to F, with that reason. A, signed off after it,
-passed the rtl check with 2,013 of 60,950 points resting on the random
-runs, as before.
+configuration shared by A to F, with that reason. Every later run passed
+the rtl check, A's with 2,013 of 60,950 points resting on the random runs,
+as before.
 
-The table gives sign-off's figures of the runs that passed (ns, mW).
+The table gives sign-off's figures of the passing runs (ns, mW).
 
 .. table:: Sign-off figures of run r30
 
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    not signed off     not signed off     not signed off
-   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    not signed off     not signed off     not signed off
-   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    not signed off     not signed off     not signed off
-   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    not signed off     not signed off     not signed off
-   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    not signed off     not signed off     not signed off
-   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    not signed off     not signed off     not signed off
-   power on the workload (mW)    165.0              164.8              164.9              not signed off     not signed off     not signed off
-   sign-off clock skew (ns)      0.255              0.255              0.255              not signed off     not signed off     not signed off
-   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          not signed off     not signed off     not signed off
-   wire length (m)               8.17               8.20               8.20               not signed off     not signed off     not signed off
+   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    +0.280 / +0.112    +0.227 / +0.273
+   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    +1.416 / +0.094    +1.417 / +0.094    +1.043 / +0.200
+   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.459 / +0.114
+   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    +0.489 / +0.112    +0.413 / +0.112    +1.089 / +0.273
+   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    +2.888 / +0.094    +2.848 / +0.094    +2.900 / +0.200
+   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    +4.228 / +0.063    +4.204 / +0.063    +3.892 / +0.114
+   power on the workload (mW)    165.0              164.8              164.9              165.0              165.1              132.5
+   sign-off clock skew (ns)      0.255              0.255              0.255              0.255              0.255              0.251
+   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          93% / 80%          97% / 80%          93% / 85%
+   wire length (m)               8.17               8.20               8.20               8.21               8.23               8.30
    ============================  =================  =================  =================  =================  =================  =================
 
 .. code-block:: text
@@ -171,13 +172,31 @@ The table gives sign-off's figures of the runs that passed (ns, mW).
    SIGNOFF PASS darbuka: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS darbuka_b: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS darbuka_c: 30 passed; not applicable: rebuilt, levels, faults, record
-   PASS  rtl          7 of 7 items passed, 992 s     (F, signoff run --only rtl, after the fix)
+   SIGNOFF PASS darbuka_d: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS darbuka_e: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS darbuka_f: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 A's run took 64 minutes beside the test command, B's 67 minutes beside
-F's rtl check and C's 58 minutes alone. Each run wrote its figures into
-``runs/signoff.csv``, F's first run too, so F's rows there are of that
-run; the rows of D and E other than their instance counts (``make
-instance-counts``) are still those of run r29.
+F's rtl check and C's 58 minutes alone. F's, D's and E's took 58, 61 and 60
+minutes beside the writing and checks of the hand-off views, with at most
+13.6, 16.4 and 16.2 GB in one process. Each run wrote its figures into ``runs/signoff.csv``. F's second run
+wrote the same figures as its first, since its layout did not change.
+
+The ECO's readings of its ten worst setup endpoints differ from sign-off's
+by up to 0.683 ns in C and 0.217 ns in D, because for some endpoints the
+ECO's path starts at another register than sign-off's worst path into the
+same endpoint. Timed the way the ECO times (``make eco-R-paths``), sign-off's
+own paths read as follows.
+
+.. table:: ECO timing of sign-off's paths, run r30
+
+   ========  ===========================  ==========================  ==============
+   revision  setup, ECO minus sign-off    hold, ECO minus sign-off    guards (ps)
+   ========  ===========================  ==========================  ==============
+   C         -0.6 to +1.2 ps              -0.1 to 0.0 ps              45 / 5
+   D         -1.0 to -0.7 ps              0.0 to +0.1 ps              3 / 1
+   E         -0.7 to -0.3 ps              0.0 to +0.1 ps              3 / 1
+   ========  ===========================  ==========================  ==============
 
 The own checks of every layout passed (``targets-final``, ``narrowing``,
 ``clock-tree``, ``route-check``, ``scan-shift``, ``xcheck``, and
@@ -191,14 +210,33 @@ The test command from a clean clone of commit 27c73ff with an empty home
 folder passed 30 of 30 in 1,803 s, beside A's sign-off on 13 cores. The
 machine's used memory peaked at 27.6 GB; A's sign-off process took 13.0 GB.
 
+Hand-off views
+--------------
+
+``make handoff-R`` wrote the views of the six layouts on 4 threads, about
+5 minutes each, beside the sign-off runs. ``make spef-compare-R`` passed
+for all six: every net of the three corners agrees with sign-off's
+extraction, with a largest relative difference of 4.4e-16. The timing
+models were read back against each revision's sign-off of run r30 (``make
+model-check-R``). F's passed, every interface within 0.0041 ns (APB setup
+at slow). A to E failed at the fast corner's hold as on the views of runs
+r28 and r29, by the wire effect that *Darbuka-MPC Integration*, section
+6.7, describes:
+
+.. code-block:: text
+
+   FAIL  hold fast scan: model +0.0834, flat +0.0721, difference +0.0113 ns outside -0.010 to +0.010
+   FAIL  hold fast APB ports: 18 read more than 0.010 ns easier in the model than in flat timing, most paddr[10]: model +0.3431, flat +0.3176, difference +0.0255 ns
+   FAIL  hold fast scan ports: 15 read more than 0.010 ns easier in the model than in flat timing, most scan_in[6]: model +0.2416, flat +0.2075, difference +0.0341 ns
+   model read-back: failed, 3 failures
+
+These lines are A's. B to E read the same to 0.1 ps, with 22 APB ports in
+place of 18. The largest difference, 0.034 ns at ``scan_in[6]``, is below
+the 0.043 ns of runs r28 and r29.
+
 Not run
 -------
 
-- D and E were not signed off, and F's whole sign-off was not run
-  again after the ``[[retimed]]`` entry; each takes about an hour, one at a
-  time, and the session's time ran out.
-- The hand-off views of run r30 were not written, so the SPEF comparison
-  and the timing model read-back did not run on these layouts.
 - No run used ``--release``, so release 1.4 was not made.
 - The random comparison of the loader's RTL with the synthesized loader and
   the loader bench on the synthesized netlists were single runs outside

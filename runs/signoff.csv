@@ -56,37 +56,37 @@ darbuka_d,bench_axis_overhead_cycles,105
 darbuka_d,bench_intake_cycles,159
 darbuka_d,bench_iteration_cycles,41
 darbuka_d,bench_period_cycles,8786
-darbuka_d,cell_area_um2,2.49344e+06
+darbuka_d,cell_area_um2,2.5067e+06
 darbuka_d,core_area_um2,6.48424e+06
 darbuka_d,die_area_um2,6.56408e+06
 darbuka_d,excepted_endpoints,956
 darbuka_d,exceptions,14
-darbuka_d,hold_slack_ns,0.036227
+darbuka_d,hold_slack_ns,0.062534
 darbuka_d,max_delays_ns,6.25
 darbuka_d,period_ns,6.25
-darbuka_d,power_mw,162.248
-darbuka_d,setup_slack_ns,0.160883
-darbuka_d,synth_cells,137420
-darbuka_d,timed_endpoints,80232
-darbuka_d,wire_length_um,8.38557e+06
+darbuka_d,power_mw,165.038
+darbuka_d,setup_slack_ns,0.298305
+darbuka_d,synth_cells,135909
+darbuka_d,timed_endpoints,80266
+darbuka_d,wire_length_um,8.21417e+06
 darbuka_e,bench_axis_overhead_cycles,105
 darbuka_e,bench_intake_cycles,159
 darbuka_e,bench_iteration_cycles,41
 darbuka_e,bench_period_cycles,8786
-darbuka_e,cell_area_um2,2.49344e+06
+darbuka_e,cell_area_um2,2.5067e+06
 darbuka_e,core_area_um2,6.48424e+06
 darbuka_e,die_area_um2,6.56408e+06
 darbuka_e,eco_cells,0
 darbuka_e,excepted_endpoints,956
 darbuka_e,exceptions,14
-darbuka_e,hold_slack_ns,0.036228
+darbuka_e,hold_slack_ns,0.062534
 darbuka_e,max_delays_ns,6.25
 darbuka_e,period_ns,6.25
-darbuka_e,power_mw,162.304
-darbuka_e,setup_slack_ns,0.160213
-darbuka_e,synth_cells,139896
-darbuka_e,timed_endpoints,80232
-darbuka_e,wire_length_um,8.39477e+06
+darbuka_e,power_mw,165.112
+darbuka_e,setup_slack_ns,0.279812
+darbuka_e,synth_cells,140193
+darbuka_e,timed_endpoints,80266
+darbuka_e,wire_length_um,8.22801e+06
 darbuka_f,bench_axis_overhead_cycles,105
 darbuka_f,bench_intake_cycles,159
 darbuka_f,bench_iteration_cycles,42
