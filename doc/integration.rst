@@ -988,4 +988,5 @@ in 679 s at commit 5064e00, with F's channel mouth blockages, on an
 otherwise idle machine (run r26). With the coefficient loader's bench,
 faults and proof it runs 30 checks, and from a clean clone with an empty
 home folder it passed 30 of 30 in 1,803 s at commit 27c73ff, beside a whole
-sign-off run on 13 cores (run r30).
+sign-off run on 13 cores, and in 1,261 s at commit f62933b beside hand-off
+checks on up to 4 threads (run r30).

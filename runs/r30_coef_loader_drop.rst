@@ -209,6 +209,8 @@ section 11.4) and passes at the narrowing stage.
 The test command from a clean clone of commit 27c73ff with an empty home
 folder passed 30 of 30 in 1,803 s, beside A's sign-off on 13 cores. The
 machine's used memory peaked at 27.6 GB; A's sign-off process took 13.0 GB.
+From a clean clone of commit f62933b it passed 30 of 30 in 1,261 s beside
+E's hand-off checks on up to 4 threads, at most 2.9 GB in one process.
 
 Hand-off views
 --------------
