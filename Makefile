@@ -74,7 +74,9 @@ FLOORPLAN  = $(BUILD_DIR)/floorplan/done
 outline: $(AREA)
 	python3 flow/floorplan.py $(AREA) --output $(OUTLINE)
 
-FLOORPLAN_FILES = $(OUTLINE) flow/config.mk flow/pre_floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
+# The configuration includes the clock tree and routing settings, and the
+# floorplan's timing repair reads their slack margins.
+FLOORPLAN_FILES = $(OUTLINE) flow/config.mk flow/route.mk flow/pre_floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                   flow/scan_swap.tcl flow/macro_place.tcl flow/post_macro_place.tcl \
                   flow/pins.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl \
                   flow/write_def.tcl constraints/darbuka_func.sdc $(LAYOUT_TOOL_FILES)
@@ -82,7 +84,7 @@ FLOORPLAN_FILES = $(OUTLINE) flow/config.mk flow/pre_floorplan.tcl flow/tracks.t
 floorplan: $(FLOORPLAN)
 
 $(BUILD_DIR)/floorplan/inputs.stamp: $(AREA) FORCE
-	$(call stamp,$(NETLIST) $(AREA) $(FLOORPLAN_FILES))
+	$(call stamp,$(NETLIST) $(AREA) $(FLOORPLAN_FILES),SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN)
 
 $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.stamp
 	rm -rf $(LAYOUT_DIR)
@@ -125,13 +127,12 @@ $(PLACE): $(BUILD_DIR)/place/inputs.stamp
 # ------------------------------------------------------------------------------
 
 CTS       = $(BUILD_DIR)/cts/done
-CTS_FILES = flow/route.mk flow/reset_tree.tcl flow/post_cts.tcl flow/edge_strips.tcl
+CTS_FILES = flow/reset_tree.tcl flow/post_cts.tcl flow/edge_strips.tcl
 
 cts: $(CTS)
 
 $(BUILD_DIR)/cts/inputs.stamp: $(PLACE) FORCE
-	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD PARAM_SRAM_CLOCK_LEAD SETUP_SLACK_MARGIN \
-	    HOLD_SLACK_MARGIN TREE_RECOVER_POWER)
+	$(call stamp,$(BUILD_DIR)/place/inputs.stamp $(CTS_FILES),SRAM_CLOCK_LEAD PARAM_SRAM_CLOCK_LEAD TREE_RECOVER_POWER)
 
 $(CTS): $(BUILD_DIR)/cts/inputs.stamp
 	$(LAYOUT_FLOW) do-cts

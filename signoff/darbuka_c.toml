@@ -35,7 +35,7 @@ except = [
     "_144769_", "_146335_", "_146336_", "_146537_", "_146538_", "_146539_",
     "_146540_", "_146541_", "_146542_", "_146543_", "_146544_", "_146545_",
     "_147106_", "_147493_", "_147494_", "_147666_", "_161100_", "_162446_",
-    "_167861_", "_169304_", "rebuffer29808", "rebuffer39576"
+    "_167861_", "_169304_", "rebuffer29837", "rebuffer39186", "fanout51710"
 ]
 reason = "The removed cells are the old fan-in logic of u_vrf.bcast_q, which drives nothing once the rounding logic feeds those registers. No flop is added."
 
