@@ -113,9 +113,12 @@ define eco_layout
 	    $(LAYPNR) -exit -threads $(ECO_THREADS) flow/eco.tcl > $(6)/eco.log 2>&1 || { tail -20 $(6)/eco.log; exit 1; }
 endef
 
-# Metal-only change on spare cells, with the same arguments
+# Metal-only change on spare cells, with the same arguments. The router
+# cures antenna violations with metal bridges alone, since a diode would be
+# a new cell.
 define eco_metal
 	START_ODB=$(1) START_SDC=$(2) PATCH_FILE=$(3) ECO_PREFIX=$(4) OUTPUT_ODB=$(5) \
+	    DETAILED_ROUTE_ARGS=-bridge_antennas \
 	    REPORT_DIR=$(6) REPORT_FILE=$(6)/eco.txt \
 	    PLATFORM_DIR=$(PLATFORM_VIEWS) FASTROUTE_TCL=flow/fastroute.tcl RCX_RULES=$(PLATFORM_VIEWS)/IHP_rcx_patterns.rules \
 	    SLOW_LIB_FILES='$(LAYOUT_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' \
