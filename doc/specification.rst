@@ -796,8 +796,8 @@ a/b puts a cells into every b-th island of the kind.
    ================  ========  =========  =============
    sdfrbpq_1         1                    1
    buf_8             1
-   buf_4             1                    1/2
-   buf_2             1         2          1/3
+   buf_4             1         1/4        1/2
+   buf_2             1         2          1
    inv_1, inv_2      1, 1      1/4, -     2, 1/4
    nand2_1, nand2_2  1, 1      2, -       2, 1/4
    nor2_1, nor2_2    1, 1      1/3, -     3, 1/4
@@ -811,13 +811,13 @@ a/b puts a cells into every b-th island of the kind.
    and2_1, and2_2    -, 1      1/4, -     2, 1/4
    and3_2            -         1/4        1/4
    and4_2            -         -          1/4
-   or4_1             -         1/3        1/4
+   or4_1             -         1/2        1/4
    a21oi_1, a21oi_2  1, -      1/2, -     1, 1/4
    o21ai_1           1         5          1
    a22oi_1           1         4          5
    a221oi_1          -         1/4        1
-   xor2_1            1         2
-   xnor2_1           1         1/2
+   xor2_1            1         3
+   xnor2_1           1         2
    mux2_1            1
    ================  ========  =========  =============
 
@@ -836,8 +836,8 @@ with no such leaf is left out. The scan shift simulation takes the chain
 lengths from the layout, so it covers the spare flops.
 
 The dense islands are sized from the two changes mapped onto the spare types
-as plain ECOs (``make spare-reach``): on the layout of run r30 ECO 1 needs
-91 gates at the narrowing stage and ECO 2 120 at the register file. Each type must be found at least
+as plain ECOs (``make spare-reach``): on the layout of run r31 ECO 1 needs
+90 gates at the narrowing stage and ECO 2 120 at the register file. Each type must be found at least
 twice over within a distance that a wire's delay at the slow corner allows. At
 the slow corner the spares drive with 4.5 to 9.4 kohm (the slope of their
 Liberty delay tables) into 0.173 fF of wire per um, so each um of added wire
@@ -849,45 +849,44 @@ narrowing stage is therefore 40 um from one of its registers. ECO 2's deepest
 new path has about six levels and kept +0.45 ns in revision B, so each level
 may take about 75 ps, and the reach at the register file is 80 um. The table
 below gives the count of each needed type within reach, in revision D as
-built in run r30. At the register file three types are not found twice
-over: ``inv_1`` (30 for 17), ``inv_2`` (3 for 3) and ``sdfrbpq_1`` (4 for
-4). ECO 2 would still fit on D's spares in metal alone, with less choice of
-place for those types.
+built in run r31. At the register file two types are not found twice
+over: ``inv_1`` (29 for 17) and ``inv_2`` (3 for 3). ECO 2 would still fit
+on D's spares in metal alone, with less choice of place for those types.
 
-.. table:: Spare cells within reach of each change, revision D (run r30)
+.. table:: Spare cells within reach of each change, revision D (run r31)
 
    ==========  ===========  ============  ===========  ============
    cell type   ECO 1 needs  within 40 um  ECO 2 needs  within 80 um
    ==========  ===========  ============  ===========  ============
-   a21oi_1     -            -             5            15
-   a221oi_1    -            -             5            14
-   a22oi_1     18           45            26           82
-   and2_1      1            4             9            29
-   and3_2      -            -             1            5
+   a21oi_1     -            -             5            16
+   a221oi_1    -            -             5            15
+   a22oi_1     18           43            26           93
+   and2_1      1            5             9            30
+   and3_2      -            -             1            6
    and4_2      -            -             1            3
-   buf_2       7            22            1            20
-   buf_4       1            4             -            -
-   inv_1       1            4             17           30
+   buf_2       6            19            1            24
+   buf_4       1            5             -            -
+   inv_1       1            6             17           29
    inv_2       -            -             3            3
-   nand2_1     7            23            15           34
-   nand2b_1    2            5             1            9
-   nand3_1     -            -             4            15
-   nand3b_1    1            3             2            4
-   nand4_1     4            12            3            10
-   nor2_1      1            6             9            43
-   nor2b_1     9            22            9            19
-   nor3_1      1            5             1            9
-   o21ai_1     21           56            4            30
-   or4_1       2            6             -            -
-   sdfrbpq_1   -            -             4            4
-   xnor2_1     5            11            -            -
-   xor2_1      10           22            -            -
-   total       91                         120
+   nand2_1     7            21            15           40
+   nand2b_1    2            4             1            10
+   nand3_1     -            -             4            17
+   nand3b_1    1            2             2            5
+   nand4_1     4            10            3            12
+   nor2_1      1            7             9            44
+   nor2b_1     9            18            9            24
+   nor3_1      1            4             1            9
+   o21ai_1     21           47            4            40
+   or4_1       2            5             -            -
+   sdfrbpq_1   -            -             4            11
+   xnor2_1     5            18            -            -
+   xor2_1      10           27            -            -
+   total       90                         120
    ==========  ===========  ============  ===========  ============
 
-In run r30 revision D holds 1,054 spare gates and flops and 379 tie cells,
-14,958 um2 in 50 islands (25 standard, 11 at the narrowing stage and 14 at
-the register file). Of the spare gates and flops 22 are scan flops, since 17
+In run r31 revision D holds 1,046 spare gates and flops and 371 tie cells,
+15,179 um2 in 49 islands (26 standard, 9 at the narrowing stage and 14 at
+the register file). Of the spare gates and flops 27 are scan flops, since 13
 spare flops found no leaf that the rules allow: around the register file
 nearly every leaf within 80 um serves ``u_regs``.
 

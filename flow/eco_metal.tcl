@@ -135,9 +135,12 @@ report_slack "global route"
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The router's own options come in DETAILED_ROUTE_ARGS, which must keep it
+# from curing an antenna violation with a new diode.
 set drc $::env(REPORT_DIR)/route_drc.rpt
 detailed_route -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+    {*}$::env(DETAILED_ROUTE_ARGS)
 set stream [open $drc]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream

@@ -30,12 +30,12 @@ set standard_island {
 set narrowing_island {
     sg13g2_o21ai_1    5
     sg13g2_a22oi_1    4
-    sg13g2_xor2_1     2
+    sg13g2_xor2_1     3
     sg13g2_buf_2      2
     sg13g2_nor2b_1    2
     sg13g2_nand2_1    2
     sg13g2_nand4_1    1
-    sg13g2_xnor2_1    1
+    sg13g2_xnor2_1    2
     sg13g2_nand3_1    1/2
     sg13g2_nor3_1     1/2
     sg13g2_a21oi_1    1/2
