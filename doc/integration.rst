@@ -183,7 +183,7 @@ that side alone: a port whose model slack exceeds sign-off's figure by more
 than 10 ps fails, and the failure line gives the count of such ports of
 each interface and the worst of them. The other side is judged by interface
 only. On the long input nets of A to E the models read up to 34 ps more
-hold slack at the fast corner than flat timing (run r30), the same wire
+hold slack at the fast corner than flat timing (run r31), the same wire
 effect as at ``psel`` (section 6.7), and those models fail that way; F's
 pass.
 
@@ -806,74 +806,77 @@ most), scan_in (673 um median to the first cell, 2,100 um to the farthest),
 s_param_tdata (464 um median, 1,106 um at most) and paddr (676 um median,
 1,336 um at most).
 
-6.7 Layouts with the Loader of Run r30
---------------------------------------
+6.7 Layouts of the Clean Build
+------------------------------
 
-Run r30 made every layout anew with the coefficient loader that drops
-replaced writes (specification, section 7.1): A and F from their RTL, and B
-to E by their ECO scripts on the new A. Placement, the clock tree and every
-wire differ from the layouts of sections 6.1 to 6.6 and of runs r28 and r29,
-whose figures belong to those layouts. The outline, pins, macro places,
-grid and pin order are those of the scripts and do not change. Revision A's
-repair behind the clock tree keeps 0.10 ns of setup margin from run r30 on.
-The table gives sign-off's slack of each revision by mode and corner (ns)
-and other figures, from the whole sign-off runs of run r30 that passed.
+Every layout is made from the committed files alone: A and F from their
+RTL, and B to E by their ECO scripts on A. Run r31 built all six from a
+clean checkout into an empty build folder, as ``make signoff`` does. The
+placement, clock tree and wires of A to E differ from the layouts of
+sections 6.1 to 6.6 and of runs r28 to r30, whose figures belong to those
+layouts. F's figures are those of run r30 to the last recorded digit. The
+outline, pins, macro places, grid and pin order are those of the scripts
+and do not change. Revision A's timing repair keeps 0.10 ns of setup margin
+from the floorplan on. The table gives sign-off's slack of each revision by
+mode and corner (ns) and other figures, from the whole sign-off runs of run
+r31.
 
-.. table:: Sign-off figures of run r30
+.. table:: Sign-off figures of run r31
 
    ============================  =================  =================  =================  =================  =================  =================
    item                          A                  B                  C                  D                  E                  F
    ============================  =================  =================  =================  =================  =================  =================
-   func setup / hold, slow       +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    +0.298 / +0.112    +0.280 / +0.112    +0.227 / +0.273
-   func setup / hold, typical    +1.416 / +0.094    +1.416 / +0.094    +1.417 / +0.094    +1.416 / +0.094    +1.417 / +0.094    +1.043 / +0.200
-   func setup / hold, fast       +1.947 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.948 / +0.063    +1.459 / +0.114
-   shift setup / hold, slow      +1.141 / +0.112    +0.501 / +0.112    +0.494 / +0.112    +0.489 / +0.112    +0.413 / +0.112    +1.089 / +0.273
-   shift setup / hold, typical   +3.244 / +0.094    +2.894 / +0.094    +2.893 / +0.094    +2.888 / +0.094    +2.848 / +0.094    +2.900 / +0.200
-   shift setup / hold, fast      +4.419 / +0.063    +4.232 / +0.063    +4.228 / +0.063    +4.228 / +0.063    +4.204 / +0.063    +3.892 / +0.114
-   power on the workload (mW)    165.0              164.8              164.9              165.0              165.1              132.5
-   sign-off clock skew (ns)      0.255              0.255              0.255              0.255              0.255              0.251
-   mutants, all / control        97% / 80%          93% / 80%          97% / 80%          93% / 80%          97% / 80%          93% / 85%
-   wire length (m)               8.17               8.20               8.20               8.21               8.23               8.30
+   func setup / hold, slow       +0.188 / +0.108    +0.188 / +0.108    +0.188 / +0.108    +0.188 / +0.108    +0.188 / +0.108    +0.227 / +0.273
+   func setup / hold, typical    +1.345 / +0.092    +1.346 / +0.092    +1.346 / +0.092    +1.346 / +0.092    +1.346 / +0.092    +1.043 / +0.200
+   func setup / hold, fast       +1.913 / +0.066    +1.913 / +0.066    +1.913 / +0.066    +1.913 / +0.066    +1.913 / +0.066    +1.459 / +0.114
+   shift setup / hold, slow      +0.875 / +0.108    +0.484 / +0.108    +0.486 / +0.108    +0.484 / +0.108    +0.485 / +0.108    +1.089 / +0.273
+   shift setup / hold, typical   +3.117 / +0.092    +2.857 / +0.092    +2.859 / +0.092    +2.857 / +0.092    +2.858 / +0.092    +2.900 / +0.200
+   shift setup / hold, fast      +4.310 / +0.066    +4.153 / +0.066    +4.153 / +0.066    +4.152 / +0.066    +4.153 / +0.066    +3.892 / +0.114
+   power on the workload (mW)    163.8              163.6              163.6              163.9              163.9              132.5
+   sign-off clock skew (ns)      0.246              0.246              0.247              0.246              0.246              0.251
+   mutants, all / control        97% / 80%          97% / 80%          97% / 80%          97% / 80%          97% / 80%          93% / 85%
+   wire length (m)               8.33               8.36               8.36               8.38               8.38               8.30
    ============================  =================  =================  =================  =================  =================  =================
 
 Every revision passed a whole sign-off run (**SIGNOFF PASS**) without the
-release bars. F's first run failed its rtl check on 60 registers of the
-loader that synthesis recodes, and its second passed with ``u_coef.*`` under
-``[[retimed]]``. F's figures were func setup +0.227 ns at slow and hold
-+0.114 ns at fast, shift setup +1.089 ns, 132.5 mW and 6,613 nJ a control
-period. ECO 2's four flags in B join clock leaves of A with free slots, so
-those leaves reach at most 8 sinks, the fanout limit (design review, DR-5).
+release bars. A to E keep +0.188 ns of func setup at slow, on lane 6's
+stage 5 value (from ``in_row_q``), and +0.066 ns of hold at fast, into the
+solution bank's write data. ECO 2's four flags in B join clock leaves of A
+with free slots, so those leaves reach at most 8 sinks, the fanout limit
+(design review, DR-5). ECO 2 adds 118 cells and removes 49, ECO 1 adds 89
+and removes 59, and E uses 90 spare cells and adds none.
 
-Every revision passed its own checks on the layouts of run r30: floorplan
+Every revision passed its own checks on the layouts of run r31: floorplan
 targets, narrowing slack, clock tree, route check, equivalence with its RTL,
 scan shift through 20 chains and the reset X check. Revision C's narrowing
-stage keeps 1.028 ns and E's 0.169 ns. The hand-off views of all six layouts
-were written from run r30. Their SPEF files match sign-off's extraction,
-with a largest relative difference of 4.4e-16, and F's timing models passed
-the read-back of section 1.1, every interface within 0.0041 ns.
+stage keeps 0.962 ns and E's 0.586 ns. The hand-off views of all six
+layouts were written from run r31. Their SPEF files match sign-off's
+extraction, with a largest relative difference of 4.7e-16, and F's timing
+models passed the read-back of section 1.1, every interface within 0.0041 ns.
 
-The timing models of A to E fail the read-back at the fast corner's hold. On
-run r30's views they read hold easier than flat timing, port by port, by up
-to 0.034 ns at the scan inputs (``scan_in[6]``) and 0.026 ns at APB inputs
-(``paddr[10]``), and the scan interface's worst hold by 0.011 ns. The views
-of runs r28 and r29 read up to 0.043 ns at ``scan_in[18]``, and also 0.024
-ns at the parameter stream and 0.014 ns at the coefficient stream, where run
-r30's stay within 0.010 ns. The model holds a long port wire as a pin
-capacitance (0.316 pF at ``scan_in[18]`` in run r29): the chip's driving
-cell is timed into the whole wire as one load, whose resistance shields part
-of it in flat timing, and the wire's delay is added again from the pin. A
-chip that times the inputs of A to E against these models should therefore
-keep 0.034 ns of hold margin there, or time them flat. F buffers its ports
-at their pins, and its models passed.
+The timing models of A to E fail the read-back, at the fast corner's hold
+and at one APB port's setup. On run r31's views they read hold easier than
+flat timing, port by port, by up to 0.034 ns at the parameter stream
+(``s_param_tdata[20]``), 0.033 ns at the scan inputs (``scan_in[12]``) and
+0.020 ns at APB inputs (``pwdata[6]``), and the worst hold of the
+parameter and scan interfaces by up to 0.017 and 0.025 ns. The model holds
+a long port wire as a pin capacitance (0.316 pF at ``scan_in[18]`` in run
+r29): the chip's driving cell is timed into the whole wire as one load,
+whose resistance shields part of it in flat timing, and the wire's delay
+is added again from the pin. The slow model also reads setup at ``psel``
+0.011 ns easier than flat timing, where run r30's views stayed within the
+check's bounds; that cause was not looked into. A chip that times the
+inputs of A to E against these models should therefore keep 0.034 ns of
+hold margin there and 0.011 ns of setup margin at ``psel``, or time them
+flat. F buffers its ports at their pins, and its models passed.
 
-Revision D of run r30 holds 22 spare flops. Near the register file most
+Revision D of run r31 holds 27 spare flops. Near the register file most
 leaves serve ``u_regs``, whose slots are kept for a change that adds flops,
-so 17 of the 39 planned spare flops found no leaf. For ECO 2 as a
-metal-only change D then has 4 spare flops within 80 um of the register
-file for 4 needed, 30 ``inv_1`` for 17 and 3 ``inv_2`` for 3: enough by
-count, but not twice over, so ``make spare-reach`` fails there. The
-narrowing stage keeps every type twice over for ECO 1, on which revision E
-is built.
+so 13 of the 40 planned spare flops found no leaf. For ECO 2 as a
+metal-only change D has 29 ``inv_1`` within 80 um of the register file for
+17 needed and 3 ``inv_2`` for 3: enough by count, but not twice over, so
+``make spare-reach`` fails there. The narrowing stage keeps every type
+twice over for ECO 1, on which revision E is built.
 
 7. Make Targets
 ===============

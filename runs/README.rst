@@ -53,6 +53,8 @@ that the figure was not kept. The records beside this file explain the runs that
    r30  A, first pass       95481f9  +0.114    0         +0.060     3         0    2.499      r30_coef_loader_drop.rst
    r30  A, repair margin    e8afef8  +0.359    0         +0.065     1         0    2.491      r30_coef_loader_drop.rst
    r30  F, loader drop      e8afef8  +0.205    0         +0.108     1         0    2.709      r30_coef_loader_drop.rst
+   r31  A, clean build      ced6d0b  +0.313    0         +0.059     2         0    2.489      r31_clean_build.rst
+   r31  F, clean build      ced6d0b  +0.205    0         +0.108     1         0    2.709      r31_clean_build.rst
    ===  ==================  =======  ========  ========  =========  ========  ===  =========  =======================
 
 The first whole sign-off run, on the layout of r05, is recorded in
@@ -109,4 +111,7 @@ since the ECO's incremental global route gives no overflow figure
 (``r29_spares_d_e.rst``). Run r30 made every layout anew with the loader
 that drops replaced writes; its rows are the flow's own reports of A, in
 its first pass and with the setup repair margin, and of F
-(``r30_coef_loader_drop.rst``).
+(``r30_coef_loader_drop.rst``). Run r31 built all six revisions into an
+empty build folder, after a clean checkout had failed ``make signoff`` at
+revision B, and signed each off with ``--record``; its rows are the flow's
+own reports of A and F (``r31_clean_build.rst``).
