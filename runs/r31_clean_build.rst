@@ -138,28 +138,33 @@ Hand-off views
 
 ``make handoff-a`` to ``handoff-f`` wrote the views on 4 threads (17 min
 for all six). ``make spef-compare-R`` passed for A to E, with a largest
-relative difference of 4.7e-16. F's passed too, and its timing models passed the read-back, every
-interface within 0.0041 ns. The read-back of the timing
-models failed for A to E with seven failures each, A's:
+relative difference of 4.7e-16. F's passed too, and its timing models
+passed the read-back, every interface within 0.0041 ns. The read-back of
+the timing models failed for A to E with seven failures each, A's:
 
 .. code-block:: text
 
    FAIL  setup slow APB: model +8.1600, flat +8.1493, difference +0.0107 ns outside -0.050 to +0.010
+   FAIL  setup slow APB ports: 1 read more than 0.010 ns easier in the model than in flat timing, most psel: model +8.1600, flat +8.1493, difference +0.0107 ns
    FAIL  hold fast parameter: model +0.3260, flat +0.3096, difference +0.0164 ns outside -0.010 to +0.010
    FAIL  hold fast scan: model +0.1443, flat +0.1190, difference +0.0253 ns outside -0.010 to +0.010
    FAIL  hold fast parameter ports: 4 read more than 0.010 ns easier in the model than in flat timing, most s_param_tdata[20]: model +0.4318, flat +0.3990, difference +0.0328 ns
    FAIL  hold fast APB ports: 16 read more than 0.010 ns easier in the model than in flat timing, most pwdata[6]: model +0.2996, flat +0.2795, difference +0.0201 ns
    FAIL  hold fast scan ports: 15 read more than 0.010 ns easier in the model than in flat timing, most scan_in[12]: model +0.4146, flat +0.3819, difference +0.0327 ns
 
-B to E read within 1 ps of these, up to 0.0337 ns at ``s_param_tdata[20]``.
-The psel setup line is new against run r30's views, where that port read
-within the bounds of the check.
+B to E fail the same seven items: the parameter interface's hold 0.012 to
+0.017 ns easier, its ports up to 0.0337 ns at ``s_param_tdata[20]``, 17 APB
+ports over the bound (A 16), and the scan and ``psel`` lines within 0.1 ps
+of A's. The psel setup line is new against run r30's views, where that
+port read within the bounds of the check.
+
+The test command (``.ci/run``) from a clean clone of commit 1a7dedd with
+an empty home folder passed 30 of 30 checks in 800 s on an otherwise idle
+machine.
 
 Not run
 -------
 
 - No run used ``--release``, so release 1.4 is not made.
-- The test command was not run in a clean clone in this run; continuous
-  integration runs it on landing.
 - ``make instance-counts`` and ``make kit-timing-R`` were not run on these
   layouts.
